@@ -1,0 +1,348 @@
+Intrados-TBS interface
+======================
+
+Intrados-TBS holds two halves of 256 rows of 1024 bits. A DMA engine fills one half over the fill port while
+the tensor array reads the other over the read port, and the core sequencer hands the halves back and forth
+with tokens. A 32-bit AHB-Lite slave on its own clock gives status, counters and error bits.
+
+This document is written for verification. Every rule that a testbench needs is here, once. Cycles are cycles
+of ``clk_core`` unless a rule names ``clk_fabric``. "Cycle n" is the cycle that starts at rising edge n, and an
+input is sampled at the edge that ends its cycle.
+
+Both revisions have exactly the same ports. The base revision has no masked fills and ignores ``fill_mask``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 909.1 ps
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1
+     - fill handshake; a beat is accepted in a cycle where both are high
+   * - ``fill_data``
+     - in
+     - 1024
+     - the row, word j in bits 128j+127 to 128j
+   * - ``fill_row``
+     - in
+     - 8
+     - row address r
+   * - ``fill_desc``
+     - in
+     - 9
+     - tile id in [7:0]; bit 8 marks the last beat of the half's fill phase
+   * - ``fill_mask``
+     - in
+     - 128
+     - final revision: one bit a byte of ``fill_data``, 1 writes the byte
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - in, out
+     - 1
+     - read request handshake
+   * - ``rd_req_half``
+     - in
+     - 1
+     - half to read
+   * - ``rd_req_col``
+     - in
+     - 1
+     - 0 row mode, 1 word-column mode
+   * - ``rd_req_addr``
+     - in
+     - 8
+     - row mode: the row; column mode: row group g in [7:3], word j in [2:0]
+   * - ``rd_rsp_valid``, ``rd_rsp_data``
+     - out
+     - 1, 1024
+     - read response, no backpressure
+   * - ``tok_full_valid``, ``tok_full_ready``
+     - out, in
+     - 1
+     - offer of a filled half; taken when both are high
+   * - ``tok_full_half``, ``tok_full_tile``
+     - out
+     - 1, 8
+     - the offered half and the tile id of its last beat
+   * - ``tok_free_valid``, ``tok_free_ready``
+     - in, out
+     - 1
+     - return of a half
+   * - ``tok_free_half``
+     - in
+     - 1
+     - the returned half
+   * - ``clk_fabric``
+     - in
+     - 1
+     - AHB clock, 1666.7 ps, asynchronous to ``clk_core``
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - AHB reset, active low, asynchronous assertion
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - see AHB-Lite
+     - ``ahb_haddr`` 12, ``ahb_htrans`` 2, ``ahb_hwrite`` 1, ``ahb_hsize`` 3, ``ahb_hwdata`` 32, ``ahb_hready`` 1
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - AHB-Lite slave response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40 each
+     - scan chains (``scan_out`` is driven once the chains are stitched in the layout)
+
+Storage
+-------
+
+Each half has eight banks of 256 words of 128 bits. Word j of row r is stored in bank (j + r) mod 8 at address
+r, so a row write and a word-column read each touch every bank once.
+
+A row read (``rd_req_col`` = 0) of row r returns the row in word order, exactly as it was filled. A
+word-column read of word j in row group g returns word j of rows 8g to 8g+7, with row 8g+k in slot k (bits
+128k+127 to 128k). For example, a column read with ``rd_req_addr`` = 8'h1B (g = 3, j = 3) returns word 3 of
+rows 24 to 31.
+
+Halves, phases and tokens
+-------------------------
+
+Each half is FILLING (owned by the DMA side), OFFERED or READING (owned by the array side). After reset both
+halves are FILLING, the fill pointer is at half 0, and so is the offer pointer.
+
+A fill phase is the run of beats between two last flags. Every beat goes to the half under the fill pointer.
+Accepting a beat with ``fill_desc[8]`` set closes the phase and moves the fill pointer to the other half. A
+closed phase is offered when its half is free (FILLING) and every earlier phase has been offered. Phases are
+offered strictly in fill order, so the offers alternate between the halves. An offer raises ``tok_full_valid``
+with ``tok_full_half`` and ``tok_full_tile`` (the tile id of the phase's last beat) and holds them until the
+sequencer takes it with ``tok_full_ready``. The half is then READING.
+
+The sequencer returns a READING half with ``tok_free_valid`` and ``tok_free_half``. ``tok_free_ready`` is high
+whenever the core side is out of reset. The half becomes FILLING again, and any beats that the DMA sent for it
+in the meantime are written.
+
+The DMA may run ahead of the array. A beat for a half that the array still holds is accepted and waits in the
+fill queue until the half is returned. ``fill_ready`` is high while the queue has room, unless the half under
+the fill pointer still has a closed phase that has not been offered. A half therefore never has more than one
+closed phase waiting for its offer.
+
+The hand-over is early. A half can be offered and taken while beats of its phase are still in the queue. Reads
+of that half wait, with ``rd_req_ready`` low, until the last of those beats has been written. The first read is
+accepted no later than the cycle in which the last beat is issued to the SRAMs, so no SRAM cycle is lost at the
+hand-over.
+
+Timing of offers:
+
+* If the half is free, a phase whose last beat is accepted in cycle a is offered from cycle a+2.
+* If the array holds the half when its next phase closes, that phase is offered from the cycle after the
+  return takes effect.
+* After a take in cycle c, the next offer (of the other half) can appear from cycle c+1.
+
+Reads
+-----
+
+``rd_req_ready`` is high in a cycle when the half named by ``rd_req_half`` is READING, has no return pending,
+and has no beats of its phase left to write. It depends on ``rd_req_half`` only, not on the address or mode. A
+read for a half that the array does not hold waits with ``rd_req_ready`` low; it is never refused.
+
+A read accepted in cycle n returns ``rd_rsp_valid`` high with the data in cycle n+5, exactly. The latency is
+the same in both modes and never changes with traffic. Reads return in order, one response per accepted
+request, and ``rd_rsp_valid`` is low in every other cycle.
+
+A read returns the data of the phase that the array was offered for that half: every beat of that phase, in
+fill order, with later beats to one row replacing earlier ones. A row that the phase did not write keeps the
+data that it had. A read never returns data of a later phase.
+
+Fills
+-----
+
+A beat accepted in cycle a is written into its half at the earliest in cycle a+4. The base revision and
+unmasked beats of the final revision write the whole row. In the final revision a beat whose ``fill_mask`` is
+not all ones is a masked fill: bytes whose mask bit is 1 take ``fill_data``, and bytes whose mask bit is 0 keep
+the value that the row holds at that point of the phase (all earlier beats to the row included). A masked
+beat takes two SRAM cycles, so masked fills run at up to one beat every two cycles. The base revision ignores
+``fill_mask`` and writes whole rows.
+
+Two beats to one row in one phase are written in fill order. The later beat wins, byte by byte for masked
+beats.
+
+Returns and errors
+------------------
+
+A return is taken as follows, for the half h named by ``tok_free_half``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - state of half h
+     - outcome
+   * - READING, all beats of its phase written
+     - the half becomes FILLING at the end of the cycle
+   * - READING, beats of its phase still in the queue
+     - the return is kept pending; reads of the half stay blocked; the return takes effect once the last beat
+       has been issued
+   * - READING with a return already pending, OFFERED or FILLING
+     - ignored; sticky bit h of ERROR is set
+   * - OFFERED, even if it is taken in the same cycle
+     - ignored; sticky bit h of ERROR is set (the state at the start of the cycle decides)
+
+Reads and a return of the same half can meet. A read accepted in the same cycle as the return, or earlier, is
+served from the phase being read. A read presented after the return waits for the next take.
+
+A take and a return of different halves in one cycle are independent.
+
+Conditions for full rate
+------------------------
+
+The fill port and the read port both sustain one transfer every cycle, 128 bytes per 909.1 ps or 140.8 GB/s
+each, over any number of hand-overs and at any queue depth, provided that:
+
+* the DMA presents beats continuously and runs ahead of the array by at least three beats at a hand-over,
+* the sequencer takes an offered token in the cycle it appears,
+* the sequencer returns a half no later than the cycle after its last read,
+* all fills are unmasked.
+
+Under these conditions the array lags the DMA by the number of beats queued at a hand-over.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. While
+the core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``tok_full_valid`` and
+``tok_free_ready`` are low, and they fall as soon as ``rst_core_n`` falls. While the fabric side is in reset,
+``ahb_hreadyout`` is low. No port accepts a transfer while the logic behind it is in reset.
+
+A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.4 ns) with both clocks running, whichever
+reset it is. This covers the reset's own synchronizer, its crossing into the other clock domain, and the
+toggle handshakes between the domains.
+
+After ``rst_core_n`` rises, the core ports are ready from the third ``clk_core`` edge. A core reset empties the
+fill queue, drops every read in flight and returns both halves to FILLING with both pointers at half 0. The
+SRAM contents are not cleared. Counters, STATUS and COUNTER_CTRL return to their reset values. ERROR is kept.
+
+A fabric reset alone clears ERROR and ends any AHB transfer. The core side keeps running, and fills, reads,
+tokens and counters are not disturbed.
+
+A reset of one domain alone neither replays nor drops a transfer between the domains. A COUNTER_CTRL write
+that is waiting when the core reset is seen ends with an ERROR response, and the register then has its reset
+value. An event that sets an ERROR bit is either recorded once or, if it happens while the fabric side is in
+reset, lost. A reset never sets an ERROR bit.
+
+AHB-Lite registers
+------------------
+
+The slave takes word transfers (``ahb_hsize`` = 3'b010) at word-aligned addresses. Transfers are taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Reads and writes have no wait states, except a
+write to COUNTER_CTRL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - offset
+     - register
+     - access
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5442_5301
+   * - 0x004
+     - CONFIG
+     - RO
+     - [5:0] fill queue depth, [8] 1 if masked fills are supported (final revision), [23:16] scan chain count
+       (40); other bits 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [1:0] half 0 state (0 FILLING, 1 OFFERED, 2 READING), [3:2] half 1 state, [4] fill pointer,
+       [5] offer pointer, [6] and [7] half 0 and half 1 have a closed phase not yet offered, [8] and [9] half 0
+       and half 1 have a return pending, [21:16] beats in the queue and input stage; other bits 0
+   * - 0x00C
+     - ERROR
+     - RW1C
+     - [0] a return of half 0 was ignored, [1] the same for half 1; writing 1 clears a bit; if a bit is set and
+       cleared in the same cycle it stays set
+   * - 0x010
+     - FILL_COUNT
+     - RO
+     - fill beats accepted, 32 bits, wrapping
+   * - 0x014
+     - READ_COUNT
+     - RO
+     - reads accepted
+   * - 0x018
+     - STALL_COUNT
+     - RO
+     - cycles with ``rd_req_valid`` high and ``rd_req_ready`` low
+   * - 0x01C
+     - COUNTER_CTRL
+     - RW
+     - [0] count enable, reset value 1; [1] write 1 to clear the three counters, reads 0
+
+ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high) are given to:
+
+* offsets 0x020 and above,
+* a size other than a word, or an address that is not word aligned,
+* STATUS, the counters and COUNTER_CTRL while the core side is in reset, as seen from the fabric clock,
+* a COUNTER_CTRL write that is waiting when a core reset is seen,
+* a selected transfer whose address phase was taken while the fabric side was in reset. Its data phase is held
+  with ``ahb_hreadyout`` low until the release and then ends with ERROR.
+
+Writes to read-only registers are ignored and get OKAY. IDLE and BUSY transfers get OKAY with no wait state.
+
+STATUS and the counters are copies that the core side sends continuously. A read returns a copy taken at most
+16 ``clk_core`` cycles plus 6 ``clk_fabric`` cycles before the read's address phase. A write to COUNTER_CTRL
+holds ``ahb_hreadyout`` low until a copy taken after the core side applied the write has arrived, so a read
+that follows the write sees its effect. After a clear, the counters read back as the counts since the clear.
+
+The core side counts as in reset, for the AHB, from at most 3 ``clk_fabric`` edges after ``rst_core_n`` falls
+until the first copy sent after the core side's release has arrived, which is at most 24 ``clk_fabric`` cycles
+after ``rst_core_n`` rises. In that window an access to a core-side register may get either response.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - read of a half whose phase is still draining from the queue
+     - ``rd_req_ready`` stays low until the last beat issues; the read then returns the whole phase
+   * - return of a half while its reads are in flight
+     - reads already accepted complete with the phase's data; the half's next beats are written after them
+   * - return of a half before its phase has drained
+     - the return is kept pending and applied once the last beat has issued
+   * - two fills, or two masked fills, to one row in one phase
+     - written in fill order; the later one wins, byte by byte for masked fills
+   * - a take and a return in one cycle
+     - independent for different halves; for the same half the return is ignored and sets the ERROR bit
+   * - AHB write then read of one register, back to back
+     - the read sees the write (ERROR cleared, or counters after the COUNTER_CTRL change)
+   * - ERROR set by an event and cleared by a write in one cycle
+     - the bit stays set
+   * - a reset in any cycle of a crossing between the clocks
+     - no crossing is replayed or duplicated; a waiting COUNTER_CTRL write ends with ERROR
+   * - returns of the two halves in the opposite order to their offers
+     - allowed; phases are still offered in fill order, so a later phase is not offered before an earlier one
