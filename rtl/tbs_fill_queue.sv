@@ -1,0 +1,238 @@
+// Fill queue: an in-order circular buffer of rotated fill beats in flops, with
+// one-hot write and head pointers. Every entry is split into a common part
+// (row, half, tag, masked flag) and one 128-bit slice per bank, each behind a
+// clock gate opened by the write to that entry. The head is read through an
+// AND-OR of one-hot selects, and every bank slice keeps its own copy of the
+// head pointer so that the slice and its multiplexer can sit beside the bank.
+module tbs_fill_queue
+  import tbs_pkg::*;
+  import tbs_rev_pkg::*;
+#(
+  parameter int DEPTH = FILL_QUEUE_DEPTH
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 wr_valid,
+  input  logic [ADDR_BITS-1:0]                 wr_row,
+  input  logic                                 wr_half,
+  input  logic                                 wr_tag,
+  input  logic                                 wr_masked,
+  input  logic [BANKS-1:0][WORD_BITS-1:0]      wr_data,
+  input  logic [BANKS-1:0][WORD_MASK_BITS-1:0] wr_mask,
+  input  logic                                 pop,
+  output logic                                 head_valid,
+  output logic [ADDR_BITS-1:0]                 head_row,
+  output logic                                 head_half,
+  output logic                                 head_tag,
+  output logic                                 head_masked,
+  output logic [BANKS-1:0][WORD_BITS-1:0]      head_data,
+  output logic [BANKS-1:0][WORD_MASK_BITS-1:0] head_mask,
+  output logic                                 next_head_valid,
+  output logic                                 next_head_half,
+  output logic                                 next_head_tag,
+  output logic                                 next_head_masked,
+  output logic [$clog2(DEPTH+1)-1:0]           occupancy
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0] write_ptr_q;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_valid_q;
+
+  (* keep *) logic [DEPTH-1:0] head_ptr_q;
+  logic [DEPTH-1:0] second_ptr;
+
+  logic [DEPTH-1:0]                entry_clk;
+  logic [DEPTH-1:0][ADDR_BITS-1:0] entry_row;
+  logic [DEPTH-1:0]                entry_half;
+  logic [DEPTH-1:0]                entry_tag;
+
+  logic second_valid;
+  logic second_half;
+  logic second_tag;
+
+  // Write side
+  assign entry_write = write_ptr_q & {DEPTH{wr_valid}};
+  assign entry_enable = entry_write | {DEPTH{!rst_n}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= DEPTH'(1);
+    end else if (wr_valid) begin
+      write_ptr_q <= {write_ptr_q[DEPTH-2:0], write_ptr_q[DEPTH-1]};
+    end
+  end
+
+  // Head pointer of the common part
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr_q <= DEPTH'(1);
+    end else if (pop) begin
+      head_ptr_q <= {head_ptr_q[DEPTH-2:0], head_ptr_q[DEPTH-1]};
+    end
+  end
+
+  assign second_ptr = {head_ptr_q[DEPTH-2:0], head_ptr_q[DEPTH-1]};
+
+  // Valid bits and occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+      occupancy <= '0;
+    end else begin
+      entry_valid_q <= (entry_valid_q & ~(head_ptr_q & {DEPTH{pop}})) | entry_write;
+      occupancy <= occupancy + COUNT_BITS'(wr_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  // Common part
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [ADDR_BITS-1:0] row_q;
+    logic                 half_q;
+    logic                 tag_q;
+
+    tbs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      row_q <= wr_row;
+      half_q <= wr_half;
+      tag_q <= wr_tag;
+    end
+
+    assign entry_row[e] = row_q;
+    assign entry_half[e] = half_q;
+    assign entry_tag[e] = tag_q;
+  end
+
+  always_comb begin
+    head_row = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_row = head_row | (entry_row[e] & {ADDR_BITS{head_ptr_q[e]}});
+    end
+  end
+
+  assign head_valid = |(entry_valid_q & head_ptr_q);
+  assign head_half = |(entry_half & head_ptr_q);
+  assign head_tag = |(entry_tag & head_ptr_q);
+
+  // Head of the next cycle
+  assign second_valid = |(entry_valid_q & second_ptr);
+  assign second_half = |(entry_half & second_ptr);
+  assign second_tag = |(entry_tag & second_ptr);
+
+  assign next_head_valid = (pop ? second_valid : head_valid) | wr_valid;
+  assign next_head_half = pop ? (second_valid ? second_half : wr_half) : (head_valid ? head_half : wr_half);
+  assign next_head_tag = pop ? (second_valid ? second_tag : wr_tag) : (head_valid ? head_tag : wr_tag);
+
+  if (MASKED_FILLS) begin : g_masked
+    logic [DEPTH-1:0] entry_masked;
+    logic             second_masked;
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic masked_q;
+
+      always_ff @(posedge entry_clk[e]) begin
+        masked_q <= wr_masked;
+      end
+
+      assign entry_masked[e] = masked_q;
+    end
+
+    assign head_masked = |(entry_masked & head_ptr_q);
+    assign second_masked = |(entry_masked & second_ptr);
+    assign next_head_masked = pop ? (second_valid ? second_masked : wr_masked) : (head_valid ? head_masked : wr_masked);
+  end else begin : g_unmasked
+    assign head_masked = 1'b0;
+    assign next_head_masked = 1'b0;
+  end
+
+  // Bank slices
+  for (genvar b = 0; b < BANKS; b++) begin : g_slice
+    // Synthesis must keep these equal copies of the head pointer, or it merges
+    // them and every slice's select lines cross the die.
+    (* keep *) logic [DEPTH-1:0] slice_head_q;
+
+    logic [DEPTH-1:0]                slice_clk;
+    logic [DEPTH-1:0][WORD_BITS-1:0] entry_data;
+    logic [WORD_BITS-1:0]            data_select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_head_q <= DEPTH'(1);
+      end else if (pop) begin
+        slice_head_q <= {slice_head_q[DEPTH-2:0], slice_head_q[DEPTH-1]};
+      end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic [WORD_BITS-1:0] data_q;
+
+      tbs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_enable[e]),
+        .test_enable (scan_en),
+        .gclk        (slice_clk[e])
+      );
+
+      always_ff @(posedge slice_clk[e]) begin
+        data_q <= wr_data[b];
+      end
+
+      assign entry_data[e] = data_q;
+    end
+
+    always_comb begin
+      data_select = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        data_select = data_select | (entry_data[e] & {WORD_BITS{slice_head_q[e]}});
+      end
+    end
+
+    assign head_data[b] = data_select;
+
+    if (MASKED_FILLS) begin : g_mask
+      logic [DEPTH-1:0][WORD_MASK_BITS-1:0] entry_mask;
+      logic [WORD_MASK_BITS-1:0]            mask_select;
+
+      for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic [WORD_MASK_BITS-1:0] mask_q;
+
+        always_ff @(posedge slice_clk[e]) begin
+          mask_q <= wr_mask[b];
+        end
+
+        assign entry_mask[e] = mask_q;
+      end
+
+      always_comb begin
+        mask_select = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+          mask_select = mask_select | (entry_mask[e] & {WORD_MASK_BITS{slice_head_q[e]}});
+        end
+      end
+
+      assign head_mask[b] = mask_select;
+    end else begin : g_no_mask
+      assign head_mask[b] = '1;
+    end
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(wr_valid && occupancy == COUNT_BITS'(DEPTH)))
+        else $error("fill queue: write into a full queue");
+      assert (!(pop && !head_valid))
+        else $error("fill queue: pop of an empty queue");
+    end
+  end
+
+endmodule
