@@ -1,0 +1,77 @@
+# Functional mode, in ps and fF
+
+# clk_core
+set core_period 909.1
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_fabric
+set fabric_period 1666.7
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# Test controls
+# Scan shift is off and the reset synchronizers are in use in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# The reset bypass is open only in test.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/tbs_environment.sdc
+source /opt/signoff/sdc.tcl
+
+# Fill port
+set outside [at_mean_arrival clk_core]
+set fill_inputs [get_ports {fill_valid fill_data[*] fill_row[*] fill_desc[*] fill_mask[*]}]
+set_input_delay {*}$outside -max 455 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 455 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# Read port
+set read_inputs [get_ports {rd_req_valid rd_req_half rd_req_col rd_req_addr[*]}]
+set read_outputs [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data[*]}]
+set_input_delay {*}$outside -max 320 $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+set_output_delay {*}$outside -max 320 $read_outputs
+set_output_delay {*}$outside -min 0 $read_outputs
+
+# Tokens
+set token_inputs [get_ports {tok_full_ready tok_free_valid tok_free_half}]
+set token_outputs [get_ports {tok_full_valid tok_full_half tok_full_tile[*] tok_free_ready}]
+set_input_delay {*}$outside -max 365 $token_inputs
+set_input_delay {*}$outside -min 0 $token_inputs
+set_output_delay {*}$outside -max 365 $token_outputs
+set_output_delay {*}$outside -min 0 $token_outputs
+
+# AHB-Lite slave
+set outside [at_mean_arrival clk_fabric]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$outside -max 750 $ahb_inputs
+set_input_delay {*}$outside -min 0 $ahb_inputs
+set_output_delay {*}$outside -max 750 $ahb_outputs
+set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# Resets
+# rst_core_n is asserted asynchronously and reaches only the clear pins of its
+# synchronizer, whose release is clocked. One clk_core period bounds the assertion.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# An asynchronous input has no hold relation to the clock.
+set_false_path -hold -from [get_ports rst_core_n]
+# rst_fabric_n likewise, bounded to one clk_fabric period
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
+# No hold relation to the clock
+set_false_path -hold -from [get_ports rst_fabric_n]
+
+# Scan ports
+# They carry no data while scan_en is low. They get the fill port's budget, so that
+# the chain ends that layout stitches stay timed without an exception.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 455 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 455 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+source constraints/tbs_crossings.sdc
