@@ -1,0 +1,570 @@
+Intrados-TBS plan
+=================
+
+Intrados-TBS is a double-buffered activation tile buffer that sits beside a tensor core of a training
+accelerator, which carries 128 of them. A DMA engine fills one half of the buffer over a 1024-bit fill port
+while the tensor array reads the other half over the read port, one 1024-bit row or word column per request.
+The core sequencer hands the halves back and forth with tokens, and a 32-bit AHB-Lite slave on its own clock
+gives status, counters and error bits. The block runs at 1.1 GHz (``clk_core``, 909.1 ps) in ASAP7 and is
+built flat, as one level, around 16 SRAM macros and about 52,000 standard cells.
+
+What the block does at its ports and registers is specified in the Intrados-TBS interface. This plan explains
+how it is built and derives its main sizes and margins. Cycle n is the ``clk_core`` cycle that starts at edge
+n, as in the interface, so a register loaded at edge n+1 is visible in cycle n+1.
+
+Revisions
+---------
+
+There are two revisions, built from the same RTL and chosen by the file list, which compiles a revision
+package with masked fills off (``base``) or on (``final``). The base goes to first customer samples. The final
+adds partial-row fills with a 128-bit byte mask, done as read-modify-write because the macros have no write
+mask. Both revisions have the same ports, and the final must land in the base's outline with every macro and
+pin where it was, so the outline, the queue depth and the scan chain count are all set from the final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module
+     - ``intrados_tbs``
+   * - revisions
+     - ``base`` and ``final``
+   * - design descriptions
+     - ``designs/tbs_base.json``, ``designs/tbs_final.json``
+   * - sign-off configurations
+     - ``signoff/tbs_base.toml``, ``signoff/tbs_final.toml``, each with its limits file
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` and ``test_mode`` high)
+   * - sizing parameter
+     - ``FILL_QUEUE_DEPTH``, 8 to 32, set at RTL freeze (planned 16, expected about 19)
+
+Storage and the diagonal skew
+-----------------------------
+
+Each half is eight ``fakeram_256x128`` macros, one a bank, so a half holds 256 rows of 1024 bits (32 KB).
+Word j of row r is stored in bank (j + r) mod 8 at address r. A row write then puts one word in every bank at
+the same address, and a word-column read (word j of rows 8g to 8g+7) finds its eight words in eight different
+banks, so both take one SRAM cycle.
+
+The write crossbar rotates the row by r mod 8 words before it enters the queue, so each bank slice of the
+queue holds exactly the word that its bank will store. On the read side each bank computes its own address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - access
+     - address in bank b
+     - output slot k comes from bank
+   * - row r
+     - r
+     - (k + r) mod 8
+   * - column, g and j
+     - 8g + ((b - j) mod 8)
+     - (k + j) mod 8
+
+For example, the column read of word 3 in row group 3 (``rd_req_addr`` = 8'h1B) reads bank 0 at address 29,
+which holds word 3 of row 29 because (3 + 29) mod 8 = 0, and the de-skew crossbar puts it in slot 5.
+
+Read path
+---------
+
+A read has five stages and reaches the port in cycle n+5, one cycle inside the 6-cycle limit. We
+keep that spare cycle for wire travel in case placement asks for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - cycle
+     - register
+     - work in the cycle
+   * - n
+     - (port)
+     - ``rd_req_ready`` comes from the registered blocked bit of ``rd_req_half``, and the request is sampled
+       at edge n+1
+   * - n+1
+     - request register
+     - every bank computes its address from the mode, g and j
+   * - n+2
+     - macro input register
+     - address and enable wait beside the macro of the selected half, which captures them at edge n+3
+   * - n+3
+     - (SRAM)
+     - the macro drives its data, and the half-select picks the half
+   * - n+4
+     - bank read register
+     - the de-skew crossbar rotates by r (row mode) or j (column mode), three mux levels over up to 150 um
+   * - n+5
+     - output register
+     - ``rd_rsp_valid`` and ``rd_rsp_data`` are at the port
+
+The read takes its half's SRAM slot at edge n+3. Responses have no backpressure, so the valid pipeline in
+``tbs_read_ctrl`` simply follows the data.
+
+Fill path
+---------
+
+A beat accepted in cycle a is registered by the fill input stage at edge a+1. In cycle a+1 it gets its half
+(the fill pointer) and its phase tag, is counted in the scoreboard, and is rotated, mask included, into bank
+order. It is written into the queue at edge a+2, so it can issue from cycle a+2 at the earliest if it is at
+the head.
+
+The queue issues at most one beat a cycle, in order. The head issues in cycle i when all of these hold:
+
+* its tag equals ``accept_tag`` of its half (otherwise the beat is held for a return),
+* no read of its half was accepted in cycle i-1, because that read owns slot i+2,
+* no masked beat issued in cycle i-1, because that beat writes at edge i+2.
+
+An unmasked beat issued in cycle i loads the bank write registers at edge i+1 and is written at edge i+2, so
+the earliest write of a beat accepted in cycle a is at edge a+4. A masked beat reads its row at edge i+2, each
+bank merges its own bytes with its own macro output in cycle i+2, and the merged word is written at edge i+3.
+Nothing issues in cycle i+1, so masked fills run at one beat every two cycles. The base has no merge logic
+and treats every beat as unmasked.
+
+Beats of a closed phase issue into their half even while it is READING, since reads of that half stay blocked
+until the last of them has been written. Such a beat never competes with a read for a slot.
+
+Ownership and tokens
+--------------------
+
+Each half is FILLING, OFFERED or READING. The interface gives the rules that the ports see. Here we describe
+the state behind them.
+
+Phases and tags
+~~~~~~~~~~~~~~~
+
+A phase is the run of beats between two last flags. The DMA may run ahead of the array, so a half can have
+two phases in the queue at once, the closed phase that is draining into it and the next phase, which waits
+until the array returns the half. Every beat carries its half and a one-bit phase tag to tell these apart.
+The token unit keeps this state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - state
+     - meaning
+   * - ``fill_tag[h]``
+     - tag given to new beats of half h, flipped when a phase of h closes
+   * - ``accept_tag[h]``
+     - tag of the beats that may be written into h now, flipped when a return of h takes effect
+   * - ``pending[h]``
+     - h has a closed phase that has not been offered
+   * - ``ret_pend[h]``
+     - a return of h has been accepted but has not taken effect
+   * - ``fill_ptr``, ``offer_ptr``
+     - half of the next beat, half of the next offer
+   * - ``tile[h]``
+     - tile id of the last beat of the closed phase of h
+
+A one-bit tag is only enough if a half never has more than two phases queued. ``fill_ready`` therefore drops
+while the half that the next beat would enter has a closed phase that has not been offered, whether that
+close is already in ``pending`` or still in the input stage. The third phase of a half cannot start until
+the second is offered, which needs the return of the first.
+
+Scoreboard and the blocked bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard has four counters, cnt[h][t], the beats of half h with tag t that have been accepted but not
+yet issued. The one selected by ``accept_tag[h]`` counts the closed phase still to be written (cnt_cur), the
+other counts held beats. A counter is raised at the end of the input stage and lowered at the end of the
+issue cycle.
+
+The hand-over is early. A half can be offered and taken while beats of its closed phase are still queued.
+Reads of it must then wait until those beats are written, and ``rd_req_ready`` has to say so in the
+request's own cycle, because the array cannot absorb a stall that arrives a cycle late. We therefore register
+one blocked bit per half, computed from the next state (this cycle's take, return and issue included). The
+port logic is only a 2:1 selection by ``rd_req_half`` and an AND with the core reset. The blocked bit of half h
+is clear when, after this cycle, h is READING, has no return pending, and has cnt_cur[h] at 0 (or at 1 under
+the early clear below).
+
+Early clear
+~~~~~~~~~~~
+
+If the blocked bit cleared only when cnt_cur reached 0, every hand-over would lose one SRAM slot. The early
+clear opens the half one cycle sooner, when the last closed-phase beat is certain to issue in the next cycle.
+That is the case when the next head is that beat, it is unmasked, and no masked beat issues in the current
+cycle. Reads of the half are blocked, so nothing else can stop it.
+
+Take half 0 with its last closed-phase beat issuing in cycle 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - SRAM edge of half 0
+     - blocked bit cleared after the issue
+     - early clear
+   * - 22
+     - last beat written
+     - last beat written
+   * - 23
+     - free
+     - first read (accepted in cycle 20)
+   * - 24
+     - first read (accepted in cycle 21)
+     - second read
+
+Without the early clear the read rate over tiles of L rows falls to L/(L+1) of full rate, 140.25 GB/s at
+256 rows instead of 140.8. With it, the read accepted in cycle 20 takes edge 23, one edge after the write, and
+no slot is lost. A masked last beat gets no early clear. It holds edges 22 and 23 itself, and the first read,
+accepted in cycle 21, takes edge 24, so no slot is lost there either.
+
+Offers in fill order
+~~~~~~~~~~~~~~~~~~~~
+
+``offer_ptr`` names the half whose closed phase is offered next, and it flips at every take. A phase is
+offered when ``offer_ptr`` points at its half and that half has it pending and is FILLING, which means
+that the previous content has been returned. Offers therefore alternate, and phases reach the array in the order they were filled.
+
+The order matters when the sequencer returns the halves the other way round. Say phases A1 (half 0) and B1
+(half 1) are taken, and A2 and B2 are queued behind them as held beats. If half 1 comes back first, B2 is not
+offered, because its beats sit in the queue behind A2's held beats, which wait for half 0. Offering B2 at
+that point would hand the array a half whose reads stay blocked for as long as it keeps half 0.
+
+Returns
+~~~~~~~
+
+A return of a READING half with nothing left to write takes effect at the end of its cycle. The half becomes
+FILLING and ``accept_tag`` flips, so its held beats may issue. The first of them waits for the slot rule
+above, so it writes on the edge after the last read accepted before the return. For a return in cycle 30
+with a read of the half accepted in the same cycle, the read takes edge 33, the first held beat cannot issue
+in cycle 31, and it issues in cycle 32 and writes at edge 34.
+
+A return can also arrive while beats of the closed phase are still queued, since the half may be taken
+early. It is then kept in ``ret_pend`` and takes effect at the end of the cycle in which cnt_cur reaches 0.
+Reads stay blocked meanwhile. Flipping the tag at once would make the remaining beats of the old phase look
+like held beats of the next one, and they would later be written over it.
+
+A return of a half that is FILLING or OFFERED, or that already has a return pending, is ignored and sets its
+ERROR bit, judged on the state at the start of the cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``intrados_tbs``
+     - top level, same ports in both revisions
+   * - ``tbs_fill_in``
+     - fill input register, half and tag assignment, scoreboard count, and the diagonal-skew write crossbar
+       that rotates the row and its mask by r mod 8
+   * - ``tbs_fill_queue``
+     - the fill queue, ``FILL_QUEUE_DEPTH`` entries in flops, a 128-bit slice (and 16 mask bits in the final)
+       for each bank beside that bank, and a common part with row, half, tag and masked flag
+   * - ``tbs_fill_ctrl``
+     - issue of the queue head by tag and slot, and read-modify-write sequencing
+   * - ``tbs_bank`` (8)
+     - address generator, macro input registers for both halves, write-data register, masked-fill merge,
+       half-select and read register, and the bank's two macros
+   * - ``tbs_read_ctrl``
+     - ``rd_req_ready``, request register, response valid pipeline, last read slot of each half
+   * - ``tbs_read_xbar``
+     - de-skew crossbar and output register
+   * - ``tbs_token``
+     - half states, fill and offer pointers, tags, pending phases and pending returns
+   * - ``tbs_scoreboard``
+     - the four beat counters and the registered ready bits
+   * - ``tbs_ahb_regs``
+     - AHB-Lite slave and register file on ``clk_fabric``
+   * - ``tbs_cdc``
+     - fill, read and stall counters, status and counter snapshots to ``clk_fabric``, control and error
+       toggles between the clocks
+   * - ``tbs_sram_256x128``
+     - wrapper of ``fakeram_256x128``
+   * - ``tbs_clock_gate``
+     - wrapper of the integrated clock gate
+   * - ``tbs_sync``
+     - two-flop synchronizer
+   * - ``tbs_reset_sync``
+     - reset synchronizer
+
+The macro's shipped behavioral model ORs a write into the old word, so we simulate the wrapper against our
+own model of the macro.
+
+Resets
+------
+
+Each reset pin (``rst_core_n``, ``rst_fabric_n``) goes through its own ``tbs_reset_sync``, two non-scan flops
+with an asynchronous clear. The synchronized reset asserts at once, without a clock, and releases after two
+edges of its own clock. ``test_mode`` bypasses it with the raw pin. ASAP7's scan flops have no reset pin, so
+every other flop takes the synchronized reset synchronously, and every clock-gate enable is forced on while
+its domain is in reset so that gated flops see the edges that clear them. Every ready and valid output is
+ANDed with its domain's synchronized reset, so a port drops at once and accepts nothing while the logic
+behind it is in reset. SRAM contents and held crossing data are never reset.
+
+Each domain also sees the other domain's reset through a clocked ``tbs_sync``, for assertion as well as
+release. Both sides of every toggle handshake are cleared while either domain is in reset. A toggle crosses
+through three flops (the two-flop ``tbs_sync`` and one more stage for edge detection), and edge detection is
+blocked while the other domain's reset is seen. An asynchronously asserted reset could otherwise make a toggle
+change at an arbitrary point of the other clock and be taken for a transfer.
+
+The minimum reset length must cover the longest chain of events that clears a crossing. The other domain has
+to see the reset, clear its side of each handshake, and that cleared value has to flush through the three
+stages back into the resetting domain. An asynchronous change needs up to one period to reach the first edge,
+so a two-flop synchronizer takes up to three periods of its clock and a three-stage pipeline up to four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - step
+     - ``rst_core_n``
+     - ``rst_fabric_n``
+   * - other domain sees the reset (``tbs_sync``)
+     - 3 x 1666.7 ps = 5.00 ns
+     - 3 x 909.1 ps = 2.73 ns
+   * - other domain clears its side
+     - 1 x 1666.7 ps = 1.67 ns
+     - 1 x 909.1 ps = 0.91 ns
+   * - cleared toggles flush through three stages
+     - 4 x 909.1 ps = 3.64 ns
+     - 4 x 1666.7 ps = 6.67 ns
+   * - total
+     - 10.3 ns
+     - 10.3 ns
+
+The own synchronizer asserts at once and its logic clears at the next own edge, in parallel with the first
+step. Both resets need about 10.3 ns, or 6.2 periods of ``clk_fabric``. We specify 8 periods of ``clk_fabric``
+(13.3 ns, which is also more than 8 periods of ``clk_core``) for either reset, with both clocks running, which
+leaves about 3 ns for clock-tree insertion differences and a slow edge. The interface, section Resets, states
+the rule.
+
+Clocks and gating
+-----------------
+
+``clk_core`` enters at the middle of the east edge and is distributed from the centre of the die. The tree
+must hold 80 ps of skew over every sink, SRAM clock pins included, with gated and free branches balanced.
+``clk_fabric`` (1666.7 ps, asynchronous) clocks only the AHB register file and its side of the crossings.
+
+Idle power must stay within 15% of full load, so whole groups are gated near the root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - gated group
+   * - root
+     - fill side (input stage, write crossbar, queue writes)
+   * - root
+     - read side
+   * - root
+     - SRAM clocks of half 0, SRAM clocks of half 1
+   * - leaf
+     - every queue entry, with a gate in each bank slice opened by the write to that entry
+   * - leaf
+     - bank write-data and macro input registers, bank read registers
+   * - leaf
+     - output register
+
+Each bank's macro input and write-data registers hang on the same branch as its two macros' clocks, with a
+local skew target of about 15 ps. The macro's 50 ps hold otherwise meets the full 80 ps of skew between
+branches, which would need two or three delay cells on every macro input (see SRAM hold below).
+
+At least 90% of flops must be behind a gate. By the estimates below only the control, counters, AHB and
+crossing flops (about 700) run free, so the gated share comes out near 97%.
+
+Test
+----
+
+Every flop except the four reset synchronizer flops is scanned (full scan). Chains stay within one clock
+domain, invert through ``SDFH`` (QN output only), and are stitched by placement after a first global placement.
+In ``shift``, ``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset synchronizers.
+
+The chain count K is 40 in both revisions, so ``scan_in`` and ``scan_out`` are the same ports. It was fixed
+from the final's flop count with margin. About 27,400 flops at the expected depth need at least 34 chains of
+800 in the core domain, and one more chain holds the fabric domain's few hundred flops. With 40 the core chains hold about 700
+flops each. The limit of 800 a chain holds up to a queue depth of 22 in the final. A deeper queue would need
+more chains, which the ports cannot give, so the first synthesis must stay at or below 22. The base uses the
+same 40 chains, shorter.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider than tall, set at RTL freeze so that the final netlist starts
+placement at 47% utilization. Utilization here is the standard-cell area after scan insertion (taps and fill
+excluded) over the core area less the macros and their 2 um halos. The estimate below gives about 305 x 190 um.
+The base reads the final's outline back, so macros and pins stay put, and starts near 42%.
+
+The die is only tall enough for two macros a column, so the macros stand in eight columns, one a bank, with
+the half-0 macro above the half-1 macro. Banks 0 to 3 form the west group with their pins facing east, banks
+4 to 7 the east group with pins facing west. Each column's pin side has a channel of 12 to 14 um with the
+bank logic and the bank's queue slice. These channels are the densest part of the die, at about 60%, since
+the queue slices are most of the cell area.
+
+The macro's pins run from the read outputs at the bottom, through the write inputs, to address and control at
+the top. With both macros of a column stacked the same way, every bit's two pins are 84 um apart. Flipping the
+half-1 macro top to bottom brings the read outputs of both halves together at the middle of the column, where
+the half-select and read register go, but moves the write inputs further apart. Flipping the half-0 macro
+instead would put a read bit's two outputs up to 172 um apart and use about 90% of the channel's vertical
+tracks, so it is not considered. The first placement decides between the other two from the channel's
+vertical track use.
+
+The 35 um region between the groups is kept sparse (about 35%), because the crossbars and the converging port
+wires need its tracks. From north to south it holds the fill input stage and write crossbar under the fill
+pins, the control (tokens, scoreboard, fill and read control, AHB and crossings), and the read crossbar and
+output register above the read pins. The crossbars' 128-bit buses to each bank cross the inner macro columns
+on M6, the only free horizontal layer over a macro. The innermost column carries about 1,100 of its 2,900 M6
+tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - north
+     - fill port, in word order over the middle part of the edge
+   * - south
+     - read request and response, in word order over the middle part of the edge
+   * - west
+     - tokens and AHB-Lite with ``clk_fabric`` and ``rst_fabric_n``, at the middle. Their wires cross the
+       west group to the control region, buffered in the channels
+   * - east
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The power grid uses M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps kept sparse over the
+macro columns, and M8 and M9 for power alone, with the block's supply pins on M9. The SRAM power pins are on
+M4 and are reached from the M5 straps. Static IR drop must stay within 3% a rail, with each macro counted at
+5 mW when accessed every cycle. Signals are routed on M2 to M7.
+
+Sizes and margins
+-----------------
+
+Figures in this section are estimates until the first synthesis and placement, and no run has made them
+yet. Those that rest on the macro's timing are marked, because the macro has a typical view only, which we
+derate by 10% (clock-to-output 218 ps becomes 240 ps, setup and hold 50 ps become 55 ps).
+
+Budgets
+~~~~~~~
+
+All at the slow corner (SS, 0.63 V, 100 C) with 909.1 ps, 27 ps setup uncertainty on ``clk_core``, 50 ps on
+``clk_fabric``, and 5% OCV derate on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - path
+     - arithmetic
+     - left for logic and wire
+   * - ``rd_req_half`` to ``rd_req_ready``, port to port
+     - 909.1 - 320 - 320 - 27
+     - 242 ps, for a 2:1 select, an AND and two buffers
+   * - ``rd_req_*`` to request register
+     - 909.1 - 320 - 27
+     - 562 ps
+   * - output register to ``rd_rsp_*``
+     - 909.1 - 320 - 27
+     - 562 ps
+   * - ``fill_*`` to input register, ``fill_ready`` out
+     - 909.1 - 455 - 27
+     - 427 ps
+   * - ``tok_*`` in and out
+     - 909.1 - 365 - 27
+     - 517 ps, with about 150 um of wire
+   * - ``ahb_*`` in and out
+     - 1666.7 - 750 - 50
+     - 867 ps
+   * - SRAM data to bank read register (estimate, typical macro)
+     - 909.1 - 27 - 240
+     - 642 ps, for the half-select, local wire and setup
+   * - bank read register to output register
+     - 909.1 - 27
+     - 882 ps, for three mux levels and up to 150 um of wire
+
+The tightest is the port-to-port ready path. A 64:1 selection there would need about 227 ps before wire,
+which is why the ready bit is selected by the half alone.
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+The queue dominates. An entry holds about 1,045 flops in the base (1,024 data bits, row, half, tag, masked
+flag and the one-hot pointer bits, one head-pointer copy for each bank slice) and about 1,175 in the final,
+which adds 128 mask bits. Its head multiplexer, an AND-OR of one-hot selects, costs about half a cell for
+each bit of each entry. With D the depth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - base
+     - final
+   * - queue flops
+     - 1,045 D
+     - 1,175 D
+   * - queue head multiplexer
+     - 520 D
+     - 585 D
+   * - other flops (in the base, input stage 1,041, banks 2,208, output 1,024, control and AHB 530)
+     - 4,800
+     - 5,080
+   * - rotators (3,072 each) and half-select (1,024)
+     - 7,170
+     - 7,550
+   * - masked-fill merge
+     - 0
+     - 1,020
+   * - control, address generators, AHB, crossings
+     - 3,000
+     - 3,000
+   * - hold cells at macro inputs (16 x 138)
+     - 2,210
+     - 2,210
+   * - total
+     - 17,180 + 1,565 D
+     - 18,860 + 1,760 D
+
+At the planned depth of 16 the base comes to about 42,200 cells and the final to about 47,000, so the final is
+10 to 13% larger than the base, not the 8% first expected. One depth serves both revisions, so we choose it
+from the final, nearest 52,000 cells. That is D = 19 (final about 52,300, base about 46,900, expected near
+46,500). The queue depth is set at RTL freeze from the first synthesis of the final, and the cell counts of both
+revisions are recorded then.
+
+Outline
+~~~~~~~
+
+At D = 19 the final has about 27,400 flops at 0.36 um2 (9,900 um2) and 24,900 other cells at about 0.12 um2
+(3,000 um2), about 12,900 um2, which we carry as 12,500 to 13,500 um2. The 16 macros cover 22,500 um2, or 29,200 um2 with their halos
+(16 x 20.72 x 88 um). Taking the upper figure:
+
+* cells at 47%: 13,500 / 0.47 = 28,700 um2,
+* core area: 28,700 + 29,200 = 57,900 um2,
+* at 1.6 to 1, height sqrt(57,900 / 1.6) = 190 um, width 305 um.
+
+Across the width that leaves eight macro columns (134 um), eight channels of 13 um (104 um), the middle region
+(35 um) and about 30 um for the halos on the back of each column and the core margin. A channel holds about
+1,300 um2 of cells (its queue slice, bank registers, half-select, merge and hold cells) in 13 x 175 um, which
+is the 60% quoted above. The middle region holds the remaining 2,400 um2 in 35 x 190 um, about 35%. The outline
+is set at RTL freeze from the synthesized final netlist.
+
+SRAM hold
+~~~~~~~~~
+
+At the fast corner a macro input needs its data to stay for the macro's hold (50 ps, 55 ps derated), the 15 ps
+local skew and the 8 ps hold uncertainty, about 75 ps in all. The driving register and its short wire give
+about 40 to 45 ps, so each of the 138 inputs of each macro needs about 30 ps of delay cells, one cell a pin or
+2,208 in all (estimate, typical macro). With the registers on another branch the 80 ps tree skew would raise
+this to about 100 ps, two or three cells a pin.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port moves 128 bytes every 909.1 ps, 140.8 GB/s, when the conditions in the interface, section
+Conditions for full rate, hold. The read latency is 5 cycles (4.55 ns) against a limit of 6.
+
+What the protocol models found
+------------------------------
+
+The ownership protocol and the fill and read pipelines are modelled in Murphi ahead of their RTL.
+The models are in murphi/ (``messages.m`` and ``pipeline.m``), and the README in that folder summarizes what
+they found.
