@@ -145,9 +145,9 @@ the fill pointer still has a closed phase that has not been offered. A half ther
 closed phase waiting for its offer.
 
 The hand-over is early. A half can be offered and taken while beats of its phase are still in the queue. Reads
-of that half wait, with ``rd_req_ready`` low, until the last of those beats has been written. The first read is
-accepted no later than the cycle in which the last beat is issued to the SRAMs, so no SRAM cycle is lost at the
-hand-over.
+of that half wait, with ``rd_req_ready`` low, until the last of those beats has been written. When the last beat is
+unmasked, the first read is accepted no later than the cycle in which that beat is issued to the SRAMs, so no
+SRAM cycle is lost at the hand-over. After a masked last beat the first read comes one cycle later.
 
 Timing of offers:
 
@@ -200,7 +200,7 @@ A return is taken as follows, for the half h named by ``tok_free_half``:
    * - READING, beats of its phase still in the queue
      - the return is kept pending; reads of the half stay blocked; the return takes effect once the last beat
        has been issued
-   * - READING with a return already pending, OFFERED or FILLING
+   * - READING with a return already pending, or FILLING
      - ignored; sticky bit h of ERROR is set
    * - OFFERED, even if it is taken in the same cycle
      - ignored; sticky bit h of ERROR is set (the state at the start of the cycle decides)
@@ -231,7 +231,7 @@ the core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, `
 ``tok_free_ready`` are low, and they fall as soon as ``rst_core_n`` falls. While the fabric side is in reset,
 ``ahb_hreadyout`` is low. No port accepts a transfer while the logic behind it is in reset.
 
-A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.4 ns) with both clocks running, whichever
+A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.3 ns) with both clocks running, whichever
 reset it is. This covers the reset's own synchronizer, its crossing into the other clock domain, and the
 toggle handshakes between the domains.
 
