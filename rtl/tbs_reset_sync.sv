@@ -1,0 +1,24 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges
+module tbs_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  // These two flops must stay non-scan flops with an asynchronous clear, so
+  // that the reset reaches the logic without a clock edge.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Test bypass
+  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+
+endmodule
