@@ -1,0 +1,86 @@
+# Layout by revision with laypnr: make floorplan-REV, pdn-REV, place-REV, images-REV,
+# check-floorplan-REV, check-floorplan-selftest (REV is base or final)
+
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+
+LAYOUT_REVISIONS := base final
+LAYOUT_SDC ?= constraints/func.sdc
+LAYPNR ?= laypnr
+IMAGE_WIDTH ?= 900
+
+layout_dir = build/$(1)/layout
+layout_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) LAYOUT_SDC=$(LAYOUT_SDC) \
+  LAYOUT_NETLIST=build/$(1)/synth/synth.v
+
+# Inputs of each stage, besides the previous stage's database
+layout_common := flow/config.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+floorplan_inputs = $(layout_common) flow/floorplan.tcl flow/scan_swap.tcl build/$(1)/synth/synth.v \
+  $(if $(filter final,$(1)),,build/final/layout/outline.tcl)
+pdn_inputs = $(layout_common) flow/pdn.tcl build/$(1)/layout/1_floorplan.odb
+place_inputs = $(layout_common) flow/place.tcl flow/scan_stitch.tcl build/$(1)/layout/2_pdn.odb \
+  build/$(1)/layout/regions.tcl
+
+# Input stamps
+# A stamp is rewritten only when the hash of a stage's inputs changes, so a
+# stage reruns on changed content, never on a touched file.
+define layout_stamp
+build/$(1)/layout/$(2).sha256: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ $(LAYPNR) -version 2>&1 | head -1; sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# A stage runs its script from the repository root, with its log beside the database.
+define layout_stage
+build/$(1)/layout/$(3).odb: build/$(1)/layout/$(2).sha256
+	@echo "$(2) of $(1)"
+	@start=$$$$(date +%s); \
+	$(call layout_env,$(1)) $(LAYPNR) -exit flow/$(2).tcl > build/$(1)/layout/$(2).log 2>&1 \
+	  || { tail -30 build/$(1)/layout/$(2).log; exit 1; }; \
+	echo "$(2) runtime_s $$$$(( $$$$(date +%s) - start ))" | tee -a build/$(1)/layout/runtime.txt
+endef
+
+$(foreach rev,$(LAYOUT_REVISIONS),\
+  $(eval $(call layout_stamp,$(rev),floorplan,$(call floorplan_inputs,$(rev))))\
+  $(eval $(call layout_stamp,$(rev),pdn,$(call pdn_inputs,$(rev))))\
+  $(eval $(call layout_stamp,$(rev),place,$(call place_inputs,$(rev))))\
+  $(eval $(call layout_stage,$(rev),floorplan,1_floorplan))\
+  $(eval $(call layout_stage,$(rev),pdn,2_pdn))\
+  $(eval $(call layout_stage,$(rev),place,3_place)))
+
+build/final/layout/outline.tcl: build/final/layout/1_floorplan.odb
+	@test -f $@
+
+build/%/layout/regions.tcl: build/%/layout/1_floorplan.odb
+	@test -f $@
+
+$(foreach rev,$(LAYOUT_REVISIONS),\
+  $(eval floorplan-$(rev): build/$(rev)/layout/1_floorplan.odb)\
+  $(eval pdn-$(rev): build/$(rev)/layout/2_pdn.odb)\
+  $(eval place-$(rev): build/$(rev)/layout/3_place.odb)\
+  $(eval images-$(rev): doc/images/layout_place_$(rev).png)\
+  $(eval check-floorplan-$(rev): build/$(rev)/layout/3_place.odb ; \
+    python3 scripts/check_floorplan.py --rev $(rev) build/$(rev)/layout/3_place.def))
+.PHONY: $(foreach stage,floorplan pdn place images check-floorplan,$(addprefix $(stage)-,$(LAYOUT_REVISIONS)))
+
+# Pictures of the placed design, drawn by OpenROAD's viewer off screen
+doc/images/layout_place_%.png: build/%/layout/3_place.odb flow/images.tcl
+	@mkdir -p build/$*/layout/images
+	REV=$* LAYOUT_DIR=build/$*/layout IMAGE_DIR=build/$*/layout/images IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/images.tcl > build/$*/layout/images.log 2>&1
+	for name in layout congestion; do \
+	  cp build/$*/layout/images/$${name}_place_$*.png doc/images/$${name}_place_$*.png && \
+	  klayout -zz -rd image=doc/images/$${name}_place_$*.png -rd width=$(IMAGE_WIDTH) -r scripts/shrink_png.py \
+	  || exit 1; \
+	done
+
+# The checker must fail on a copy of the placed design with one macro turned.
+check-floorplan-selftest: build/final/layout/3_place.odb
+	@mkdir -p build/final/layout/selftest
+	python3 scripts/check_floorplan.py --rev final --rotate-one-macro \
+	  --write-def build/final/layout/selftest/rotated_macro.def build/final/layout/3_place.def > /dev/null || true
+	@if python3 scripts/check_floorplan.py --rev final build/final/layout/selftest/rotated_macro.def; then \
+	  echo "check_floorplan passed a design with a turned macro"; exit 1; \
+	else echo "check_floorplan failed the turned macro, as it must"; fi
+.PHONY: check-floorplan-selftest
