@@ -308,12 +308,22 @@ ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high
 * a selected transfer whose address phase was taken while the fabric side was in reset. Its data phase is held
   with ``ahb_hreadyout`` low until the release and then ends with ERROR.
 
+The slave relies on ``ahb_hready`` being driven by the interconnect, high whenever no slave holds a data phase,
+as AHB-Lite requires. Its record of a transfer taken during reset is not reset itself, so a bus that tied
+``ahb_hready`` to this slave's own ``ahb_hreadyout`` could see one ERROR response after the first release.
+
 Writes to read-only registers are ignored and get OKAY. IDLE and BUSY transfers get OKAY with no wait state.
 
 STATUS and the counters are copies that the core side sends continuously. A read returns a copy taken at most
 16 ``clk_core`` cycles plus 6 ``clk_fabric`` cycles before the read's address phase. A write to COUNTER_CTRL
 holds ``ahb_hreadyout`` low until a copy taken after the core side applied the write has arrived, so a read
 that follows the write sees its effect. After a clear, the counters read back as the counts since the clear.
+
+After a fabric reset alone, the fabric side has no copy until the first one sent after its release arrives,
+at most 12 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. Until then STATUS, the counters and
+COUNTER_CTRL answer ERROR.
+
+An event that happens within one ``clk_core`` cycle of the core side applying a clear may be counted or not.
 
 The core side counts as in reset, for the AHB, from at most 3 ``clk_fabric`` edges after ``rst_core_n`` falls
 until the first copy sent after the core side's release has arrived, which is at most 24 ``clk_fabric`` cycles
