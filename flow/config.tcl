@@ -21,10 +21,14 @@ set floorplan(outline_rev) final
 set floorplan(target_util) 0.47
 set floorplan(aspect) 1.6
 set floorplan(core_margin) 2.16
+set floorplan(die_snap_x) 0.054
+set floorplan(die_snap_y) 0.27
 set floorplan(snap_x) 0.432
 set floorplan(snap_y) 2.16
 set floorplan(halo) 2.0
-set floorplan(channel) 13.0
+set floorplan(channel_min) 12.0
+set floorplan(channel_max) 14.0
+set floorplan(middle) 35.0
 set floorplan(middle_min) 30.0
 set floorplan(half_pitch) 86.4
 set floorplan(half1_flip) 0

@@ -61,15 +61,14 @@ if {$rev eq $floorplan(outline_rev)} {
   set needed [expr {$cell_area / $floorplan(target_util) + $blocked}]
   set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
   set core_h [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $needed)) / (2.0 * $aspect)}]
-  set die_h [expr {round(($core_h + 2 * $margin) / $floorplan(snap_y)) * $floorplan(snap_y)}]
-  set die_w [expr {round($aspect * $die_h / $floorplan(snap_x)) * $floorplan(snap_x)}]
+  set die_h [expr {round(($core_h + 2 * $margin) / $floorplan(die_snap_y)) * $floorplan(die_snap_y)}]
+  set die_w [expr {round($aspect * $die_h / $floorplan(die_snap_x)) * $floorplan(die_snap_x)}]
   set stream [open $outline_file w]
-  puts $stream "set die_w $die_w"
-  puts $stream "set die_h $die_h"
+  puts $stream [format "set die_w %.3f" $die_w]
+  puts $stream [format "set die_h %.3f" $die_h]
   close $stream
-} else {
-  source $outline_file
 }
+source $outline_file
 puts [format "die %.3f x %.3f um, aspect %.4f, cell area after scan %.1f um2" $die_w $die_h \
         [expr {$die_w / $die_h}] $cell_area]
 
@@ -81,7 +80,11 @@ lassign [core_box] cx0 cy0 cx1 cy1
 # Macro columns
 # West banks face their pins east (MY) and east banks face them west (R0). Each
 # column stacks its bank's half 0 above half 1, with a channel on the pin side.
-set column_pitch [expr {$macro_w + 2 * $halo + $floorplan(channel)}]
+# The channels take the width left over beyond the middle region, within their limits.
+set columns_w [expr {$floorplan(banks) * ($macro_w + 2 * $halo) - 2 * $halo}]
+set channel [expr {($cx1 - $cx0 - $columns_w - $floorplan(middle)) / $floorplan(banks)}]
+set channel [expr {min($floorplan(channel_max), max($floorplan(channel_min), $channel))}]
+set column_pitch [expr {$macro_w + 2 * $halo + $channel}]
 set west_banks [lsort -integer $floorplan(west_banks)]
 set east_banks {}
 for {set bank 0} {$bank < $floorplan(banks)} {incr bank} {
@@ -94,13 +97,13 @@ set snap_y $floorplan(snap_y)
 set column_x [dict create]
 set index 0
 foreach bank $west_banks {
-  dict set column_x $bank [expr {ceil(($cx0 + $index * $column_pitch) / $snap_x - 1e-6) * $snap_x}]
+  dict set column_x $bank [expr {round(($cx0 + $index * $column_pitch) / $snap_x) * $snap_x}]
   incr index
 }
 set index [llength $east_banks]
 foreach bank $east_banks {
   incr index -1
-  dict set column_x $bank [expr {floor(($cx1 - $macro_w - $index * $column_pitch) / $snap_x + 1e-6) * $snap_x}]
+  dict set column_x $bank [expr {min(round(($cx1 - $macro_w - $index * $column_pitch) / $snap_x) * $snap_x, floor(($cx1 - $macro_w) / $snap_x + 1e-6) * $snap_x)}]
 }
 set stack_h [expr {$floorplan(half_pitch) + $macro_h}]
 set half1_y [expr {round(($cy0 + ($cy1 - $cy0 - $stack_h) / 2.0) / $snap_y) * $snap_y}]
@@ -125,11 +128,11 @@ foreach bank [concat $west_banks $east_banks] {
   }
 }
 
-set west_edge [expr {[dict get $column_x [lindex $west_banks end]] + $macro_w + $halo + $floorplan(channel)}]
-set east_edge [expr {[dict get $column_x [lindex $east_banks 0]] - $halo - $floorplan(channel)}]
+set west_edge [expr {[dict get $column_x [lindex $west_banks end]] + $macro_w + $halo + $channel}]
+set east_edge [expr {[dict get $column_x [lindex $east_banks 0]] - $halo - $channel}]
 set middle_w [expr {$east_edge - $west_edge}]
 puts [format "channels %.2f um beside each column (plus %.1f um halo), middle region %.2f um (x %.2f to %.2f)" \
-        $floorplan(channel) $halo $middle_w $west_edge $east_edge]
+        $channel $halo $middle_w $west_edge $east_edge]
 if {$middle_w < $floorplan(middle_min)} {
   error "middle region $middle_w um is narrower than $floorplan(middle_min) um"
 }
@@ -140,9 +143,9 @@ foreach bank [concat $west_banks $east_banks] {
   if {$bank in $west_banks} {
     set x0 [expr {$x + $macro_w + $halo}]
   } else {
-    set x0 [expr {$x - $halo - $floorplan(channel)}]
+    set x0 [expr {$x - $halo - $channel}]
   }
-  puts $stream "set region(channel$bank) {$x0 [expr {$half1_y - $halo}] [expr {$x0 + $floorplan(channel)}] [expr {$half0_y + $macro_h + $halo}]}"
+  puts $stream "set region(channel$bank) {$x0 [expr {$half1_y - $halo}] [expr {$x0 + $channel}] [expr {$half0_y + $macro_h + $halo}]}"
 }
 close $stream
 

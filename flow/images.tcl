@@ -20,6 +20,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
 save_image -resolution $resolution $image_dir/layout_place_$rev.png
 
 # Congestion from the wires' bounding boxes (RUDY), over cells and macros

@@ -273,7 +273,7 @@ class Checker:
         columns = [self.macro_box(placed[(bank, 0)])[0] for bank in range(banks) if (bank, 0) in placed]
         if columns != sorted(columns):
             offenders.append("columns are not in bank order from west to east")
-        channel = float(self.settings["floorplan(channel)"])
+        channel = float(self.settings["floorplan(channel_min)"])
         gaps = []
         for bank in range(banks - 1):
             if (bank, 0) not in placed or (bank + 1, 0) not in placed:
