@@ -84,7 +84,9 @@ lassign [core_box] cx0 cy0 cx1 cy1
 set columns_w [expr {$floorplan(banks) * ($macro_w + 2 * $halo) - 2 * $halo}]
 set channel [expr {($cx1 - $cx0 - $columns_w - $floorplan(middle)) / $floorplan(banks)}]
 set channel [expr {min($floorplan(channel_max), max($floorplan(channel_min), $channel))}]
-set column_pitch [expr {$macro_w + 2 * $halo + $channel}]
+set snap_x $floorplan(snap_x)
+set snap_y $floorplan(snap_y)
+set column_pitch [expr {ceil(($macro_w + 2 * $halo + $channel) / $snap_x - 1e-6) * $snap_x}]
 set west_banks [lsort -integer $floorplan(west_banks)]
 set east_banks {}
 for {set bank 0} {$bank < $floorplan(banks)} {incr bank} {
@@ -92,19 +94,20 @@ for {set bank 0} {$bank < $floorplan(banks)} {incr bank} {
     lappend east_banks $bank
   }
 }
-set snap_x $floorplan(snap_x)
-set snap_y $floorplan(snap_y)
 set column_x [dict create]
+set west_x [expr {ceil($cx0 / $snap_x - 1e-6) * $snap_x}]
 set index 0
 foreach bank $west_banks {
-  dict set column_x $bank [expr {round(($cx0 + $index * $column_pitch) / $snap_x) * $snap_x}]
+  dict set column_x $bank [expr {$west_x + $index * $column_pitch}]
   incr index
 }
+set east_x [expr {floor(($cx1 - $macro_w) / $snap_x + 1e-6) * $snap_x}]
 set index [llength $east_banks]
 foreach bank $east_banks {
   incr index -1
-  dict set column_x $bank [expr {min(round(($cx1 - $macro_w - $index * $column_pitch) / $snap_x) * $snap_x, floor(($cx1 - $macro_w) / $snap_x + 1e-6) * $snap_x)}]
+  dict set column_x $bank [expr {$east_x - $index * $column_pitch}]
 }
+set channel [expr {$column_pitch - $macro_w - 2 * $halo}]
 set stack_h [expr {$floorplan(half_pitch) + $macro_h}]
 set half1_y [expr {round(($cy0 + ($cy1 - $cy0 - $stack_h) / 2.0) / $snap_y) * $snap_y}]
 set half0_y [expr {$half1_y + $floorplan(half_pitch)}]

@@ -69,9 +69,11 @@ class Design:
                 location = (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu, place.group(4))
             self.components[name] = (master, location)
         self.pins = {}
+        self.pin_text = {}
         for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(.*?);", section(text, "PINS"), re.S | re.M):
             name, rest = match.groups()
             layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+            self.pin_text[name] = " ".join(re.findall(r"\+\s+(?:LAYER|PLACED|FIXED|COVER)[^+]*", rest))
             place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
             if "USE POWER" in rest or "USE GROUND" in rest:
                 continue
@@ -283,7 +285,7 @@ class Checker:
             gaps.append(right[0] - left[2])
         middle_index = len(west) - 1
         for index, gap in enumerate(gaps):
-            needed = 2 * channel + 4 * self.halo + float(self.settings["floorplan(middle_min)"]) \
+            needed = 2 * channel + 2 * self.halo + float(self.settings["floorplan(middle_min)"]) \
                 if index == middle_index else channel + 2 * self.halo
             if gap < needed - 0.5:
                 offenders.append("gap of %.2f um east of bank %d, at least %.2f needed" % (gap, index, needed))
@@ -368,6 +370,24 @@ class Checker:
                                  % (chain["in"], len(order), "ends early or differs from" if not ended else "differs from"))
         return offenders
 
+    def check_reference(self):
+        if not self.args.reference:
+            return
+        reference = Design(self.args.reference)
+        differences = []
+        for name in sorted(set(reference.pin_text) | set(self.design.pin_text)):
+            if reference.pin_text.get(name) != self.design.pin_text.get(name):
+                differences.append("pin %s" % name)
+        for name, (master, location) in sorted(reference.components.items()):
+            if master == self.macro_master and self.macros.get(name, (None, None))[1] != location:
+                differences.append("macro %s" % name)
+        if reference.die != self.design.die:
+            differences.append("die")
+        self.report("same as ref", not differences,
+                    "%d pins and %d macros against %s%s"
+                    % (len(reference.pin_text), len(self.macros), self.args.reference,
+                       ", differing: " + " ".join(differences[:5]) if differences else ""))
+
     def check_layers(self):
         low, high = self.settings["signal_layers"].split("-")
         allowed = {"M%d" % n for n in range(int(low[1:]), int(high[1:]) + 1)}
@@ -386,10 +406,12 @@ def main():
     parser.add_argument("--rev", required=True)
     parser.add_argument("--settings", default=os.path.join(REPO, "flow", "config.tcl"))
     parser.add_argument("--chains", help="scan chain list; default scan_chains.txt beside the DEF")
+    parser.add_argument("--reference", help="placed DEF of the revision whose pins and macros must be matched")
     args = parser.parse_args()
     checker = Checker(args)
     for check in (checker.check_aspect, checker.check_outline, checker.check_utilization, checker.check_keepouts,
-                  checker.check_pins, checker.check_macros, checker.check_scan, checker.check_layers):
+                  checker.check_pins, checker.check_macros, checker.check_scan, checker.check_layers,
+                  checker.check_reference):
         try:
             check()
         except (KeyError, ValueError, AttributeError) as error:
