@@ -59,9 +59,16 @@ $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval floorplan-$(rev): build/$(rev)/layout/1_floorplan.odb)\
   $(eval pdn-$(rev): build/$(rev)/layout/2_pdn.odb)\
   $(eval place-$(rev): build/$(rev)/layout/3_place.odb)\
-  $(eval images-$(rev): doc/images/layout_place_$(rev).png)\
-  $(eval check-floorplan-$(rev): build/$(rev)/layout/3_place.odb ; \
-    python3 scripts/check_floorplan.py --rev $(rev) build/$(rev)/layout/3_place.def))
+  $(eval images-$(rev): doc/images/layout_place_$(rev).png))
+
+# Floorplan and scan targets of a placed revision; the base must also keep the
+# final revision's pins, macros and die.
+check-floorplan-final: build/final/layout/3_place.odb
+	python3 scripts/check_floorplan.py --rev final build/final/layout/3_place.def
+
+check-floorplan-base: build/base/layout/3_place.odb build/final/layout/3_place.odb
+	python3 scripts/check_floorplan.py --rev base --reference build/final/layout/3_place.def \
+	  build/base/layout/3_place.def
 .PHONY: $(foreach stage,floorplan pdn place images check-floorplan,$(addprefix $(stage)-,$(LAYOUT_REVISIONS)))
 
 # Pictures of the placed design, drawn by OpenROAD's viewer off screen
@@ -75,12 +82,20 @@ doc/images/layout_place_%.png: build/%/layout/3_place.odb flow/images.tcl
 	  || exit 1; \
 	done
 
-# The checker must fail on a copy of the placed design with one macro turned.
-check-floorplan-selftest: build/final/layout/3_place.odb
-	@mkdir -p build/final/layout/selftest
-	python3 scripts/check_floorplan.py --rev final --rotate-one-macro \
-	  --write-def build/final/layout/selftest/rotated_macro.def build/final/layout/3_place.def > /dev/null || true
-	@if python3 scripts/check_floorplan.py --rev final build/final/layout/selftest/rotated_macro.def; then \
-	  echo "check_floorplan passed a design with a turned macro"; exit 1; \
-	else echo "check_floorplan failed the turned macro, as it must"; fi
+# The checker must fail on a copy of the placed design with one macro turned
+# so that its pins face the other way.
+SELFTEST_REV ?= final
+selftest_dir = build/$(SELFTEST_REV)/layout/selftest
+check-floorplan-selftest: build/$(SELFTEST_REV)/layout/3_place.odb
+	@mkdir -p $(selftest_dir)
+	@sed '0,/\(fakeram_256x128 + FIXED ( -*[0-9]* -*[0-9]* )\) F*N ;/s//\1 S ;/' \
+	  build/$(SELFTEST_REV)/layout/3_place.def > $(selftest_dir)/3_place.def
+	@cp build/$(SELFTEST_REV)/layout/scan_chains.txt $(selftest_dir)/
+	@if cmp -s build/$(SELFTEST_REV)/layout/3_place.def $(selftest_dir)/3_place.def; then \
+	  echo "no macro was turned in the copy"; exit 1; fi
+	@python3 scripts/check_floorplan.py --rev $(SELFTEST_REV) $(selftest_dir)/3_place.def \
+	  > $(selftest_dir)/check.log; status=$$?; cat $(selftest_dir)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL macros' $(selftest_dir)/check.log; then \
+	  echo "check_floorplan did not fail the turned macro"; exit 1; fi; \
+	echo "check_floorplan failed the turned macro, as it must"
 .PHONY: check-floorplan-selftest
