@@ -22,7 +22,7 @@ model = ["sim/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after the first global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched by placement after the first global placement, and the RTL ties scan_out low"
 
 # Resets
 [[crossing]]
@@ -36,6 +36,35 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in scan shift the reset pins reach the logic directly"
+
+# Resets seen by the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]"]
+modes = ["func"]
+reason = "each domain sees the other's synchronized reset through a two-flop synchronizer, which clears both sides of every handshake"
+
+# Toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snap_req", "u_cdc.err_toggle"]
+reason = "snapshot request and bad-return event toggles from the core, each through a two-flop synchronizer and one more stage before its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ctrl_toggle", "u_cdc.req_seen"]
+reason = "counter control request and snapshot acknowledge toggles from the fabric, each through a two-flop synchronizer and one more stage before its edge detector"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_held", "u_cdc.held_ctrl_seen"]
+reason = "snapshot held in the core until acknowledged, and the fabric copies it only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.ctrl_held"]
+reason = "counter control held in the fabric until done, and the core applies it only on the synchronized request toggle"
 
 [power]
 workload = "test=workload"
