@@ -13,7 +13,7 @@ package tbs_pkg;
   localparam int TILE_BITS = 8;
 
   // Sizing
-  localparam int FILL_QUEUE_DEPTH = 16;
+  localparam int FILL_QUEUE_DEPTH = 18;
   localparam int SCAN_CHAINS = 40;
 
   // Half states as seen in STATUS
