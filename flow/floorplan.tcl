@@ -75,6 +75,7 @@ puts [format "die %.3f x %.3f um, aspect %.4f, cell area after scan %.1f um2" $d
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [core_box] cx0 cy0 cx1 cy1
 
 # Macro columns

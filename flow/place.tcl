@@ -61,6 +61,7 @@ global_placement -timing_driven -routability_driven -density $place(density) \
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
 report_regions "global placement"
 odb::dbBlockage_destroy $middle_blockage
 write_stage 3_gpl
@@ -69,6 +70,7 @@ write_stage 3_gpl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+global_connect
 check_placement
 report_regions "detailed placement"
 set util [report_utilization "placement"]
@@ -76,8 +78,7 @@ set util [report_utilization "placement"]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  -format end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
   > $report_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
