@@ -1,4 +1,4 @@
-# Shared set-up of the layout stages
+# Set-up common to the layout stages
 source [file join [file dirname [info script]] config.tcl]
 
 set rev $::env(REV)
