@@ -1,0 +1,2 @@
+`verilator_config
+// Lint waivers for the final revision only (none)
