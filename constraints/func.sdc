@@ -55,9 +55,12 @@ set_output_delay {*}$outside -max 750 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # Resets
-# rst_core_n is asserted asynchronously and reaches only the clear pins of its
-# synchronizer, whose release is clocked. One clk_core period bounds the assertion.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# rst_core_n clears the two synchronizer flops at once, and through them every
+# other core flop at the following clk_core edges. The reset is held for at
+# least 14 clk_core cycles, so the assertion has two cycles to reach every flop
+# and the ready and valid outputs, which it gates directly. The release is a
+# register path from the synchronizer, timed by the clock.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_fabric_n likewise, bounded to one clk_fabric period

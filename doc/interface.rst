@@ -228,7 +228,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. While
 the core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``tok_full_valid`` and
-``tok_free_ready`` are low, and they fall as soon as ``rst_core_n`` falls. While the fabric side is in reset,
+``tok_free_ready`` are low. They fall without waiting for a clock edge, within two ``clk_core`` cycles of ``rst_core_n`` falling. While the fabric side is in reset,
 ``ahb_hreadyout`` is low. No port accepts a transfer while the logic behind it is in reset.
 
 A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.3 ns) with both clocks running, whichever
