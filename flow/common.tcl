@@ -132,3 +132,65 @@ proc union_area {boxes} {
   }
   return $area
 }
+
+# Stage checks
+# Each one stops the stage with an error, so that make and CI fail on it.
+proc check_constraints {stage} {
+  global layout_dir
+  set report $layout_dir/reports/${stage}_check_setup.rpt
+  file mkdir [file dirname $report]
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    error "constraints have gaps (see $report):\n$text"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      error "macro $name lies outside the die"
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$ox % $grid != 0 || $oy % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        error "macro $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}

@@ -72,6 +72,9 @@ repair_design
 detailed_placement
 global_connect
 check_placement
+check_macros
+check_supplies
+check_constraints place
 report_regions "detailed placement"
 set util [report_utilization "placement"]
 
