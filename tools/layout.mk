@@ -38,8 +38,14 @@ build/$(1)/layout/$(3).odb: build/$(1)/layout/$(2).sha256
 	@start=$$$$(date +%s); \
 	$(call layout_env,$(1)) $(LAYPNR) -exit flow/$(2).tcl > build/$(1)/layout/$(2).log 2>&1 \
 	  || { tail -30 build/$(1)/layout/$(2).log; exit 1; }; \
+	if grep -E '$(layout_sdc_misses)' build/$(1)/layout/$(2).log; then \
+	  echo "$(2) of $(1): a constraint matches nothing"; rm -f $$@; exit 1; fi; \
 	echo "$(2) runtime_s $$$$(( $$$$(date +%s) - start ))" | tee -a build/$(1)/layout/runtime.txt
 endef
+
+# The timer's warnings for an SDC object that matches nothing, or an exception
+# left with an empty list: a stage that prints one fails.
+layout_sdc_misses := \[WARNING STA-(036[0-9]|0473)\]
 
 $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval $(call layout_stamp,$(rev),floorplan,$(call floorplan_inputs,$(rev))))\
@@ -99,3 +105,23 @@ check-floorplan-selftest: build/$(SELFTEST_REV)/layout/3_place.odb
 	  echo "check_floorplan did not fail the turned macro"; exit 1; fi; \
 	echo "check_floorplan failed the turned macro, as it must"
 .PHONY: check-floorplan-selftest
+
+# The stage checks (constraints, macros, supplies, and the log scan for SDC
+# objects that match nothing) must each fail on a design broken on purpose.
+.PHONY: check-flow-selftest
+check-flow-selftest: build/final/layout/3_place.odb
+	@rm -rf build/final/layout/flow_selftest && mkdir -p build/final/layout/flow_selftest
+	cp build/final/layout/3_place.odb build/final/layout/flow_selftest/
+	printf '%s\n' 'source flow/common.tcl' 'read_physical_libraries' 'read_stage 3_place' \
+	  > build/final/layout/flow_selftest/read_only.tcl
+	REV=final LAYOUT_DIR=$(abspath build/final/layout/flow_selftest) LAYOUT_SDC=$(LAYOUT_SDC) \
+	  $(LAYPNR) -exit flow/check_selftest.tcl > build/final/layout/flow_selftest/checks.log 2>&1
+	grep '^selftest' build/final/layout/flow_selftest/checks.log
+	{ cat $(LAYOUT_SDC); echo 'set_false_path -from [get_ports no_such_port]'; } \
+	  > build/final/layout/flow_selftest/broken.sdc
+	REV=final LAYOUT_DIR=$(abspath build/final/layout/flow_selftest) \
+	  LAYOUT_SDC=build/final/layout/flow_selftest/broken.sdc \
+	  $(LAYPNR) -exit build/final/layout/flow_selftest/read_only.tcl > build/final/layout/flow_selftest/sdc.log 2>&1 \
+	  || true
+	grep -E '$(layout_sdc_misses)' build/final/layout/flow_selftest/sdc.log \
+	  && echo "selftest sdc: failed as expected"
