@@ -24,7 +24,7 @@ FORCE_SIM_LIST:
 # x-initial unique lets +verilator+rand+reset+2 randomize every register at run time
 build/%/sim/obj/Vtbs_tb: build/%/sim/files.f $(SIM_BENCH) $(wildcard rtl/*.sv rtl/*/*.sv)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	  --top-module tbs_tb -f $< --Mdir $(@D) --build-jobs $(SIM_THREADS) -o Vtbs_tb > build/$*/sim/build.log 2>&1 \
 	  || { grep -A4 '%Error' build/$*/sim/build.log | head -40; exit 1; }
 
