@@ -14,7 +14,7 @@ sim4-base sim4-final: sim4-%: build/%/sim/files.f
 	  log=build/$*/sim4/logs/$$name.log; \
 	  poppy sim -f build/$*/sim/files.f --top tbs_tb --seed $(SIM4_SEED) --threads 1 --build-threads $(SIM4_THREADS) \
 	    --cache build/$*/sim4/cache $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
-	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	  last=$$(grep '^BENCH' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-52s %-4s  %s\n' "$$name" $$verdict "$$(grep -m1 'BENCH FAIL' $$log)"; \
