@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.9091,
-      "target_ns": 0.9091
+      "period_ns": 0.90909,
+      "target_ns": 0.90909
     },
     {
       "port": "clk_fabric",
@@ -54,7 +54,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=modes +seed=3",
+      "+test=masked +seed=4",
+      "+test=runahead +seed=5",
+      "+test=handover +lead=8 +seed=6",
+      "+test=handover +lead=32 +seed=7",
+      "+test=returns +seed=8",
+      "+test=tokens +seed=9",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=ahb +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
