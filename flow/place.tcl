@@ -87,6 +87,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 report_design_area
 write_stage 3_place
+write_verilog $layout_dir/3_place.v
 
 # Congestion estimate
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
