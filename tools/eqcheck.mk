@@ -4,14 +4,14 @@
 .PHONY: eqcheck-base eqcheck-final eqcheck-layout-base eqcheck-layout-final
 
 eqcheck_lib_dir := /opt/orfs/flow/platforms/asap7/lib/NLDM
-eqcheck_libs := $(eqcheck_lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+eqcheck_libs := $(foreach vt,RVT LVT SLVT,$(eqcheck_lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach vt,RVT LVT SLVT,$(eqcheck_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(eqcheck_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
   $(eqcheck_lib_dir)/fakeram_256x128.lib
 eqcheck_comma := ,
 eqcheck_space := $(eqcheck_comma:,=) $(eqcheck_comma:,=)
 eqcheck_lib_list := $(subst $(eqcheck_space),$(eqcheck_comma) ,$(strip $(foreach lib,$(eqcheck_libs),'$(lib)')))
-LAYOUT_NETLIST ?= build/$(1)/layout/final.v
+LAYOUT_NETLIST ?= build/$(1)/layout/3_place.v
 
 eqcheck-base eqcheck-final: eqcheck-%: build/%/eqcheck/synth/verdict.txt
 eqcheck-layout-base eqcheck-layout-final: eqcheck-layout-%: build/%/eqcheck/layout/verdict.txt
