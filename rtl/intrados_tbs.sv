@@ -103,10 +103,10 @@ module intrados_tbs
   logic                                 head_masked;
   logic [BANKS-1:0][WORD_BITS-1:0]      head_data;
   logic [BANKS-1:0][WORD_MASK_BITS-1:0] head_mask;
-  logic                                 next_head_valid;
-  logic                                 next_head_half;
-  logic                                 next_head_tag;
-  logic                                 next_head_masked;
+  logic                                 second_valid;
+  logic                                 second_half;
+  logic                                 second_tag;
+  logic                                 second_masked;
   logic [$clog2(FILL_QUEUE_DEPTH+1)-1:0] occupancy;
 
   logic [1:0]                           accept_tag;
@@ -218,10 +218,10 @@ module intrados_tbs
     .head_masked      (head_masked),
     .head_data        (head_data),
     .head_mask        (head_mask),
-    .next_head_valid  (next_head_valid),
-    .next_head_half   (next_head_half),
-    .next_head_tag    (next_head_tag),
-    .next_head_masked (next_head_masked),
+    .second_valid     (second_valid),
+    .second_half      (second_half),
+    .second_tag       (second_tag),
+    .second_masked    (second_masked),
     .occupancy        (occupancy)
   );
 
@@ -281,14 +281,15 @@ module intrados_tbs
     .in_valid         (in_valid),
     .in_half          (in_half),
     .in_tag           (in_tag),
+    .head_valid       (head_valid),
+    .head_half        (head_half),
+    .head_tag         (head_tag),
+    .head_masked      (head_masked),
+    .second_valid     (second_valid),
+    .second_half      (second_half),
+    .second_tag       (second_tag),
+    .second_masked    (second_masked),
     .issue            (issue),
-    .issue_half       (head_half),
-    .issue_tag        (head_tag),
-    .issue_masked     (head_masked),
-    .next_head_valid  (next_head_valid),
-    .next_head_half   (next_head_half),
-    .next_head_tag    (next_head_tag),
-    .next_head_masked (next_head_masked),
     .accept_tag       (accept_tag),
     .hold_next        (hold_next),
     .cur_drained      (cur_drained),

@@ -4,6 +4,8 @@
 // clock gate opened by the write to that entry. The head is read through an
 // AND-OR of one-hot selects, and every bank slice keeps its own copy of the
 // head pointer so that the slice and its multiplexer can sit beside the bank.
+// Registered copies of the control fields of the head and of the entry after
+// it keep the issue decision and the read-ready bits off the head multiplexer.
 module tbs_fill_queue
   import tbs_pkg::*;
   import tbs_rev_pkg::*;
@@ -28,14 +30,21 @@ module tbs_fill_queue
   output logic                                 head_masked,
   output logic [BANKS-1:0][WORD_BITS-1:0]      head_data,
   output logic [BANKS-1:0][WORD_MASK_BITS-1:0] head_mask,
-  output logic                                 next_head_valid,
-  output logic                                 next_head_half,
-  output logic                                 next_head_tag,
-  output logic                                 next_head_masked,
+  output logic                                 second_valid,
+  output logic                                 second_half,
+  output logic                                 second_tag,
+  output logic                                 second_masked,
   output logic [$clog2(DEPTH+1)-1:0]           occupancy
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic valid;
+    logic half;
+    logic tag;
+    logic masked;
+  } control_t;
 
   logic [DEPTH-1:0] write_ptr_q;
   logic [DEPTH-1:0] entry_write;
@@ -43,16 +52,22 @@ module tbs_fill_queue
   logic [DEPTH-1:0] entry_valid_q;
 
   (* keep *) logic [DEPTH-1:0] head_ptr_q;
-  logic [DEPTH-1:0] second_ptr;
+  logic [DEPTH-1:0] third_ptr;
 
   logic [DEPTH-1:0]                entry_clk;
   logic [DEPTH-1:0][ADDR_BITS-1:0] entry_row;
   logic [DEPTH-1:0]                entry_half;
   logic [DEPTH-1:0]                entry_tag;
+  logic [DEPTH-1:0]                entry_masked;
 
-  logic second_valid;
-  logic second_half;
-  logic second_tag;
+  control_t head_q;
+  control_t second_q;
+  control_t third;
+  control_t incoming;
+  control_t head_stay;
+  control_t head_pop;
+  control_t second_stay;
+  control_t second_pop;
 
   // Write side
   assign entry_write = write_ptr_q & {DEPTH{wr_valid}};
@@ -75,7 +90,7 @@ module tbs_fill_queue
     end
   end
 
-  assign second_ptr = {head_ptr_q[DEPTH-2:0], head_ptr_q[DEPTH-1]};
+  assign third_ptr = {head_ptr_q[DEPTH-3:0], head_ptr_q[DEPTH-1:DEPTH-2]};
 
   // Valid bits and occupancy
   always_ff @(posedge clk) begin
@@ -112,30 +127,7 @@ module tbs_fill_queue
     assign entry_tag[e] = tag_q;
   end
 
-  always_comb begin
-    head_row = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      head_row = head_row | (entry_row[e] & {ADDR_BITS{head_ptr_q[e]}});
-    end
-  end
-
-  assign head_valid = |(entry_valid_q & head_ptr_q);
-  assign head_half = |(entry_half & head_ptr_q);
-  assign head_tag = |(entry_tag & head_ptr_q);
-
-  // Head of the next cycle
-  assign second_valid = |(entry_valid_q & second_ptr);
-  assign second_half = |(entry_half & second_ptr);
-  assign second_tag = |(entry_tag & second_ptr);
-
-  assign next_head_valid = (pop ? second_valid : head_valid) | wr_valid;
-  assign next_head_half = pop ? (second_valid ? second_half : wr_half) : (head_valid ? head_half : wr_half);
-  assign next_head_tag = pop ? (second_valid ? second_tag : wr_tag) : (head_valid ? head_tag : wr_tag);
-
   if (MASKED_FILLS) begin : g_masked
-    logic [DEPTH-1:0] entry_masked;
-    logic             second_masked;
-
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic masked_q;
 
@@ -145,14 +137,53 @@ module tbs_fill_queue
 
       assign entry_masked[e] = masked_q;
     end
-
-    assign head_masked = |(entry_masked & head_ptr_q);
-    assign second_masked = |(entry_masked & second_ptr);
-    assign next_head_masked = pop ? (second_valid ? second_masked : wr_masked) : (head_valid ? head_masked : wr_masked);
   end else begin : g_unmasked
-    assign head_masked = 1'b0;
-    assign next_head_masked = 1'b0;
+    assign entry_masked = '0;
   end
+
+  always_comb begin
+    head_row = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_row = head_row | (entry_row[e] & {ADDR_BITS{head_ptr_q[e]}});
+    end
+  end
+
+  // Control fields of the head and the entry after it
+  assign incoming.valid = wr_valid;
+  assign incoming.half = wr_half;
+  assign incoming.tag = wr_tag;
+  assign incoming.masked = MASKED_FILLS && wr_masked;
+
+  assign third.valid = |(entry_valid_q & third_ptr);
+  assign third.half = |(entry_half & third_ptr);
+  assign third.tag = |(entry_tag & third_ptr);
+  assign third.masked = |(entry_masked & third_ptr);
+
+  // A new beat joins behind the last valid one of the two
+  assign head_stay = head_q.valid ? head_q : incoming;
+  assign second_stay = !head_q.valid ? '0 : (second_q.valid ? second_q : incoming);
+  assign head_pop = second_q.valid ? second_q : incoming;
+  assign second_pop = third.valid ? third : (second_q.valid ? incoming : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      second_q <= '0;
+    end else begin
+      head_q <= pop ? head_pop : head_stay;
+      second_q <= pop ? second_pop : second_stay;
+    end
+  end
+
+  assign head_valid = head_q.valid;
+  assign head_half = head_q.half;
+  assign head_tag = head_q.tag;
+  assign head_masked = head_q.masked;
+
+  assign second_valid = second_q.valid;
+  assign second_half = second_q.half;
+  assign second_tag = second_q.tag;
+  assign second_masked = second_q.masked;
 
   // Bank slices
   for (genvar b = 0; b < BANKS; b++) begin : g_slice

@@ -16,17 +16,18 @@ module tbs_scoreboard
   input  logic       in_half,
   input  logic       in_tag,
 
-  // Issue from the queue head
-  input  logic       issue,
-  input  logic       issue_half,
-  input  logic       issue_tag,
-  input  logic       issue_masked,
+  // Queue head and the entry after it, both registered
+  input  logic       head_valid,
+  input  logic       head_half,
+  input  logic       head_tag,
+  input  logic       head_masked,
+  input  logic       second_valid,
+  input  logic       second_half,
+  input  logic       second_tag,
+  input  logic       second_masked,
 
-  // Queue head of the next cycle
-  input  logic       next_head_valid,
-  input  logic       next_head_half,
-  input  logic       next_head_tag,
-  input  logic       next_head_masked,
+  // Issue of the head
+  input  logic       issue,
 
   // Token state
   input  logic [1:0] accept_tag,
@@ -47,7 +48,7 @@ module tbs_scoreboard
       logic count_down;
 
       assign count_up = in_valid && (in_half == 1'(h)) && (in_tag == 1'(t));
-      assign count_down = issue && (issue_half == 1'(h)) && (issue_tag == 1'(t));
+      assign count_down = issue && (head_half == 1'(h)) && (head_tag == 1'(t));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -71,6 +72,7 @@ module tbs_scoreboard
     logic                  issue_here;
     logic                  next_zero;
     logic                  next_one;
+    logic [1:0]            head_match;
     logic                  head_last;
 
     assign cur = cnt[h][accept_tag[h]];
@@ -78,15 +80,21 @@ module tbs_scoreboard
     assign cur_one = cur == COUNT_BITS'(1);
     assign cur_two = cur == COUNT_BITS'(2);
 
-    assign issue_here = issue && (issue_half == 1'(h));
+    assign issue_here = issue && (head_half == 1'(h));
     assign next_zero = cur_zero || (cur_one && issue_here);
     assign next_one = issue_here ? cur_two : cur_one;
 
     assign cur_drained[h] = next_zero;
 
     // Early clear
-    assign head_last = next_head_valid && (next_head_half == 1'(h)) && (next_head_tag == accept_tag[h])
-                       && !next_head_masked && !(issue && issue_masked);
+    // The counters hold exactly the beats in the queue, so whenever the next
+    // head would be the beat now entering, the count after this cycle is zero
+    // and the match is not used. Only the two registered entries are matched,
+    // and the issue picks between them last.
+    assign head_match[0] = head_valid && (head_half == 1'(h)) && (head_tag == accept_tag[h]) && !head_masked;
+    assign head_match[1] = second_valid && (second_half == 1'(h)) && (second_tag == accept_tag[h]) && !second_masked;
+
+    assign head_last = issue ? (head_match[1] && !head_masked) : head_match[0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -101,10 +109,10 @@ module tbs_scoreboard
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int h = 0; h < 2; h++) begin
-        assert (!(issue && issue_half == 1'(h) && issue_tag != accept_tag[h]))
+        assert (!(issue && head_half == 1'(h) && head_tag != accept_tag[h]))
           else $error("scoreboard: issue of a beat whose tag is not accepted");
         for (int t = 0; t < 2; t++) begin
-          assert (!(issue && issue_half == 1'(h) && issue_tag == 1'(t) && cnt[h][t] == '0))
+          assert (!(issue && head_half == 1'(h) && head_tag == 1'(t) && cnt[h][t] == '0))
             else $error("scoreboard: issue of an uncounted beat");
         end
       end
