@@ -2,6 +2,8 @@
 // in the next cycle, rotate its words into bank order on the way to the fill
 // queue: word j of row r goes to bank (j + r) mod 8. The byte mask is rotated
 // the same way, and a beat with any mask bit clear is flagged as masked.
+// Every bank's part of the crossbar has its own copy of the rotation amount,
+// so that each copy can sit beside its bank slice of the queue.
 module tbs_fill_in
   import tbs_pkg::*;
   import tbs_rev_pkg::*;
@@ -27,7 +29,10 @@ module tbs_fill_in
   logic [BANKS-1:0][WORD_BITS-1:0] data_q;
   logic [ADDR_BITS-1:0]            row_q;
   logic [TILE_BITS:0]              desc_q;
-  logic [BANK_BITS-1:0]            rotation;
+
+  // Synthesis must keep these equal copies, or it merges them and a single
+  // select tree drives every bank's multiplexers.
+  (* keep *) logic [BANKS-1:0][BANK_BITS-1:0] rotation_q;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -49,6 +54,7 @@ module tbs_fill_in
     data_q <= fill_data;
     row_q <= fill_row;
     desc_q <= fill_desc;
+    rotation_q <= {BANKS{fill_row[BANK_BITS-1:0]}};
   end
 
   assign in_row = row_q;
@@ -56,12 +62,10 @@ module tbs_fill_in
   assign in_tile = desc_q[TILE_BITS-1:0];
 
   // Write crossbar
-  assign rotation = row_q[BANK_BITS-1:0];
-
   for (genvar b = 0; b < BANKS; b++) begin : g_data
     logic [BANK_BITS-1:0] word;
 
-    assign word = BANK_BITS'(b) - rotation;
+    assign word = BANK_BITS'(b) - rotation_q[b];
     assign in_data[b] = data_q[word];
   end
 
@@ -76,7 +80,7 @@ module tbs_fill_in
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [BANK_BITS-1:0] word;
 
-      assign word = BANK_BITS'(b) - rotation;
+      assign word = BANK_BITS'(b) - rotation_q[b];
       assign in_mask[b] = mask_q[word];
     end
 
