@@ -41,11 +41,17 @@ module tbs_fill_ctrl
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [1:0] rmw_q;
-  logic       masked_prev;
-  logic [1:0] issue_here;
-  logic       room_next;
-  logic       stall_next;
+  logic [1:0]            rmw_q;
+  logic                  masked_prev;
+  logic [1:0]            issue_here;
+  logic                  room_kept;
+  logic                  room_added;
+
+  // Kept as nets, so that synthesis leaves the accept as the last select
+  (* keep *) logic [COUNT_BITS-1:0] beats_kept;
+  (* keep *) logic [COUNT_BITS-1:0] beats_added;
+  (* keep *) logic                  ready_kept;
+  (* keep *) logic                  ready_added;
 
   assign fill_accept = fill_valid && fill_ready_q && rst_n;
 
@@ -78,33 +84,32 @@ module tbs_fill_ctrl
   end
 
   // Beats in the input stage and the queue
+  // Every next value is formed for both outcomes of the port's accept, which
+  // arrives late from the fill_valid input, and the accept selects last.
+  assign beats_kept = issue ? beats_q - 1'b1 : beats_q;
+  assign beats_added = issue ? beats_q : beats_q + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_q <= '0;
-    end else if (fill_accept != issue) begin
-      beats_q <= fill_accept ? beats_q + 1'b1 : beats_q - 1'b1;
+    end else begin
+      beats_q <= fill_accept ? beats_added : beats_kept;
     end
   end
 
-  // Room after this cycle, with the late issue as the last select
-  always_comb begin
-    if (issue) begin
-      room_next = !fill_accept || (beats_q < COUNT_BITS'(DEPTH));
-    end else if (fill_accept) begin
-      room_next = beats_q < COUNT_BITS'(DEPTH - 1);
-    end else begin
-      room_next = beats_q < COUNT_BITS'(DEPTH);
-    end
-  end
+  // Room after this cycle
+  assign room_kept = issue || (beats_q < COUNT_BITS'(DEPTH));
+  assign room_added = issue ? (beats_q < COUNT_BITS'(DEPTH)) : (beats_q < COUNT_BITS'(DEPTH - 1));
 
   // Half that the next accepted beat enters
-  assign stall_next = (fill_accept && fill_last) ? pending_next[!fill_ptr_next] : pending_next[fill_ptr_next];
+  assign ready_kept = room_kept && !pending_next[fill_ptr_next];
+  assign ready_added = room_added && !(fill_last ? pending_next[!fill_ptr_next] : pending_next[fill_ptr_next]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready_q <= 1'b0;
     end else begin
-      fill_ready_q <= room_next && !stall_next;
+      fill_ready_q <= fill_accept ? ready_added : ready_kept;
     end
   end
 
