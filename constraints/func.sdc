@@ -1,7 +1,7 @@
 # Functional mode, in ps and fF
 
 # clk_core
-set core_period 909.1
+set core_period 909.09
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]

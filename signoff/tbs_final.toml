@@ -6,6 +6,16 @@ synth = "build/final/synth/synth.v"
 def = "build/final/layout/final.def"
 gds = "build/final/layout/final.gds"
 
+# Scan ports in functional mode
+# The specification gives them no budget outside scan shift. With scan_en low
+# they carry the chain ends, which nothing uses; they get the fill port's budget
+# so that they stay timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
