@@ -91,6 +91,8 @@ set scan(in_port) scan_in
 set scan(out_port) scan_out
 
 # Placement
+set place(ready_box_w) 12.0
+set place(ready_box_h) 6.48
 set place(density) 0.60
 set place(middle_density) 35
 set place(pad_left) 1

@@ -50,6 +50,33 @@ proc report_regions {label} {
           [expr {100.0 * [tcl::mathop::+ {*}$channels] / [llength $channels]}]]
 }
 
+# Read-ready registers
+# rd_req_half reaches rd_req_ready through one select of the two ready bits,
+# with 242 ps between the port budgets. The ready registers are held in a small
+# region beside the two pins, so that the select sits there too; their own
+# inputs come from the scoreboard with a whole cycle to spare.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ready_pin [[lindex [[$block findBTerm rd_req_ready] getBPins] 0] getBBox]
+set ready_x [expr {([$ready_pin xMin] + [$ready_pin xMax]) / 2}]
+set core [$block getCoreArea]
+set ready_region [odb::dbRegion_create $block read_ready]
+odb::dbBox_create $ready_region \
+  [expr {$ready_x - int($place(ready_box_w) * $dbu / 2)}] [$core yMin] \
+  [expr {$ready_x + int($place(ready_box_w) * $dbu / 2)}] [expr {[$core yMin] + int($place(ready_box_h) * $dbu)}]
+set ready_group [odb::dbGroup_create $ready_region read_ready]
+set ready_count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_scoreboard.ready_q*} [$inst getName]]} {
+    $ready_group addInst $inst
+    incr ready_count
+  }
+}
+if {$ready_count == 0} {
+  error "no read-ready registers found"
+}
+puts "read-ready region: $ready_count registers"
+
 # Global placement
 # The middle region carries the crossbars and the port wires, so a partial
 # blockage holds its cell density down. It covers taps, which legalization
