@@ -4,3 +4,6 @@ synth-d18,81e5ab9+,final,synthesis,-38.9,,,,,10578.4,depth 18 chosen
 synth-d18,81e5ab9+,base,synthesis,-20.1,,,,,9360.1,depth 18
 place-1,81e5ab9+,final,placement,-296,-35449,,0,,,reset max_delay through the test bypass (constraints)
 place-2,18b1428,final,placement,-67.3,-1229.3,,0,,,reset bound two cycles; ready_q cone and fill rotation remain
+place-3,35b5d2f,final,placement,-18.6,-18.6,,0,,13465.8,registered head fields; replicated rotation; fill_ready split by accept
+place-4,66da61d+region,final,placement,37.2,0,,0,,13465.8,read-ready registers beside the rd_req pins; utilization 47.07% at start
+place-4,66da61d+region,base,placement,47.1,0,,0,,11916.0,same outline; utilization 41.78% at start
