@@ -565,6 +565,24 @@ Conditions for full rate, hold. The read latency is 5 cycles (4.55 ns) against a
 What the protocol models found
 ------------------------------
 
-The ownership protocol and the fill and read pipelines are modelled in Murphi ahead of their RTL.
-The models are in murphi/ (``messages.m`` and ``pipeline.m``), and the README in that folder summarizes what
-they found.
+We modelled the ownership protocol in Murphi before writing the token, scoreboard and fill-control RTL. The
+message model (``murphi/messages.m``) has one rule per event: a beat, a queue write, an offer, a take, a
+return of either half at any time, and a read. The pipeline model (``murphi/pipeline.m``) advances one
+clk_core cycle per rule with the input stage, the queue, the four counters, the tags, both pointers, the
+pending and pending-return flags, the ready registers with the early clear and the SRAM slot of every access.
+At two rows, a queue of two or three entries and phases of one and two rows, neither model finds an error
+with the protocol as specified here (319,004 and 554,555 states, 7 s and 88 s). They check ownership, that a
+read sees exactly its phase, offer order, single use of every SRAM slot, that no read slot is lost at a
+hand-over, and that everything drains while the sequencer takes and returns halves.
+
+Turning off any one rule gives a counterexample, and each is a case that the testbench drives at the ports:
+the early clear (one read slot lost per hand-over), the slot rule after a read in the cycle of a return and
+the no-issue cycle after a masked beat (two accesses in one SRAM slot), the pending return (a queue stuck for
+good), strict offer order (a phase offered out of fill order), and the stall on an unoffered phase (a lost
+phase, review finding R1). The models settled one point of the ownership rule. A half may be offered again
+while the last write of its returned phase is still in the bank pipeline, because the in-order queue keeps
+that write ahead of every write of the new phase, so only writes of a later phase count as ownership errors.
+
+The models leave out resets, the AHB side, the clock crossings, tile ids, bank addressing and the byte merge.
+Generations are kept relative to the last offered phase of each half to stay under five minutes. The README
+in that folder lists each counterexample cycle by cycle.
