@@ -7,3 +7,5 @@ The pictures in this folder are generated and committed with their generator.
 bounding boxes at the same point. Both are made by ``make images-<rev>`` (rules in
 ``tools/layout.mk``, drawing script ``flow/images.tcl``) from the database of
 ``make place-<rev>``.
+
+``layout_route_<rev>.png`` and ``congestion_route_<rev>.png`` show the routed design and its global-route congestion, made by ``make images-route-<rev>`` (rules in ``mk/layout_views.mk``, drawing script ``flow/images_route.tcl``) from the database of ``make final-<rev>``.

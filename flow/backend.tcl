@@ -1,0 +1,244 @@
+# Set-up shared by the stages after placement
+source [file join [file dirname [info script]] common.tcl]
+
+# Timing corners from the clock tree on: name and library tag
+set timing_corners {slow SS fast FF}
+
+# Cells that repair may not add: sequential cells, clock gates and the
+# platform's weakest sizes. The HB delay cells stay free for hold repair.
+set dont_use_cells {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp33_ASAP7*}
+
+# Clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(max_skew) 60
+set cts(wire_layer) M5
+set cts(signal_layers) {M3 M4}
+set cts(hold_margin) 5
+set cts(local_skew_goal) 15
+set cts(hold_buffer_percent) 40
+
+# Routing
+set route(threads) 8
+set route(hold_margin) 10
+set route(setup_floor) -100
+# Fill and decap cells of every threshold flavour, since the filler must match
+# the implant of its neighbours
+set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Slow and fast corners, for the stages from the clock tree on
+# The SRAM has one typical view, which both corners read. The platform gives
+# one set of wire values, so both corners share it as well.
+proc read_corner_libraries {} {
+  global platform_dir timing_corners vt_names macro_master
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name tag} $timing_corners {
+    foreach vt $vt_names {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty -corner $name $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+      }
+    }
+    read_liberty -corner $name $platform_dir/lib/NLDM/$macro_master.lib
+  }
+}
+
+# A stage's database, timed at both corners
+proc read_routed_stage {name} {
+  global layout_dir sdc_file signal_layers clock_layers
+  read_corner_libraries
+  read_db $layout_dir/$name.odb
+  read_sdc $sdc_file
+  set_parasitics
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Extracted wires for both corners; the platform has one set of rules
+proc read_extracted {spef} {
+  global timing_corners
+  foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Clock reports
+proc report_text {args} {
+  with_output_to_variable text $args
+  return $text
+}
+
+# Arrival of the rising clock edge at a pin: the late value at the slow corner
+# and the early value at the fast one.
+proc clock_arrival {pin} {
+  set result {}
+  foreach {corner kind} {fast early slow late} {
+    set text [report_text report_arrival -scene $corner $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      return {}
+    }
+    lappend result [set $kind]
+  }
+  return $result
+}
+
+# Registers that drive each bank's macro inputs, as {bank {macro clock pins} {register clock pins}}
+proc bank_input_registers {} {
+  global floorplan macro_master
+  set found [dict create]
+  set registers [dict create]
+  foreach macro [get_cells -filter "ref_name == $macro_master"] {
+    regexp $floorplan(bank_regexp) [get_full_name $macro] -> bank
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    dict lappend found $bank [get_pins -of_objects $macro -filter "is_clock == 1"]
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+      if {[get_property $cell is_macro] || ![get_property $cell is_sequential]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        dict set registers $bank $pin 1
+      }
+    }
+  }
+  set result {}
+  foreach bank [lsort -integer [dict keys $found]] {
+    lappend result [list $bank [dict get $found $bank] [dict keys [dict get $registers $bank]]]
+  }
+  return $result
+}
+
+# Spread of clock arrival between each bank's macros and the registers that feed them
+proc report_bank_skew {banks report} {
+  set stream [open $report w]
+  puts $stream [format "%-5s %9s %9s %9s %9s %9s %9s" bank registers \
+                  macro_late reg_late_min reg_late_max skew_late skew_early]
+  set worst 0.0
+  foreach entry $banks {
+    lassign $entry bank macro_pins register_pins
+    set early {}
+    set late {}
+    set macro_late {}
+    set macro_early {}
+    foreach pin $macro_pins {
+      lassign [clock_arrival $pin] e l
+      lappend macro_early $e
+      lappend macro_late $l
+    }
+    foreach pin $register_pins {
+      lassign [clock_arrival $pin] e l
+      if {$e ne ""} {
+        lappend early $e
+        lappend late $l
+      }
+    }
+    set all_late [concat $late $macro_late]
+    set all_early [concat $early $macro_early]
+    set skew_late [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_late]}]
+    set skew_early [expr {[tcl::mathfunc::max {*}$all_early] - [tcl::mathfunc::min {*}$all_early]}]
+    set worst [expr {max($worst, $skew_late, $skew_early)}]
+    puts $stream [format "%-5s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $bank [llength $register_pins] \
+                    [tcl::mathfunc::max {*}$macro_late] [tcl::mathfunc::min {*}$late] \
+                    [tcl::mathfunc::max {*}$late] $skew_late $skew_early]
+  }
+  close $stream
+  global cts
+  puts [format "bank local skew: worst %.1f ps over macros and their input registers, goal %.1f ps (%s)" \
+          $worst $cts(local_skew_goal) $report]
+}
+
+# Skew and latency of each clock, and the spread of arrival over every clock pin
+proc report_clock_tree {label name} {
+  global layout_dir
+  file mkdir $layout_dir/reports
+  set report $layout_dir/reports/${name}_clocks.rpt
+  set stream [open $report w]
+  puts $stream [report_text report_clock_skew -setup]
+  puts $stream [report_text report_clock_skew -hold]
+  puts $stream [report_text report_clock_latency]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+      lassign [clock_arrival $pin] e l
+      if {$e ne ""} {
+        lappend early $e
+        lappend late $l
+      }
+    }
+    set line [format "%s %s: %d clock pins, arrival slow %.1f to %.1f (spread %.1f ps), fast %.1f to %.1f (spread %.1f ps)" \
+                $label $clock_name [llength $late] \
+                [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+                [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+                [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+                [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+    puts $line
+    puts $stream $line
+  }
+  close $stream
+}
+
+# Worst slack over both corners, max for setup or min for hold
+proc worst_slack {delay} {
+  set text [report_text report_worst_slack -$delay]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+
+# Pins over their slew, capacitance or fanout limit
+proc limit_violations {} {
+  set text [report_text report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# Setup and hold by corner, the worst paths and the design rule checks
+proc report_stage_timing {name} {
+  global layout_dir timing_corners
+  set report_dir $layout_dir/reports
+  foreach corner [dict keys $timing_corners] {
+    foreach delay {max min} {
+      set text [report_text report_checks -corner $corner -path_delay $delay \
+                  -group_path_count 1 -format end]
+      set slack [worst_slack_in $text]
+      puts [format "%s %s %s: worst slack %s ps" $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  puts "$name setup: [string trim [report_text report_worst_slack -max]],\
+    [string trim [report_text report_tns -max]]"
+  puts "$name hold: [string trim [report_text report_worst_slack -min]],\
+    [string trim [report_text report_tns -min]]"
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+    > $report_dir/${name}_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+    > $report_dir/${name}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${name}_drv.rpt
+}
+
+proc worst_slack_in {text} {
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9]+\.[0-9]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack] ||
+        [regexp {^\S+\s+\S+\s+\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Violations in a report of the router's checker
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "router report $report holds text but no violation that could be read"
+  }
+  return $count
+}

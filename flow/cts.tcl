@@ -1,0 +1,62 @@
+# Clock tree: tree synthesis, timing repair at both corners, legalization
+source [file join [file dirname [info script]] backend.tcl]
+read_routed_stage 3_place
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+set start [clock seconds]
+
+set_dont_use $dont_use_cells
+
+# Wire values
+# The platform prices clock wires at a mean of all layers; the tree's trunks
+# run on M5, which has under half that resistance. Signal wires are priced as
+# the M3 and M4 pair that carries most short nets.
+set_wire_rc -clock -layer $cts(wire_layer)
+set_wire_rc -signal -layers $cts(signal_layers)
+estimate_parasitics -placement
+
+# Registers that drive each bank's macro inputs
+set bank_registers [bank_input_registers]
+
+# Tree
+# The SRAM clock pins stay behind their half's clock gate, which is their only
+# clock path. The builder balances that gate's branch against the registers,
+# and the bank report below shows how close each bank's macros and input
+# registers land.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew)
+report_cts -out_file $report_dir/cts_tree.rpt
+
+# Port delays follow the built tree, so the constraints are read again now
+# that their helper sees the registers' clock arrivals.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree "tree" cts_before_repair
+
+# Repair
+# Setup is repaired at the slow corner, then hold at both, with a margin that
+# the routed wires will eat into. Scan chains link flops behind different clock
+# gates, whose clocks part near the root, so most chain links miss hold by the
+# derate on the parted branches; that takes more hold cells than the default
+# cap of a fifth of the instances.
+repair_design
+repair_timing -setup
+set cells_before [llength [get_cells *]]
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+set hold_cells [expr {[llength [get_cells *]] - $cells_before}]
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+check_supplies
+report_clock_tree "repaired tree" cts
+report_bank_skew $bank_registers $report_dir/cts_bank_skew.rpt
+report_stage_timing cts
+puts "hold repair: $hold_cells cells added"
+set util [report_utilization "clock tree"]
+report_design_area
+
+write_stage 4_cts
+puts "clock tree stage: [expr {[clock seconds] - $start}] s"

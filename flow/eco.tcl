@@ -1,0 +1,94 @@
+# Timing ECO on the routed design: repair on extracted wires, reroute what changed
+source [file join [file dirname [info script]] backend.tcl]
+read_routed_stage 5_route
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+set start [clock seconds]
+
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_extracted $layout_dir/5_route.spef
+report_stage_timing eco_before
+
+# Pins, masters and places of every net, to find the nets that the repair touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repair
+# Only ends that miss and pins over their limits are mended, with cells added
+# or resized; no buffer is taken out and no logic rebuilt, so every changed net
+# is one whose pins changed.
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+set limit_misses [limit_violations]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their limits before repair" \
+        $setup_slack $hold_slack $limit_misses]
+set touched {}
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+  set before [net_signatures]
+  remove_fillers
+  set cells_before [llength [get_cells *]]
+  global_route -start_incremental
+  if {$limit_misses > 0} {
+    repair_design
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 0 -skip_pin_swap
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  }
+  detailed_placement
+  set after [net_signatures]
+  dict for {name connections} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $connections} {
+      lappend touched $name
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [expr {[llength [get_cells *]] - $cells_before}] cells added, [llength $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  filler_placement $route(fill_cells)
+  global_connect
+  check_placement
+  set_thread_count $route(threads)
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  puts "eco detailed route: [drc_count $report_dir/eco_drc.rpt] violations"
+} else {
+  puts "eco: setup, hold and limits are met on extracted wires; nothing to repair"
+}
+
+global_connect
+check_supplies
+write_stage 6_eco
+
+# Timing on extracted wires, after the database is written
+if {[llength $touched] > 0} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/6_eco.spef
+  read_extracted $layout_dir/6_eco.spef
+}
+report_stage_timing eco
+puts "eco stage: [expr {[clock seconds] - $start}] s"
