@@ -1,5 +1,6 @@
 # Layout by revision with laypnr: make floorplan-REV, pdn-REV, place-REV, images-REV,
-# check-floorplan-REV, check-floorplan-selftest (REV is base or final)
+# cts-REV, route-REV, eco-REV, final-REV, check-floorplan-REV, check-floorplan-selftest
+# (REV is base or final)
 
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -20,6 +21,10 @@ floorplan_inputs = $(layout_common) flow/floorplan.tcl flow/scan_swap.tcl build/
 pdn_inputs = $(layout_common) flow/pdn.tcl build/$(1)/layout/1_floorplan.odb
 place_inputs = $(layout_common) flow/place.tcl flow/scan_stitch.tcl build/$(1)/layout/2_pdn.odb \
   build/$(1)/layout/regions.tcl
+cts_inputs = $(layout_common) flow/backend.tcl flow/cts.tcl build/$(1)/layout/3_place.odb
+route_inputs = $(layout_common) flow/backend.tcl flow/route.tcl build/$(1)/layout/4_cts.odb
+eco_inputs = $(layout_common) flow/backend.tcl flow/eco.tcl build/$(1)/layout/5_route.odb
+final_inputs = $(layout_common) flow/backend.tcl flow/final.tcl build/$(1)/layout/6_eco.odb
 
 # Input stamps
 # A stamp is rewritten only when the hash of a stage's inputs changes, so a
@@ -55,6 +60,16 @@ $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval $(call layout_stage,$(rev),pdn,2_pdn))\
   $(eval $(call layout_stage,$(rev),place,3_place)))
 
+$(foreach rev,$(LAYOUT_REVISIONS),\
+  $(eval $(call layout_stamp,$(rev),cts,$(call cts_inputs,$(rev))))\
+  $(eval $(call layout_stamp,$(rev),route,$(call route_inputs,$(rev))))\
+  $(eval $(call layout_stamp,$(rev),eco,$(call eco_inputs,$(rev))))\
+  $(eval $(call layout_stamp,$(rev),final,$(call final_inputs,$(rev))))\
+  $(eval $(call layout_stage,$(rev),cts,4_cts))\
+  $(eval $(call layout_stage,$(rev),route,5_route))\
+  $(eval $(call layout_stage,$(rev),eco,6_eco))\
+  $(eval $(call layout_stage,$(rev),final,final)))
+
 build/final/layout/outline.tcl: build/final/layout/1_floorplan.odb
 	@test -f $@
 
@@ -65,7 +80,11 @@ $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval floorplan-$(rev): build/$(rev)/layout/1_floorplan.odb)\
   $(eval pdn-$(rev): build/$(rev)/layout/2_pdn.odb)\
   $(eval place-$(rev): build/$(rev)/layout/3_place.odb)\
-  $(eval images-$(rev): doc/images/layout_place_$(rev).png))
+  $(eval images-$(rev): doc/images/layout_place_$(rev).png)\
+  $(eval cts-$(rev): build/$(rev)/layout/4_cts.odb)\
+  $(eval route-$(rev): build/$(rev)/layout/5_route.odb)\
+  $(eval eco-$(rev): build/$(rev)/layout/6_eco.odb)\
+  $(eval final-$(rev): build/$(rev)/layout/final.odb build/$(rev)/layout/final.gds))
 
 # Floorplan and scan targets of a placed revision; the base must also keep the
 # final revision's pins, macros and die.
@@ -75,7 +94,7 @@ check-floorplan-final: build/final/layout/3_place.odb
 check-floorplan-base: build/base/layout/3_place.odb build/final/layout/3_place.odb
 	python3 scripts/check_floorplan.py --rev base --reference build/final/layout/3_place.def \
 	  build/base/layout/3_place.def
-.PHONY: $(foreach stage,floorplan pdn place images check-floorplan,$(addprefix $(stage)-,$(LAYOUT_REVISIONS)))
+.PHONY: $(foreach stage,floorplan pdn place images cts route eco final check-floorplan,$(addprefix $(stage)-,$(LAYOUT_REVISIONS)))
 
 # Pictures of the placed design, drawn by OpenROAD's viewer off screen
 doc/images/layout_place_%.png: build/%/layout/3_place.odb flow/images.tcl
