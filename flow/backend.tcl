@@ -9,6 +9,7 @@ set timing_corners {slow SS fast FF}
 set dont_use_cells {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp33_ASAP7*}
 
 # Clock tree
+set cts(port_buffer) BUFx2_ASAP7_75t_R
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(max_skew) 60

@@ -7,6 +7,12 @@ set start [clock seconds]
 
 set_dont_use $dont_use_cells
 
+# Port buffers
+# Every port gets a buffer of its own beside it, so that its load and drive
+# are the same in every layout; placement leaves ports with few loads bare.
+buffer_ports -buffer_cell $cts(port_buffer)
+detailed_placement
+
 # Wire values
 # The platform prices clock wires at a mean of all layers; the tree's trunks
 # run on M5, which has under half that resistance. Signal wires are priced as
