@@ -1,0 +1,150 @@
+Mutants and coverage of the top-level testbench
+===============================================
+
+The sign-off mutant and coverage checks were run on both revisions with the RTL of commit 66da61d, first
+with the testbench as committed there and then with the testbench and run record of the commit that adds
+this file. The RTL was not changed. The commands were ``signoff run signoff/tbs_<rev>.toml --only mutants
+-j 4`` and ``--only coverage -j 4``, and ``make sim-final sim-base`` passed all twelve runs on both
+revisions after every change (about 1.4 s for the twelve runs of one revision).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 29 29
+
+   * - revision
+     - check
+     - bench of 66da61d
+     - new bench
+   * - final
+     - mutants, all modules (bar 26 of 30)
+     - 28 of 30
+     - 30 of 30
+   * - final
+     - mutants, control logic (bar 14 of 20)
+     - 17 of 20
+     - 19 of 20
+   * - base
+     - mutants, all modules
+     - 26 of 30
+     - 30 of 30
+   * - base
+     - mutants, control logic
+     - 17 of 20
+     - 19 of 20
+   * - final
+     - lines (bar 90%)
+     - 387 of 389 (99.49%)
+     - 387 of 389 (99.49%)
+   * - final
+     - branches (bar 90%)
+     - 172 of 176 (97.73%)
+     - 174 of 176 (98.86%)
+   * - base
+     - lines
+     - 362 of 364 (99.45%)
+     - 362 of 364 (99.45%)
+   * - base
+     - branches
+     - 166 of 170 (97.65%)
+     - 168 of 170 (98.82%)
+
+Both draws hold one mutant each that sign-off set aside by rule, and the mutant draw was the same before and
+after, so the survivors below were compared like for like.
+
+Survivors and what catches them now
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - mutant (revisions)
+     - change at the ports
+     - caught by
+   * - ``tbs_scoreboard``, ``!head_masked`` stuck at 0 or inverted in ``head_match[0]`` of half 0 (both);
+       ``accept_tag[1]`` inverted in ``head_match[0]`` of half 1 (both)
+     - the early clear is lost in a cycle in which nothing issues, so the first read of the half comes one
+       cycle after its unmasked last beat issues
+     - ``test=masked``, hand-over cycles (below)
+   * - ``tbs_scoreboard``, ``head_match[1]`` stuck at 1 in ``head_last`` of half 1 (base)
+     - half 1 opens while its last beat still waits behind beats of half 0, and the first read returns the
+       row as it was before that beat
+     - ``test=masked``, opposite-order returns, read data check
+   * - ``tbs_fill_ctrl``, reset of ``fill_ready_q`` lost (both)
+     - ``fill_ready`` rises at the second ``clk_core`` edge after ``rst_core_n`` rises instead of the third
+     - every run, the release check of the core ports
+   * - ``tbs_read_xbar``, ``!rst_n`` inverted in the response gate enable (both)
+     - the response register is no longer loaded in reset, and out of reset it is loaded in every cycle of
+       the read clock, so ``rd_rsp_data`` changes in a cycle with ``rd_rsp_valid`` low after a reset
+     - ``test=resets`` and ``test=ahb`` (random start), the response hold check
+   * - ``intrados_tbs``, SRAM clock gate of half 1 stuck open (both)
+     - none; the macros of half 1 get an edge in every cycle, but ``ce`` is low in every cycle whose access
+       flag is low, because both are loaded from the same read and issue terms, and a macro does nothing with
+       ``ce`` low
+     - not catchable at the ports; it costs only clock power, and it is the one survivor left in each control
+       draw
+
+Hand-over cycles. The interface requires the first read of a half to be accepted no later than the cycle in
+which its unmasked last beat issues, and one cycle later after a masked last beat. The issue is not visible
+at the ports, so the masked run now starts with directed hand-overs against a full fill queue. With the DMA
+presenting beats and the queue full, the entry that a beat frees in cycle i takes the next beat in cycle i+1.
+When a phase is followed in the queue by held beats of the other half, its last beat therefore issues one
+cycle before the last accept of the held phase. Three cases run for each half:
+
+* a phase that ends in two masked beats and an unmasked last beat, and the same with a masked last beat (the
+  early clear in the write cycle of a masked beat, final revision only),
+* a return in the cycle of a read, with a one-beat next phase that cannot issue in the cycle after and is
+  taken in that cycle,
+* returns in the opposite order to the offers, with a one-beat phase of the second half taken while a phase
+  of the first half still drains, and its row read first.
+
+On both revisions the first read lands in the issue cycle of an unmasked last beat, and one cycle after a
+masked one (``test=masked,seed=4``)::
+
+    hand-over of half 0 after masked beats, last beat unmasked: first read accepted at edge 217, last beat issued at edge 217
+    hand-over of half 0 after masked beats, last beat masked: first read accepted at edge 388, last beat issued at edge 387
+    hand-over of half 0 after a return in the cycle of a read: first read accepted at edge 572, last beat issued at edge 572
+
+Reset release. The bench checked that the core outputs were low up to the second edge after ``rst_core_n``
+rose and that ``fill_ready`` was high at the third, but it did not look at the cycle that starts at the
+second edge. ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid`` and ``tok_full_valid`` must now be low in
+that cycle. A release that falls on a clock edge is skipped by these checks, because the synchronizer may
+see it one edge apart from the bench's count.
+
+Response hold. ``rd_rsp_data`` must now keep its value in every cycle with ``rd_rsp_valid`` low, except in
+reset and up to the third edge after it. The interface does not say this in words. We take it from the rule
+of the idle run that no output moves without a cause, and sign-off counts an output in every cycle.
+
+Each new check was seen to fail on its mutant, both in sign-off and in hand-made copies of the RTL built
+under the bench's own flow.
+
+Coverage
+--------
+
+The AHB interconnect of the bench now has a second slave that inserts one to three wait states. Its
+transfers run between the register polls of most runs and around a COUNTER_CTRL write and an ERROR response
+in ``test=ahb``. This reaches the idle response state with ``ahb_hready`` low. ``test=resets`` raises
+``test_mode`` for two ``clk_fabric`` cycles in the middle of some double resets, which reaches the bypass arm
+of the reset synchronizers, and the core outputs are checked to stay low through it.
+
+Two points stay uncovered on both revisions, and no exclusion was added.
+
+* ``tbs_ahb_regs`` line 140, the ERROR_LAST state with ``ahb_hready`` low. This slave drives
+  ``ahb_hreadyout`` high in that state, and the interface requires the interconnect to pass it on as
+  ``ahb_hready``, so only a bus that breaks that rule can reach the arm.
+* ``tbs_ahb_regs`` lines 154 and 155, the default arm of the response sequence. ``state`` is reset to
+  RESP_OKAY and only ever loaded with the five codes of ``resp_t``. An exclusion by text would also have
+  taken out the covered default arm of the output decode at line 186, so it was left counted.
+
+Open points
+-----------
+
+* ``tok_free_ready`` rises at the second ``clk_core`` edge after ``rst_core_n`` rises, the edge at which the
+  synchronizer releases the core side. The interface says both that the core ports are ready from the third
+  edge and that ``tok_free_ready`` is high whenever the core side is out of reset. The bench holds
+  ``tok_free_ready`` to the second rule only, and the interface should say which one applies.
+* The response hold check rests on the idle rule, not on a sentence of the interface.
+* Gate-level simulation was not run with the new bench.
