@@ -1,0 +1,75 @@
+# Own checks of the targets that sign-off does not measure: make own-checks-REV,
+# check-slvt-REV, check-gated-REV and their self-tests (the simulated checks are in tools/)
+
+# The routed netlist once it exists, else the placed one; NETLIST=FILE overrides.
+check_netlist = $(or $(NETLIST),$(if $(wildcard build/$(1)/layout/final.v),build/$(1)/layout/final.v,build/$(1)/layout/3_place.v))
+check_dir = build/$(1)/checks
+
+# Kit cell models for every threshold voltage
+# The kit gives Verilog for its RVT cells only. The LVT and SLVT cells have the
+# same functions, so copies are made with the module names changed.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+build/%/checks/cells.v:
+	@mkdir -p $(@D)
+	@for tag in R L SL; do \
+	  for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$file || exit 1; \
+	  done; \
+	done > $@.new && mv $@.new $@
+
+# Threshold voltage share and gated flops
+$(addprefix check-slvt-,$(CHECK_REVISIONS)): check-slvt-%:
+	python3 scripts/check_slvt.py $(call check_netlist,$*)
+
+$(addprefix check-gated-,$(CHECK_REVISIONS)): check-gated-%:
+	python3 scripts/check_gated.py $(call check_netlist,$*)
+
+# Self-tests: a limit below the measured share, and a copy of the netlist whose
+# scan flops are clocked straight from clk_core, past their clock gates.
+SELFTEST_NETLIST = $(call check_netlist,$(SELFTEST_REV))
+check-slvt-selftest:
+	@if python3 scripts/check_slvt.py --limit 0.01 $(SELFTEST_NETLIST); then \
+	  echo "check_slvt passed a limit of 1%"; exit 1; fi
+	@echo "check_slvt failed the 1% limit, as it must"
+
+check-gated-selftest:
+	@mkdir -p $(call check_dir,$(SELFTEST_REV))/selftest
+	@perl -0pe 's/(\bSDFH\w+\s+\S+\s+\(\.CLK\()[^)]*\)/$${1}clk_core)/g' $(SELFTEST_NETLIST) \
+	  > $(call check_dir,$(SELFTEST_REV))/selftest/ungated.v
+	@if cmp -s $(SELFTEST_NETLIST) $(call check_dir,$(SELFTEST_REV))/selftest/ungated.v; then \
+	  echo "no flop clock was changed in the copy"; exit 1; fi
+	@if python3 scripts/check_gated.py $(call check_dir,$(SELFTEST_REV))/selftest/ungated.v; then \
+	  echo "check_gated passed a netlist without clock gating"; exit 1; fi
+	@echo "check_gated failed the ungated copy, as it must"
+
+.PHONY: $(foreach check,slvt gated,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest))
+
+# All own checks of a revision
+# Every check runs even after a miss. A miss sets its row in signoff/pending,
+# a pass clears it, and the target fails if any check failed.
+OWN_CHECKS := scan_shift:check-scan x_check:check-x slvt_share:check-slvt gated_share:check-gated \
+              idle_ratio:check-idle floorplan:check-floorplan
+
+$(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
+	@mkdir -p $(call check_dir,$*)/logs
+	@failed=0; \
+	note="$(notdir $(call check_netlist,$*)) at $$(git rev-parse --short HEAD)"; \
+	for entry in $(OWN_CHECKS); do \
+	  key=tbs_$*-$${entry%%:*}; target=$${entry#*:}-$*; log=$(call check_dir,$*)/logs/$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	    echo "pass $$target"; python3 scripts/pending.py $$key; \
+	  else \
+	    echo "FAIL $$target, see $$log"; grep '^FAIL' $$log | sed 's/^/  /'; \
+	    python3 scripts/pending.py $$key $$log --note "$$note"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest check-gated-selftest check-idle-selftest
+
+.PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
+
+# Sign-off runs the own checks of both revisions.
+.PHONY: signoff
+signoff: own-checks-base own-checks-final
