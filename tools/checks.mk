@@ -1,0 +1,134 @@
+# Own checks that run Poppy: make check-scan-REV, check-x-REV, check-idle-REV and
+# their self-tests (the rest of the own checks are in mk/checks.mk)
+
+CHECK_REVISIONS := base final
+SELFTEST_REV ?= final
+CHECK_SIM_THREADS := 4
+check_sim = poppy sim --threads 1 --build-threads $(CHECK_SIM_THREADS) --seed 1
+netlist_sim_files = build/$(1)/checks/cells.v $(2) sim/fakeram_256x128.sv
+rtl_sim_files = $$(grep -v '^\#' rtl/files_$(1).f) $(SIM_MODELS)
+
+# Item lines and the verdict of a bench that prints "N passed, N failed"
+define sim_verdict
+grep -E '^(pass|FAIL|note:) ' $(1); \
+grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) || echo "FAIL no verdict in $(1)"; \
+[ $$status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $(1)
+endef
+
+# Scan shift
+# The netlist and the stitching report are copied first, so that a layout run
+# started meanwhile cannot mix two versions.
+define scan_shift
+	@mkdir -p $(2)
+	@cp $(3) $(2)/netlist.v
+	@cp build/$(1)/layout/scan_chains.txt $(2)/scan_chains.txt
+	@echo "netlist $(3)"
+	@python3 scripts/scan_chains.py $(2)/scan_chains.txt $(2)/netlist.v --lengths $(2)/lengths.txt $(4)
+	@status=0; $(check_sim) -nospecify --cache $(2)/cache --top scan_shift_tb \
+	  $(call netlist_sim_files,$(1),$(2)/$(5)) tb/scan_shift_tb.sv +lengths=$(2)/lengths.txt \
+	  > $(2)/scan.log 2>&1 || status=$$?; \
+	$(call sim_verdict,$(2)/scan.log)
+endef
+
+$(addprefix check-scan-,$(CHECK_REVISIONS)): check-scan-%: build/%/checks/cells.v
+	$(call scan_shift,$*,$(call check_dir,$*)/scan,$(call check_netlist,$*),,netlist.v)
+
+# Self-test: SI pins of two flops of different chains exchanged
+check-scan-selftest: build/$(SELFTEST_REV)/checks/cells.v
+	@if $(MAKE) --no-print-directory scan-selftest-run; then \
+	  echo "the scan shift passed a netlist with two SI pins exchanged"; exit 1; fi
+	@echo "the scan shift failed the netlist with two SI pins exchanged, as it must"
+
+scan-selftest-run:
+	$(call scan_shift,$(SELFTEST_REV),$(call check_dir,$(SELFTEST_REV))/selftest/scan,$(SELFTEST_NETLIST),\
+	  --swap-si $(call check_dir,$(SELFTEST_REV))/selftest/scan/swapped.v,swapped.v)
+
+# Four-state start
+# The RTL and the netlist each run from X, with both resets held for their
+# minimum length.
+define x_check
+	@mkdir -p $(2)
+	@cp $(4) $(2)/netlist.v
+	@failed=0; \
+	status=0; $(check_sim) --cache $(2)/cache_rtl --top xcheck_tb $(call rtl_sim_files,$(1)) tb/xcheck_tb.sv $(3) \
+	  > $(2)/rtl.log 2>&1 || status=$$?; \
+	echo "rtl:"; { $(call sim_verdict,$(2)/rtl.log); } || failed=1; \
+	status=0; $(check_sim) -nospecify --cache $(2)/cache_netlist --top xcheck_tb \
+	  $(call netlist_sim_files,$(1),$(2)/netlist.v) tb/xcheck_tb.sv $(3) > $(2)/netlist.log 2>&1 || status=$$?; \
+	echo "netlist $(4):"; { $(call sim_verdict,$(2)/netlist.log); } || failed=1; \
+	passes=$$(cat $(2)/rtl.log $(2)/netlist.log | grep -c '^pass '); \
+	misses=$$(cat $(2)/rtl.log $(2)/netlist.log | grep -c '^FAIL '); \
+	if [ $$failed -ne 0 ] && [ $$misses -eq 0 ]; then misses=1; fi; \
+	echo "total: $$passes passed, $$misses failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+$(addprefix check-x-,$(CHECK_REVISIONS)): check-x-%: build/%/checks/cells.v
+	$(call x_check,$*,$(call check_dir,$*)/xcheck,,$(call check_netlist,$*))
+
+# Self-test: the core reset left out, which must leave core outputs unknown.
+# Leaving out the fabric reset alone is no bad input here, because the AHB
+# side is also held while it sees the core side in reset.
+check-x-selftest: build/$(SELFTEST_REV)/checks/cells.v
+	@if $(MAKE) --no-print-directory x-selftest-run; then \
+	  echo "the four-state check passed without the core reset"; exit 1; fi
+	@echo "the four-state check failed without the core reset, as it must"
+
+x-selftest-run:
+	$(call x_check,$(SELFTEST_REV),$(call check_dir,$(SELFTEST_REV))/selftest/xcheck,+skip_reset=core,$(SELFTEST_NETLIST))
+
+# Idle power
+# The workload and idle runs of the bench run on the netlist, dumping its nets.
+# Each run's FIGURE window becomes a SAIF file of every cell pin, which the
+# timer reads at the slow and the typical corner. A run that fails the bench
+# still gives its activity, and its failure is one of the check's misses.
+POWER_CORNERS := SS TT
+power_layout = $(patsubst %.v,%.def,$(1))
+power_spef = $(if $(filter final.v,$(notdir $(1))),$(wildcard $(patsubst %.v,%.spef,$(1))))
+power_bench = rtl/tbs_pkg.sv rtl/$(1)/tbs_rev_pkg.sv $(SIM_BENCH) tb/activity_dump.sv
+
+$(addprefix check-idle-,$(CHECK_REVISIONS)): check-idle-%: build/%/checks/cells.v
+	@dir=$(call check_dir,$*)/idle; rm -rf $$dir/*.rpt $$dir/*.saif; mkdir -p $$dir; \
+	netlist=$(call check_netlist,$*); spef=$(call power_spef,$(call check_netlist,$*)); \
+	cp $$netlist $$dir/netlist.v && cp $(call power_layout,$(call check_netlist,$*)) $$dir/layout.def || exit 1; \
+	if [ -n "$$spef" ]; then cp $$spef $$dir/layout.spef || exit 1; fi; \
+	echo "netlist $$netlist, parasitics $${spef:-estimated from placement}"; \
+	for run in workload idle; do \
+	  args=$$(grep -m1 "^+test=$$run " $(SIM_RUNS)); \
+	  status=0; $(check_sim) -nospecify --cache $$dir/cache --top tbs_tb \
+	    $(call netlist_sim_files,$*,$$dir/netlist.v) $(call power_bench,$*) \
+	    $$args +period_ns=$(SIM_PERIOD_NS) +activity_vcd=$$dir/$$run.vcd > $$dir/$$run.log 2>&1 || status=$$?; \
+	  echo "$$run run on the netlist: exit status $$status, $$(grep '^BENCH' $$dir/$$run.log | tail -1)"; \
+	  from=$$(awk -v key=$${run}_start_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $$dir/$$run.log); \
+	  to=$$(awk -v key=$${run}_end_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $$dir/$$run.log); \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "FAIL $$run run printed no FIGURE window"; exit 1; fi; \
+	  echo "$$run: $$args, window $$from ns to $$to ns"; \
+	  python3 scripts/vcd_to_saif.py $$dir/$$run.vcd $$dir/netlist.v $$dir/$$run.saif --from-ns $$from --to-ns $$to \
+	    || exit 1; \
+	  rm -f $$dir/$$run.vcd; \
+	done; \
+	for corner in $(POWER_CORNERS); do \
+	  REV=$* LAYOUT_DIR=$(abspath $(call check_dir,$*)/idle) LAYOUT_SDC=$(LAYOUT_SDC) POWER_CORNER=$$corner \
+	    POWER_DEF=$$dir/layout.def POWER_SPEF=$${spef:+$$dir/layout.spef} \
+	    POWER_RUNS="workload $$dir/workload.saif idle $$dir/idle.saif" \
+	    openroad -no_splash -exit -threads 2 scripts/idle_power.tcl > $$dir/power_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	python3 scripts/check_idle.py $$dir --corners $$(echo $(POWER_CORNERS) | tr ' ' ,) \
+	  --bench workload=$$dir/workload.log --bench idle=$$dir/idle.log
+
+# Self-test: the workload's power reports in place of the idle run's
+check-idle-selftest:
+	@dir=$(call check_dir,$(SELFTEST_REV))/idle; test=$(call check_dir,$(SELFTEST_REV))/selftest/idle; \
+	mkdir -p $$test && rm -f $$test/*.rpt; \
+	for corner in $(POWER_CORNERS); do \
+	  for kind in power annotation; do \
+	    cp $$dir/$${kind}_workload_$$corner.rpt $$test/ || exit 1; \
+	    cp $$dir/$${kind}_workload_$$corner.rpt $$test/$${kind}_idle_$$corner.rpt || exit 1; \
+	  done; \
+	done; \
+	if python3 scripts/check_idle.py $$test; then echo "check_idle passed busy activity as idle"; exit 1; fi; \
+	echo "check_idle failed busy activity as idle, as it must"
+
+.PHONY: $(foreach check,scan x idle,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest)) \
+  scan-selftest-run x-selftest-run
