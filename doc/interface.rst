@@ -165,7 +165,8 @@ read for a half that the array does not hold waits with ``rd_req_ready`` low; it
 
 A read accepted in cycle n returns ``rd_rsp_valid`` high with the data in cycle n+5, exactly. The latency is
 the same in both modes and never changes with traffic. Reads return in order, one response per accepted
-request, and ``rd_rsp_valid`` is low in every other cycle.
+request, and ``rd_rsp_valid`` is low in every other cycle. ``rd_rsp_data`` holds its last response while ``rd_rsp_valid`` is
+low.
 
 A read returns the data of the phase that the array was offered for that half: every beat of that phase, in
 fill order, with later beats to one row replacing earlier ones. A row that the phase did not write keeps the
@@ -235,7 +236,9 @@ A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.3 ns) with 
 reset it is. This covers the reset's own synchronizer, its crossing into the other clock domain, and the
 toggle handshakes between the domains.
 
-After ``rst_core_n`` rises, the core ports are ready from the third ``clk_core`` edge. A core reset empties the
+The core side leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises, and
+``tok_free_ready`` is high from that edge. ``fill_ready`` and ``rd_req_ready`` are registered and rise from
+the third edge. A token can be offered only after a phase has been filled. A core reset empties the
 fill queue, drops every read in flight and returns both halves to FILLING with both pointers at half 0. The
 SRAM contents are not cleared. Counters, STATUS and COUNTER_CTRL return to their reset values. ERROR is kept.
 
