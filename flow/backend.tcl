@@ -10,6 +10,8 @@ set dont_use_cells {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp33_ASAP7*}
 
 # Clock tree
 set cts(port_buffer) BUFx2_ASAP7_75t_R
+set cts(test_ports) {scan_en test_mode}
+set cts(reset_delay_cell) HB4xp67_ASAP7_75t_R
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(max_skew) 60
@@ -52,6 +54,18 @@ proc read_routed_stage {name} {
   read_sdc $sdc_file
   set_parasitics
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Design rule repair of every net, those of the test ports too
+# Case analysis holds the test ports constant in functional mode, and repair
+# then leaves their nets alone; they switch in scan shift, so the case is
+# lifted for the repair and the constraints are read again after it.
+proc repair_design_all_modes {} {
+  global cts sdc_file
+  unset_case_analysis [get_ports $cts(test_ports)]
+  repair_design
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 # Extracted wires for both corners; the platform has one set of rules

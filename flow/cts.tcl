@@ -11,6 +11,27 @@ set_dont_use $dont_use_cells
 # Every port gets a buffer of its own beside it, so that its load and drive
 # are the same in every layout; placement leaves ports with few loads bare.
 buffer_ports -buffer_cell $cts(port_buffer)
+
+# Reset synchronizers in scan shift
+# test_mode bypasses the reset synchronizers in shift, and their asynchronous
+# reset pins then get a removal check against the reset port, which the clock
+# tree would lose. A delay cell ahead of those pins is harmless in functional
+# mode, where the reset path has a bound of a clock period or more.
+set reset_pins [dict create]
+foreach pin [get_pins -quiet {*/RESETN */SETN}] {
+  if {[get_property $pin direction] eq "input"} {
+    foreach source_pin [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $source_pin is_port]} {
+        dict lappend reset_pins [get_full_name [get_nets -of_objects $pin]] $pin
+        break
+      }
+    }
+  }
+}
+dict for {net loads} $reset_pins {
+  insert_buffer -buffer_cell $cts(reset_delay_cell) -load_pins $loads -buffer_name reset_delay -net_name reset_delay
+}
+puts "reset delay cells: [dict size $reset_pins]"
 detailed_placement
 
 # Wire values
@@ -46,7 +67,7 @@ report_clock_tree "tree" cts_before_repair
 # gates, whose clocks part near the root, so most chain links miss hold by the
 # derate on the parted branches; that takes more hold cells than the default
 # cap of a fifth of the instances.
-repair_design
+repair_design_all_modes
 repair_timing -setup
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)

@@ -18,11 +18,11 @@ report_stage_timing global_route
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup
 repair_timing -hold -hold_margin $route(hold_margin)
 # Hold cells can land far from their loads, so their nets are checked again.
-repair_design
+repair_design_all_modes
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 global_connect

@@ -32,6 +32,8 @@ doc/images/layout_route_%.png: build/%/layout/final.odb flow/images_route.tcl
 doc/images/congestion_route_%.png: doc/images/layout_route_%.png
 	@test -f $@
 
+.PRECIOUS: doc/images/layout_route_%.png doc/images/congestion_route_%.png
+
 .PHONY: gds-base gds-final images-route-base images-route-final
 gds-base gds-final: gds-%: build/%/layout/final.gds
 images-route-base images-route-final: images-route-%: doc/images/layout_route_%.png doc/images/congestion_route_%.png

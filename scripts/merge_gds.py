@@ -58,7 +58,9 @@ def main():
         if cell is not None and cell.is_ghost_cell():
             cell.ghost_cell = False
 
-    layout.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out, save)
     shapes = sum(1 for _ in top.begin_shapes_rec(layout.layer(20, 0))) if layout.find_layer(20, 0) is not None else 0
     print(f"merge_gds: {args.out}: {len(used)} cells used, {len(args.blackbox)} black boxes, "
           f"{shapes} M2 shapes under {args.top}")
