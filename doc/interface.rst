@@ -109,7 +109,8 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40 each
-     - scan chains (``scan_out`` is driven once the chains are stitched in the layout)
+     - scan chains (``scan_out`` is driven once the chains are stitched in the layout; with ``scan_en``
+       low it carries no information and may change)
 
 Storage
 -------
