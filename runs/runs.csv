@@ -7,3 +7,6 @@ place-2,18b1428,final,placement,-67.3,-1229.3,,0,,,reset bound two cycles; ready
 place-3,35b5d2f,final,placement,-18.6,-18.6,,0,,13465.8,registered head fields; replicated rotation; fill_ready split by accept
 place-4,66da61d+region,final,placement,37.2,0,,0,,13465.8,read-ready registers beside the rd_req pins; utilization 47.07% at start
 place-4,66da61d+region,base,placement,47.1,0,,0,,11916.0,same outline; utilization 41.78% at start
+route-1,ddda1ba,final,route,-36.5,-36.5,4.5,0,0,15290.5,trial copy; port buffers; fill_valid into u_fill_gate ENA
+final-1,7c73c0e,final,final,-61.0,-61.0,5.5,0,0,15400.0,21190 hold cells; skew 44.0/26.0 ps; fill_valid into u_fill_gate ENA
+final-1,7c73c0e,base,final,-24.1,-24.1,1.4,0,0,13479.1,16748 hold cells; skew 31.6/24.3 ps; same gate path
