@@ -157,7 +157,7 @@ module intrados_tbs
   // Root clock gates
   tbs_clock_gate u_fill_gate (
     .clk         (clk_core),
-    .enable      (fill_valid | in_valid | head_valid | !core_rst_n),
+    .enable      (in_valid | head_valid | !core_rst_n),
     .test_enable (scan_en),
     .gclk        (fill_clk)
   );
@@ -181,8 +181,11 @@ module intrados_tbs
   // Fill side
   // The base revision's fill input stage leaves fill_mask unread, because it
   // writes whole rows only.
+  // The input stage stays on the free clock behind its own leaf gate. Its
+  // enable comes from the fill port, and a root gate's clock pin is reached
+  // too early for the port's 455 ps budget.
   tbs_fill_in u_fill_in (
-    .clk         (fill_clk),
+    .clk         (clk_core),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .fill_accept (fill_accept),
