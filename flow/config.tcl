@@ -19,6 +19,9 @@ set clock_layers M2-M7
 # reads that outline back, so that macros and pins stay where they are.
 set floorplan(outline_rev) final
 set floorplan(target_util) 0.47
+# Outline frozen with the RTL: sized by the rule above from the final netlist
+# of commit 1020017 (12,703 um2 after scan, 47% at the start of placement).
+set floorplan(die) {302.832 189.270}
 set floorplan(aspect) 1.6
 set floorplan(core_margin) 2.16
 set floorplan(die_snap_x) 0.054
@@ -83,6 +86,7 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # Scan
+set scan(column_width) 33.696
 set scan(chains) 40
 set scan(max_length) 800
 set scan(flop_regexp) {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$}

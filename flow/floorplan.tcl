@@ -57,7 +57,13 @@ if {[info exists ::env(LAYOUT_OUTLINE)]} {
 }
 set margin $floorplan(core_margin)
 set aspect $floorplan(aspect)
-if {$rev eq $floorplan(outline_rev)} {
+if {[info exists floorplan(die)]} {
+  lassign $floorplan(die) die_w die_h
+  set stream [open $outline_file w]
+  puts $stream [format "set die_w %.3f" $die_w]
+  puts $stream [format "set die_h %.3f" $die_h]
+  close $stream
+} elseif {$rev eq $floorplan(outline_rev)} {
   set needed [expr {$cell_area / $floorplan(target_util) + $blocked}]
   set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
   set core_h [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $needed)) / (2.0 * $aspect)}]

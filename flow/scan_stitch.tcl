@@ -91,7 +91,19 @@ proc net_of {iterm name} {
   return $net
 }
 
+# The clock gate, or the clock port, that drives a flop's clock net. Stitching
+# is still ahead of the clock tree, so that is the net's own driver.
+proc clock_gate_of {clock_net} {
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return port
+}
+
 # Scan flops by clock domain
+set gate_members [dict create]
 set flops_of [dict create]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
@@ -104,7 +116,9 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root $clock_net]
   lassign [centre $inst] x y
-  dict lappend flops_of $root [list [$inst getName] $x $y]
+  set gate [clock_gate_of $clock_net]
+  dict lappend flops_of $root [list [$inst getName] $x $y $gate]
+  dict lappend gate_members $gate [list $x $y]
   dict set domain_of [$inst getName] $root
 }
 set flop_total 0
@@ -176,21 +190,47 @@ while {$assigned != $scan(chains)} {
 }
 
 # Order within each chain
+# A link between flops behind different clock gates needs hold cells, because
+# their clocks part near the root and the derates make the parted latency
+# pessimistic (15,000 hold cells when chains were ordered by location alone).
+# So the flops of one gate stay together: gates are ordered by the column and
+# then the height of their flops' centre, and each gate's flops by location.
+set gate_centre [dict create]
+dict for {gate points} $gate_members {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set n [llength $points]
+  set column [expr {int(($sum_x / $n) / $scan(column_width))}]
+  dict set gate_centre $gate [list $column [expr {$sum_y / $n}]]
+}
 set chains {}
 dict for {root flops} $flops_of {
   set count [dict get $chain_count $root]
-  set by_y [lsort -real -index 2 $flops]
-  set total [llength $by_y]
+  set keyed {}
+  foreach entry $flops {
+    lassign $entry name x y gate
+    lassign [dict get $gate_centre $gate] column gate_y
+    lappend keyed [list $column $gate_y $gate $y $x $name]
+  }
+  set sorted [lsort -real -index 4 $keyed]
+  set sorted [lsort -real -index 3 $sorted]
+  set sorted [lsort -index 2 $sorted]
+  set sorted [lsort -real -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  set total [llength $sorted]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $total / $count}]
     set last [expr {($band + 1) * $total / $count - 1}]
-    set members [lrange $by_y $first $last]
-    set half [expr {[llength $members] / 2}]
-    set lower [lsort -real -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set upper [lsort -real -decreasing -index 1 [lrange $members $half end]]
+    set members {}
     set order {}
-    foreach entry [concat $upper $lower] {
-      lappend order [lindex $entry 0]
+    foreach entry [lrange $sorted $first $last] {
+      lassign $entry column gate_y gate y x name
+      lappend members [list $name $x $y]
+      lappend order $name
     }
     # No chain may end on a synchronizer's first stage.
     for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
