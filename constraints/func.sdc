@@ -69,12 +69,13 @@ set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # Scan ports
-# They carry no data while scan_en is low. They get the fill port's budget, so that
-# the chain ends that layout stitches stay timed without an exception.
+# They carry no data while scan_en is low, and the chains that start and end at
+# them reach every bank column, so they get a nominal 100 ps outside the block
+# and stay timed without an exception.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 455 [get_ports scan_in[*]]
+set_input_delay {*}$outside -max 100 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 455 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 source constraints/tbs_crossings.sdc

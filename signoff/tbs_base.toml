@@ -8,13 +8,13 @@ gds = "build/base/layout/final.gds"
 
 # Scan ports in functional mode
 # The specification gives them no budget outside scan shift. With scan_en low
-# they carry the chain ends, which nothing uses; they get the fill port's budget
-# so that they stay timed.
+# they carry the chain ends, which nothing uses; a nominal 100 ps outside the
+# block keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[mode]]
 name = "func"
