@@ -28,8 +28,11 @@ foreach pin [get_pins -quiet {*/RESETN */SETN}] {
     }
   }
 }
+# The cells are kept from later repair, which would take them out as buffers
+# that functional timing does not need.
 dict for {net loads} $reset_pins {
-  insert_buffer -buffer_cell $cts(reset_delay_cell) -load_pins $loads -buffer_name reset_delay -net_name reset_delay
+  set_dont_touch [insert_buffer -buffer_cell $cts(reset_delay_cell) -load_pins $loads -buffer_name reset_delay \
+                    -net_name reset_delay]
 }
 puts "reset delay cells: [dict size $reset_pins]"
 detailed_placement
