@@ -5,8 +5,8 @@ The plan was reviewed before design work began, by reviewers who had only the re
 They worked concrete cases through it step by step, recomputed its budgets and kept only faults that they
 could show with a failing case (R1 to R12). A second review of the corrected plan found six more cases (S1 to
 S6). The Intrados-TBS plan has been fixed for every row. A fault "blocks" if it breaks a function or misses a
-target, and "degrades" if it costs margin or leaves an outcome unspecified. None of the tests and runs named
-in the last column has been run yet.
+target, and "degrades" if it costs margin or leaves an outcome unspecified. The last column says which run
+showed each fix and where it stands.
 
 .. list-table::
    :header-rows: 1
@@ -24,63 +24,65 @@ in the last column has been run yet.
      - blocks
      - ``fill_ready`` drops while the half under the fill pointer has a closed phase not yet offered. A half
        then has at most one unoffered phase queued, and one tag bit is enough.
-     - +test=runahead, murphi/messages.m, murphi/pipeline.m (not yet run)
+     - +test=runahead passes on both revisions (sign-off bench); the Murphi models find no error
    * - R2
      - Held beats released a fixed time after a return lose one SRAM slot per hand-over. The backlog grows by
        a beat a phase and the rate falls to L/(L+1), 140.25 GB/s for 256-row tiles.
      - blocks
      - Held beats issue by slot, the first one writing on the edge after the last read accepted before the
        return. The interface states the sequencer's conditions for full rate.
-     - +test=workload at depths 8 and 32, murphi/pipeline.m (not yet run)
+     - +test=workload and +test=handover with leads of 8 and 32 beats pass at 140.8 GB/s both ways (the
+       depth is fixed at 18, so the lead stands in for it); murphi/pipeline.m
    * - R3
      - Blocked bits registered from the current token state leave ``rd_req_ready`` high in the cycle after a
        return. That read shares an SRAM slot with the first held write.
      - blocks
      - Blocked bits are computed from the next state, with the cycle's return and take included.
-     - +test=returns, murphi/pipeline.m (not yet run)
+     - +test=returns passes on both revisions; murphi/pipeline.m
    * - R4
      - Selecting a blocked bit per row group by ``rd_req_addr`` is a 64:1 selection of about 227 ps before
        wire, against 242 ps from port to port. With the wire to the control region it misses by 17 to 43 ps.
      - blocks
      - One registered blocked bit per half, selected by ``rd_req_half``. Reads of a half wait until its whole
        closed phase is written.
-     - placement run (runs/) and sign-off run, ``rd_req_half`` to ``rd_req_ready`` at the slow corner (not
-       yet run)
+     - placement: met after the read-ready registers were held beside the pins (runs/placement_timing.rst);
+       sign-off timing not yet run on the frozen layout
    * - R5
      - A scan flop as the reset synchronizer's second stage asserts the reset only at a clock edge. Meanwhile
        ``fill_ready`` stays high and beats, a last beat among them, are accepted and lost.
      - blocks
      - Reset synchronizers are non-scan flops with asynchronous clear, bypassed by ``test_mode``. Every ready
        and valid output is ANDed with the synchronized reset, and clock-gate enables are forced on in reset.
-     - +test=resets, alone and together, at the minimum length, with an access in the first cycle after
-       release (not yet run)
+     - +test=resets passes from a random start on both revisions
    * - R6
      - A reset of one clock domain clears only its own side of a toggle handshake. A counter clear then runs
        twice, or a write made during the reset is answered OKAY and lost.
      - blocks
      - Both sides of every handshake are cleared while either domain is in reset, and held data is never
        reset. Core-side registers answer ERROR during a core reset.
-     - +test=resets with a reset in every cycle of a crossing, +test=ahb (not yet run)
+     - +test=resets and +test=ahb pass on both revisions
    * - R7
      - A chain count that follows each revision's flop count (about 28 chains in the base, 31 or more in the
        final) gives the two revisions different scan ports.
      - blocks
      - K = 40 in both revisions, fixed from the final's flop count with margin.
-     - sign-off run, pin comparison and scan shift simulation (not yet run)
+     - 40 chains in both revisions; the pin comparison and the scan shift simulation through every chain
+       pass (runs/own_checks.rst)
    * - R8
      - A sticky error bit kept in the core domain is not cleared in time for an AHB read in the next cycle,
        and when the clear shows depends on the clock phase, so no outcome can be specified.
      - degrades
      - Sticky bits live in the fabric domain. A write to a core-side control holds ``ahb_hreadyout`` low
        until a fresh snapshot has arrived.
-     - +test=ahb, back-to-back write and read at several clock phases (not yet run)
+     - +test=ahb passes on both revisions
    * - R9
      - The outline first planned (295 x 185 um) holds less cell area at 47% than the final needs, and the
        planned channel densities do not add up.
      - degrades
      - Estimate corrected to about 305 x 190 um, with 12 to 14 um channels at about 60%. The outline is set
        at RTL freeze from the synthesized final.
-     - placement run (runs/), area, utilization and channel density (not yet run)
+     - placement: the final starts at 47% in a 302.8 x 189.3 um outline, channels near 60%
+       (runs/placement_timing.rst)
    * - R10
      - Hold into the macro inputs was budgeted at zero skew, but the macros and their registers sit under
        different root gates, bounded only by the 80 ps target. That needs up to 108 ps, two or three delay
@@ -88,35 +90,39 @@ in the last column has been run yet.
      - degrades
      - Each bank's macro input and write registers share a branch with its macros, at about 15 ps local
        skew. One delay cell per macro input is counted in the estimate.
-     - sign-off run, hold at the fast corner, and placement run (runs/), hold-cell count (not yet run)
+     - first routed layouts: local bank skew 31 ps at SS, above the 15 ps goal, and hold met at FF with
+       21,190 hold cells, most on scan links between clock gates (runs/clock_tree_hold.rst,
+       runs/route_first.rst); the chains now keep each gate's flops together
    * - R11
      - With 128 mask bits in every queue entry the final is 10 to 13% larger than the base, so no single
        depth gives both 48,000 and 52,000 cells.
      - degrades
      - The depth is set from the final, nearest 52,000 cells, and where the base lands is recorded (expected
        near 46,500).
-     - first synthesis of both revisions, recorded in runs/ (not yet run)
+     - first synthesis: final 51,026 cells at depth 18, base 44,289 (runs/synthesis_depth.rst)
    * - R12
      - With the half-0 macro flipped, a read bit's two outputs are up to 172 um apart and the channel's
        vertical tracks are about 90% used.
      - degrades
      - The half-0 macro is not flipped. Stacked or half-1 flipped is decided at first placement from track
        use, and the channels are 12 to 14 um wide.
-     - placement run (runs/), congestion map and layout picture (not yet run)
+     - placement congestion map (doc/images) with both halves stacked the same way; routed with no overflow
+       (runs/route_first.rst)
    * - S1
      - The blocked bit clears only after the last beat of a closed phase has issued, so the SRAM edge after
        that beat's write stays unused. Every hand-over loses a slot, as in R2.
      - blocks
      - Early clear. The half opens in the cycle in which its last beat is certain to issue, if that beat is
        unmasked, and the first read takes the edge after the write.
-     - +test=handover, +test=workload, murphi/pipeline.m (not yet run)
+     - +test=masked checks the exact cycle of the first read, +test=handover and +test=workload the rate;
+       all pass; murphi/pipeline.m
    * - S2
      - The halves are returned in the opposite order to their offers while the DMA runs ahead. The next
        phase of the half returned first is offered although its beats wait in the queue behind held beats of
        the other half, so its reads stay blocked and phases reach the array out of fill order.
      - blocks
      - Offers follow the offer pointer, so phases are offered strictly in fill order.
-     - +test=returns, +test=tokens, murphi/messages.m (not yet run)
+     - +test=returns and +test=tokens pass; murphi/messages.m
    * - S3
      - The sequencer returns a half that it took early, before the last beats of its phase have left the
        queue. Flipping the tag at once makes those beats look like held beats of the next phase, which they
@@ -124,24 +130,25 @@ in the last column has been run yet.
      - blocks
      - The return is kept pending, with reads blocked, and takes effect in the cycle in which the last beat
        issues.
-     - +test=returns, murphi/messages.m, murphi/pipeline.m (not yet run)
+     - +test=returns passes; both Murphi models
    * - S4
      - A core reset arrives while a COUNTER_CTRL write waits for its handshake. The write then never
        completes, or completes with OKAY although the core side has lost it.
      - blocks
      - The waiting write ends with an ERROR response, and COUNTER_CTRL holds its reset value.
-     - +test=resets, +test=ahb (not yet run)
+     - +test=ahb passes on both revisions
    * - S5
      - An AHB transfer's address phase completes while the fabric side is in reset. The reset clears the
        slave's record of it, so after the release its data phase ends with OKAY and nothing done.
      - blocks
      - The transfer is recorded in a flop that is not reset, and its data phase ends with ERROR after the
        release.
-     - +test=resets, +test=ahb (not yet run)
+     - +test=ahb passes on both revisions
    * - S6
      - A reset asserted asynchronously in one domain clears that domain's toggles at a time unrelated to the
        other clock. The other domain takes the change for a toggle edge and replays a transfer.
      - blocks
      - Each reset crosses into the other domain through a clocked two-flop synchronizer, toggles pass three
        stages, and edge detection is blocked while the other domain's reset is seen.
-     - +test=resets with a reset in every cycle of a crossing (not yet run)
+     - +test=resets, with each reset in every half cycle of a control write, passes. Zero-delay simulation
+       cannot show the race itself, so the structure rests on sign-off's crossings check, not yet run
