@@ -4,9 +4,12 @@ Own checks on the routed netlists
 We ran ``make own-checks-base`` and ``make own-checks-final`` at commit
 6a909d9, on the routed netlists ``build/REVISION/layout/final.v`` with their
 ``final.def`` and ``final.spef`` as the layout flow had last written them in
-the work tree, after the clock tree and routing changes up to commit 51876c2.
-The floorplan check read ``3_place.def`` as before. Every check passed for
-both revisions, and ``signoff/pending`` holds no row of these checks.
+the work tree when the checks started. The floorplan check read
+``3_place.def`` as before. Every check passed for both revisions, and
+``signoff/pending`` holds no row of these checks. Later commits stitch the
+chains by clock gate and change the fill-side gating, so these figures are
+not yet those of the current design, and the checks must run again on the
+next routed netlists.
 
 Results
 -------
