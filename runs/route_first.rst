@@ -2,9 +2,9 @@ First routed layouts
 ====================
 
 These runs took both revisions from their placed databases (RTL 66da61d with
-the read-ready region of ac8c868) through the clock tree, routing, the ECO and
-the final views, first on copies and then with ``make final-final`` and
-``make final-base``. Detailed routing finished with no violations in every
+the read-ready region of ac8c868, and for the last base run RTL 1020017)
+through the clock tree, routing, the ECO and the final views, first on copies
+and then with ``make final-final`` and ``make final-base``. Detailed routing finished with no violations in every
 run, global routing had no overflow, and the tree kept clk_core within 27 to
 45 ps over all of its clock pins, SRAMs included.
 
@@ -50,6 +50,18 @@ The flow times functional mode only, where scan_en and test_mode are held by
 case analysis, so repair never looked at their nets, and the removal check of
 the reset synchronizers is cut by a false path. Both show only in shift mode.
 
+The second sign-off run (commit 7c73c0e) passed electrical, 13 of 13 items,
+but the removal misses grew to -18.6 ps at SS. The delay cells were gone:
+setup repair at the tree takes out buffers that functional timing does not
+need, and the reset path has over a nanosecond to spare there::
+
+  rst_fabric_n (in)                               0.0647
+  input22011/Y (HB1xp67_ASAP7_75t_L)              0.0882
+  u_fabric_reset_sync.stage[1]$_DFF_PN0_/RESETN   0.0897
+  slack                                          -0.0138 (VIOLATED)
+
+The delay cells are now set dont_touch as soon as they are wired.
+
 Setup miss at the fill-side clock gate
 --------------------------------------
 
@@ -67,33 +79,38 @@ The gate's clock pin is reached about 360 ps before the registers, and the
 port budget of 455 ps counts from the registers' mean arrival, so only about
 90 ps are left for the port, the enable logic and the gate's 69 ps setup
 time. Layout can't close this: the enable has to come from a register (or the
-gate has to sit behind the tree's first levels), which is an RTL change. It
-is left open.
+gate has to sit behind the tree's first levels), which is an RTL change.
+Commit 1020017 made it: the gate now takes registered enables only, and the
+base revision routed with it meets setup by 25.4 ps. The routed final below
+predates that commit.
 
 Results
 -------
 
-Figures are from the final stage on extracted wires (slack at SS for setup,
-FF for hold), with runtimes of the make stages on 8 threads. The hold cells
-are those that repair added at the tree, at global routing and in the ECO;
-the trial run's cause is in the record on hold cells after the clock tree.
+The routed layouts in the build folders come from flow commit 0b3f747. The
+final revision was placed at 66da61d with ac8c868, so its fill-side gate is
+still fed from ``fill_valid``; the base was synthesized and placed again with
+1020017, whose registered enables close that path. Figures are from the final
+stage on extracted wires (setup at SS and FF, hold at SS and FF), with
+runtimes of the make stages on 8 threads. The hold cells are those that repair
+added at the tree, at global routing and in the ECO.
 
 ===========================  ==================  ==================
 Figure                       final               base
 ===========================  ==================  ==================
-Setup, slow (SS)             -61.0 ps, 1 end     -24.1 ps, 1 end
-Setup, fast (FF)             +115.8 ps           +127.3 ps
-Hold, slow (SS)              +22.4 ps            +13.2 ps
-Hold, fast (FF)              +5.5 ps             +1.4 ps
-clk_core skew, SS / FF       44.0 / 26.0 ps      31.6 / 24.3 ps
-Bank local skew, SS / FF     31.1 / 20.2 ps      24.8 / 16.6 ps
-Hold cells                   21,190              16,748
-Standard cells               88,604              74,864
-Cell area                    15,400 um2          13,479 um2
-Utilization                  57.1%               50.0%
+Setup, slow (SS)             -58.9 ps, 1 end     +25.4 ps
+Setup, fast (FF)             +116.9 ps           +124.9 ps
+Hold, slow (SS)              +17.7 ps            +26.6 ps
+Hold, fast (FF)              +3.0 ps             +3.9 ps
+clk_core skew, SS / FF       44.9 / 24.3 ps      47.5 / 26.6 ps
+Bank local skew, SS / FF     30.7 / 15.3 ps      26.8 / 17.3 ps
+Hold cells                   21,142              18,850
+Standard cells               88,580              76,762
+Cell area                    15,394 um2          13,710 um2
+Utilization                  57.1%               50.8%
 Overflow, router violations  0, 0                0, 0
-SLVT cells                   4.4%                2.5%
-Runtime (tree, route, ECO,   51, 93, 13, 13 s    42, 64, 16, 11 s
+SLVT cells                   4.1%                0.8%
+Runtime (tree, route, ECO,   60, 111, 14, 15 s   39, 68, 11, 16 s
 final)
 ===========================  ==================  ==================
 
@@ -101,11 +118,23 @@ Standard cells and cell area leave out taps, fill and decap cells; the skew
 is the spread of arrival over every clk_core clock pin, and the bank skew the
 worst spread between a bank's two macros and the 164 registers that feed
 them, against a goal of about 15 ps. The GDS merge took about two minutes a
-revision. These runs were made at commit 7c73c0e on the placed databases of
-66da61d with ac8c868.
+revision. The router's own check of the finished wiring (``drt::check_drc``)
+found nothing, and the antenna check found nothing because the ASAP7
+technology LEF has no antenna rules.
+
+Sign-off timing on this final (``--only slack,electrical,clocks -j 4``):
+
+==========  ========================================================================
+Check       Result
+==========  ========================================================================
+electrical  PASS, 13 of 13 items
+slack       FAIL, 44 of 45: setup/func/SS -55.7 ps, ``fill_valid`` to
+            ``u_fill_gate.u_icg/ENA``, 1 of 54,828 endpoints; hold and removal pass
+            in both modes at all corners (func FF hold +0.4 ps in the first run)
+==========  ========================================================================
 
 What was not checked: shift-mode timing is seen only in sign-off, since the
 flow times functional mode; the local bank skew exceeds its goal at the slow
-corner in every bank but bank 4 (final) and needs no extra hold cells only
-because hold repair covers it; DRC and LVS by the KLayout decks were not run
-here.
+corner and is covered by hold repair, not by the tree; DRC and LVS by the
+KLayout decks were not run here. The paths through the SRAMs rest on their
+typical-only view and are estimates.

@@ -10,3 +10,7 @@ place-4,66da61d+region,base,placement,47.1,0,,0,,11916.0,same outline; utilizati
 route-1,ddda1ba,final,route,-36.5,-36.5,4.5,0,0,15290.5,trial copy; port buffers; fill_valid into u_fill_gate ENA
 final-1,7c73c0e,final,final,-61.0,-61.0,5.5,0,0,15400.0,21190 hold cells; skew 44.0/26.0 ps; fill_valid into u_fill_gate ENA
 final-1,7c73c0e,base,final,-24.1,-24.1,1.4,0,0,13479.1,16748 hold cells; skew 31.6/24.3 ps; same gate path
+final-2,0b3f747,final,final,-58.9,-58.9,3.0,0,0,15394.3,signoff slack: only fill_valid into u_fill_gate ENA -55.7 ps; electrical pass
+final-2,0b3f747,base,final,25.4,0,3.9,0,0,13709.9,RTL 1020017 (registered gate enables); 18850 hold cells
+route-2,0b3f747,final,global route,,,,84905,,,chains stitched by clock gate (101a61b): tree setup +3.5 ps and 2826 hold cells; route stopped with GRT-0116
+route-2,0b3f747,base,global route,,,,,,,chains stitched by clock gate: tree setup +11.4 ps and 2901 hold cells; route stopped with GRT-0116
