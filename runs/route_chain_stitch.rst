@@ -22,7 +22,10 @@ The placement stage's own estimate shows the same: its wire length grew
 from 1,365,476 um to 2,331,802 um, and the area over capacity from 7.0% to
 34.7% of the die. A chain that runs through one gate's flops and then jumps
 to the next gate's flops, wherever those lie, crosses the macro columns and
-the middle region many times, on the tracks that the crossbars need.
+the middle region many times, on the tracks that the crossbars need. The
+half-perimeter length of the nets into scan-in pins, measured on the two
+placed databases, shows it: 148,460 um before and 601,792 um after, which is
+453,000 um of the 574,000 um by which all nets grew.
 
 ========================================  ===============  ===============
 Final revision                            before 101a61b   after 101a61b
