@@ -131,6 +131,9 @@ electrical  PASS, 13 of 13 items
 slack       FAIL, 44 of 45: setup/func/SS -55.7 ps, ``fill_valid`` to
             ``u_fill_gate.u_icg/ENA``, 1 of 54,828 endpoints; hold and removal pass
             in both modes at all corners (func FF hold +0.4 ps in the first run)
+clocks      not finished: its port audit at SS had reached 591 of the
+            ports after 14 minutes, at about 40 a minute, and the run was
+            stopped; the check stands as failed until it is run to its end
 ==========  ========================================================================
 
 What was not checked: shift-mode timing is seen only in sign-off, since the
