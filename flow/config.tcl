@@ -86,7 +86,8 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # Scan
-set scan(column_width) 33.696
+set scan(gate_penalty) 25.0
+set scan(walk_bucket) 4.0
 set scan(chains) 40
 set scan(max_length) 800
 set scan(flop_regexp) {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$}

@@ -103,7 +103,6 @@ proc clock_gate_of {clock_net} {
 }
 
 # Scan flops by clock domain
-set gate_members [dict create]
 set flops_of [dict create]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
@@ -118,7 +117,6 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   set gate [clock_gate_of $clock_net]
   dict lappend flops_of $root [list [$inst getName] $x $y $gate]
-  dict lappend gate_members $gate [list $x $y]
   dict set domain_of [$inst getName] $root
 }
 set flop_total 0
@@ -192,46 +190,76 @@ while {$assigned != $scan(chains)} {
 # Order within each chain
 # A link between flops behind different clock gates needs hold cells, because
 # their clocks part near the root and the derates make the parted latency
-# pessimistic (15,000 hold cells when chains were ordered by location alone).
-# So the flops of one gate stay together: gates are ordered by the column and
-# then the height of their flops' centre, and each gate's flops by location.
-set gate_centre [dict create]
-dict for {gate points} $gate_members {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
+# pessimistic (13,800 hold cells with chains ordered by location alone). Taking
+# each gate's flops as one block instead quadrupled the scan wire and stopped
+# global routing. So each chain is a band of the domain by height, walked from
+# flop to nearest flop, where a step to another gate's flop counts
+# scan(gate_penalty) um longer than it is.
+proc chain_walk {members} {
+  global scan
+  set cell $scan(walk_bucket)
+  set buckets [dict create]
+  set start 0
+  set index 0
+  foreach entry $members {
+    lassign $entry name x y gate
+    dict lappend buckets [list [expr {int($x / $cell)}] [expr {int($y / $cell)}]] $index
+    if {$x > [lindex $members $start 1]} {
+      set start $index
+    }
+    incr index
   }
-  set n [llength $points]
-  set column [expr {int(($sum_x / $n) / $scan(column_width))}]
-  dict set gate_centre $gate [list $column [expr {$sum_y / $n}]]
+  set order {}
+  set current $start
+  set left [llength $members]
+  while {1} {
+    lassign [lindex $members $current] name x y gate
+    lappend order $name
+    set key [list [expr {int($x / $cell)}] [expr {int($y / $cell)}]]
+    set list [dict get $buckets $key]
+    dict set buckets $key [lreplace $list [lsearch -exact -integer $list $current] [lsearch -exact -integer $list $current]]
+    incr left -1
+    if {$left == 0} {
+      break
+    }
+    lassign $key bx by
+    set best -1
+    set best_cost 1e30
+    for {set ring 0} {($ring - 1) * $cell <= $best_cost} {incr ring} {
+      for {set ix [expr {$bx - $ring}]} {$ix <= $bx + $ring} {incr ix} {
+        for {set iy [expr {$by - $ring}]} {$iy <= $by + $ring} {incr iy} {
+          if {max(abs($ix - $bx), abs($iy - $by)) != $ring || ![dict exists $buckets [list $ix $iy]]} {
+            continue
+          }
+          foreach other [dict get $buckets [list $ix $iy]] {
+            lassign [lindex $members $other] other_name ox oy other_gate
+            set cost [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$other_gate ne $gate} {
+              set cost [expr {$cost + $scan(gate_penalty)}]
+            }
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best $other
+            }
+          }
+        }
+      }
+    }
+    set current $best
+  }
+  return $order
 }
+
 set chains {}
 dict for {root flops} $flops_of {
   set count [dict get $chain_count $root]
-  set keyed {}
-  foreach entry $flops {
-    lassign $entry name x y gate
-    lassign [dict get $gate_centre $gate] column gate_y
-    lappend keyed [list $column $gate_y $gate $y $x $name]
-  }
-  set sorted [lsort -real -index 4 $keyed]
-  set sorted [lsort -real -index 3 $sorted]
-  set sorted [lsort -index 2 $sorted]
-  set sorted [lsort -real -index 1 $sorted]
-  set sorted [lsort -integer -index 0 $sorted]
-  set total [llength $sorted]
+  set by_y [lsort -real -index 2 $flops]
+  set total [llength $by_y]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $total / $count}]
     set last [expr {($band + 1) * $total / $count - 1}]
-    set members {}
-    set order {}
-    foreach entry [lrange $sorted $first $last] {
-      lassign $entry column gate_y gate y x name
-      lappend members [list $name $x $y]
-      lappend order $name
-    }
+    set members [lrange $by_y $first $last]
+    set order [chain_walk $members]
     # No chain may end on a synchronizer's first stage.
     for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
       if {![dict exists $first_stage [lindex $order $k]]} {
