@@ -38,7 +38,7 @@ pin where it was, so the outline, the queue depth and the scan chain count are a
    * - modes
      - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` and ``test_mode`` high)
    * - sizing parameter
-     - ``FILL_QUEUE_DEPTH``, 8 to 32, set at RTL freeze (planned 16, expected about 19)
+     - ``FILL_QUEUE_DEPTH``, 8 to 32, frozen at 18 (planned 16)
 
 Storage and the diagonal skew
 -----------------------------
@@ -546,6 +546,30 @@ Across the width that leaves eight macro columns (134 um), eight channels of 13 
 1,300 um2 of cells (its queue slice, bank registers, half-select, merge and hold cells) in 13 x 175 um, which
 is the 60% quoted above. The middle region holds the remaining 2,400 um2 in 35 x 190 um, about 35%. The outline
 is set at RTL freeze from the synthesized final netlist.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1020017, and both revisions are laid out from it in one outline with the same
+macro placement and pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - frozen value
+   * - queue depth
+     - 18 (final 51,026 cells at synthesis, base 44,289; runs/synthesis_depth.rst)
+   * - scan chains K
+     - 40 in both revisions, at most 669 flops a chain in the final
+   * - die
+     - 302.832 x 189.270 um (57,316 um2), core 55,210 um2 inside a 2.16 um margin
+   * - utilization at the start of placement
+     - final 47.09%, base 41.76% (make floorplan-final and floorplan-base at commit 28280cb)
+
+The base lands at 41.8% rather than the 43% first expected, because the mask bits make the final 13% larger than
+the base (finding R11), so the same outline leaves the base sparser.
 
 SRAM hold
 ~~~~~~~~~
