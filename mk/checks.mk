@@ -48,7 +48,7 @@ check-gated-selftest:
 # Every check runs even after a miss. A miss sets its row in signoff/pending,
 # a pass clears it, and the target fails if any check failed.
 OWN_CHECKS := scan_shift:check-scan x_check:check-x slvt_share:check-slvt gated_share:check-gated \
-              idle_ratio:check-idle floorplan:check-floorplan
+              idle_ratio:check-idle floorplan:check-floorplan clock_skew:check-skew
 
 $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	@mkdir -p $(call check_dir,$*)/logs
@@ -66,10 +66,21 @@ $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest check-gated-selftest check-idle-selftest
+own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest check-gated-selftest check-idle-selftest \
+  check-skew-selftest
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
-# Sign-off runs the own checks of both revisions.
+# Sign-off: both revisions rebuilt to GDS, the sign-off command on each, one at
+# a time, and the own checks. Every part runs even after a miss.
 .PHONY: signoff
-signoff: own-checks-base own-checks-final
+signoff: final-final final-base
+	@failed=0; \
+	for rev in final base; do \
+	  signoff run signoff/tbs_$$rev.toml -j 8 || failed=$$((failed + 1)); \
+	done; \
+	for rev in final base; do \
+	  $(MAKE) --no-print-directory own-checks-$$rev || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 4 parts failed"; \
+	[ $$failed -eq 0 ]
