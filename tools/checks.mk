@@ -132,3 +132,29 @@ check-idle-selftest:
 
 .PHONY: $(foreach check,scan x idle,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest)) \
   scan-selftest-run x-selftest-run
+
+# Clock skew of clk_core over every flop and SRAM clock pin of the routed
+# layout, at each corner and mode, by the router's timer (scripts/check_skew.tcl)
+SKEW_LIMIT_PS ?= 80
+SKEW_CORNERS := SS TT FF
+SKEW_MODES := func shift
+
+$(addprefix check-skew-,$(CHECK_REVISIONS)): check-skew-%: build/%/layout/final.odb
+	@failed=0; \
+	for corner in $(SKEW_CORNERS); do for mode in $(SKEW_MODES); do \
+	  REV=$* LAYOUT_DIR=$(abspath build/$*/layout) LAYOUT_SDC=constraints/$$mode.sdc SKEW_CORNER=$$corner \
+	    SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) laypnr -exit scripts/check_skew.tcl > build/$*/layout/skew_$${corner}_$$mode.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(skew|PASS|FAIL)|Error' build/$*/layout/skew_$${corner}_$$mode.log | grep -v '^PASS'; \
+	done; done; \
+	echo "$$(( $(words $(SKEW_CORNERS)) * $(words $(SKEW_MODES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The check must fail with a limit below the measured spread.
+check-skew-selftest: build/$(SELFTEST_REV)/layout/final.odb
+	@if REV=$(SELFTEST_REV) LAYOUT_DIR=$(abspath build/$(SELFTEST_REV)/layout) LAYOUT_SDC=constraints/func.sdc \
+	    SKEW_CORNER=SS SKEW_LIMIT_PS=5 laypnr -exit scripts/check_skew.tcl > build/$(SELFTEST_REV)/layout/skew_selftest.log 2>&1; then \
+	  echo "selftest skew: passed with a 5 ps limit"; exit 1; \
+	else grep '^FAIL' build/$(SELFTEST_REV)/layout/skew_selftest.log; echo "selftest skew: failed as expected"; fi
+
+.PHONY: $(addprefix check-skew-,$(CHECK_REVISIONS)) check-skew-selftest
