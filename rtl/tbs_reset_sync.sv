@@ -19,6 +19,14 @@ module tbs_reset_sync (
   end
 
   // Test bypass
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // The two terms stay apart, so that test_mode held low cuts the raw reset at
+  // an AND gate. Merged into one complex gate, the raw reset would reach every
+  // flop and clock-gate enable that the synchronized reset drives.
+  (* keep *) logic bypass_term;
+  (* keep *) logic sync_term;
+
+  assign bypass_term = test_mode & rst_in_n;
+  assign sync_term = ~test_mode & stage[1];
+  assign rst_out_n = bypass_term | sync_term;
 
 endmodule
