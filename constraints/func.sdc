@@ -71,11 +71,21 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 # Scan ports
 # They carry no data while scan_en is low, and the chains that start and end at
 # them reach every bank column, so they get a nominal 100 ps outside the block
-# and stay timed without an exception.
+# and stay timed without an exception. Layout stitches the clk_fabric flops
+# into the last chain, which is timed against its own clock.
+set core_scan_ports {}
+for {set k 0} {$k < 39} {incr k} {
+  lappend core_scan_ports scan_in[$k] scan_out[$k]
+}
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 100 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 100 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$outside -max 100 [get_ports $core_scan_ports -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_ports -filter "direction == input"]
+set_output_delay {*}$outside -max 100 [get_ports $core_scan_ports -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_ports -filter "direction == output"]
+set outside [at_mean_arrival clk_fabric]
+set_input_delay {*}$outside -max 100 [get_ports scan_in[39]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[39]]
+set_output_delay {*}$outside -max 100 [get_ports scan_out[39]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[39]]
 
 source constraints/tbs_crossings.sdc

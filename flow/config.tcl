@@ -87,6 +87,7 @@ set pdn(m9_resistance) 8.9e-3
 
 # Scan
 set scan(gate_penalty) 25.0
+set scan(last_domain) clk_fabric
 set scan(walk_bucket) 4.0
 set scan(chains) 40
 set scan(max_length) 800

@@ -279,6 +279,35 @@ dict for {root flops} $flops_of {
   }
 }
 
+# The tie-off of a scan output, often a port buffer behind a tie cell, is left
+# without loads once the port is taken away: remove it, net by net.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Stitching
 # Chains take the scan ports in the order of their mean height, matching the
 # pins, which rise with the index along the east edge.
@@ -287,7 +316,20 @@ set report [open $layout_dir/scan_chains.txt w]
 puts $report "# chain scan_in scan_out clock length, then the flops from scan_in to scan_out"
 set index 0
 set longest 0
+# The chains of scan(last_domain) take the last ports, which the SDC times
+# against that domain's clock.
+set ordered {}
 foreach chain [lsort -real -index 0 $chains] {
+  if {[lindex $chain 1] ne $scan(last_domain)} {
+    lappend ordered $chain
+  }
+}
+foreach chain [lsort -real -index 0 $chains] {
+  if {[lindex $chain 1] eq $scan(last_domain)} {
+    lappend ordered $chain
+  }
+}
+foreach chain $ordered {
   lassign $chain mean root order
   set in_port [$block findBTerm $scan(in_port)\[$index\]]
   set out_port [$block findBTerm $scan(out_port)\[$index\]]
@@ -310,8 +352,10 @@ foreach chain [lsort -real -index 0 $chains] {
   }
 
   # The port was tied off before stitching; a buffer from the last flop drives it now.
-  if {[$out_port getNet] ne "NULL"} {
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
     $out_port disconnect
+    remove_dead_drivers $old_net
   }
   set out_net [odb::dbNet_create $block scan_out_net_$index]
   $out_port connect $out_net
