@@ -77,4 +77,12 @@ from = ["u_cdc.ctrl_held"]
 reason = "counter control held in the fabric until done, and the core applies it only on the synchronized request toggle"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[*]", "fill_mask[*]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and the registers hold at most two bits of a written word; the base revision has no masked fills and ignores fill_mask, which stays a port so that both revisions keep the same pins"
