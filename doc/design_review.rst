@@ -46,7 +46,7 @@ showed each fix and where it stands.
      - One registered blocked bit per half, selected by ``rd_req_half``. Reads of a half wait until its whole
        closed phase is written.
      - placement: met after the read-ready registers were held beside the pins (runs/placement_timing.rst);
-       sign-off timing not yet run on the frozen layout
+       sign-off slack passes on the routed final (runs/signoff_freeze.rst)
    * - R5
      - A scan flop as the reset synchronizer's second stage asserts the reset only at a clock edge. Meanwhile
        ``fill_ready`` stays high and beats, a last beat among them, are accepted and lost.
@@ -150,5 +150,5 @@ showed each fix and where it stands.
      - blocks
      - Each reset crosses into the other domain through a clocked two-flop synchronizer, toggles pass three
        stages, and edge detection is blocked while the other domain's reset is seen.
-     - +test=resets, with each reset in every half cycle of a control write, passes. Zero-delay simulation
-       cannot show the race itself, so the structure rests on sign-off's crossings check, not yet run
+     - +test=resets, with each reset in every half cycle of a control write, passes. Zero-delay simulation cannot show the race itself, so the structure rests on sign-off's crossings
+       check, which passes on the routed final (runs/signoff_freeze.rst)

@@ -14,3 +14,6 @@ final-2,0b3f747,final,final,-58.9,-58.9,3.0,0,0,15394.3,signoff slack: only fill
 final-2,0b3f747,base,final,25.4,0,3.9,0,0,13709.9,RTL 1020017 (registered gate enables); 18850 hold cells
 route-2,0b3f747,final,global route,,,,84905,,,chains stitched by clock gate (101a61b): tree setup +3.5 ps and 2826 hold cells; route stopped with GRT-0116
 route-2,0b3f747,base,global route,,,,,,,chains stitched by clock gate: tree setup +11.4 ps and 2901 hold cells; route stopped with GRT-0116
+final-3,28280cb,final,final,19.3,0,9.9,0,0,14911,chains by nearest-neighbour walk with gate penalty; 11.6k hold cells; first whole sign-off stopped after structure and crossings misses
+final-4,f58bc6c,final,final,18.9,0,6.9,0,0,14911,after reset-bypass and tie-off fixes; sign-off slack and electrical pass
+final-4,f58bc6c,base,final,17.5,0,5.1,0,0,13278,same outline and pins
