@@ -64,6 +64,19 @@ On the rebuilt final (the layouts of f58bc6c), every check that finished passed:
     PASS  ir           2 of 2 items passed
     PASS  drc          3 of 3 items passed
     PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  goals        3 of 3 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for tbs_final: run once with --record, and commit it
+    SIGNOFF FAIL tbs_final (not signed off): 28 passed; failed: record
+
+The run took 64 minutes, most of it in the clocks check. Its figures: setup slack 46.9 ps and hold slack
+7.5 ps over every mode and corner, power 177 mW (SRAMs at their 5 mW each included), cell area 14,932 um2,
+52,198 cells at synthesis. The only miss is that no figures had been recorded, so a third whole run with
+``--record`` followed to write runs/signoff.csv.
 
 The DRC deck ran on 118 of the die's 589 windows, and 78,012 markers lie in 16 rules that stock blocks break too.
 The SRAMs are black boxes with a typical view only, so power, IR drop and the SRAM paths are estimates.
