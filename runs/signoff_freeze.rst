@@ -85,3 +85,7 @@ The own checks on the same final layout all passed: 40 of 40 chains shifted, con
 reset on RTL and netlist, SLVT 2.25% of cells, 99.51% of flops gated, idle over workload standard-cell power
 2.65% at SS (1.10 over 41.65 mW) and 1.52% at TT (0.79 over 51.58 mW), and clk_core skew 48.4, 34.8 and 30.7 ps
 at SS, TT and FF in both modes.
+
+The own checks on the frozen base layout passed as well: 40 of 40 chains, outputs known after reset, SLVT
+1.35%, 99.46% of flops gated, idle ratio 2.72% at SS and 1.82% at TT, skew 54.6, 33.7 and 27.7 ps. A whole
+sign-off run of the base has not been made.

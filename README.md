@@ -27,10 +27,10 @@ commit f58bc6c. The sign-off runs and what is still open are listed under Sign-o
 | read latency, uncontended | at most 6 cycles | 5 | 5 | sign-off bench |
 | setup, SS 0.63 V 100 C, func and shift | no negative slack | +17.5 ps (flow) | met (sign-off slack) | flow final stage; sign-off |
 | hold, SS and FF | no negative slack | +5.1 ps at FF (flow) | met (sign-off slack) | flow final stage; sign-off |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | not yet run | 48.4 SS, 34.8 TT, 30.7 FF ps | scripts/check_skew.tcl |
-| SLVT share of cells | at most 35% | see runs/own_checks.rst | 2.25% | own check |
-| gated flops | at least 90% | 99.47% | 99.51% | own check |
-| idle over workload standard-cell power | at most 15% | 2.81% SS, 1.74% TT | 3.14% SS, 1.63% TT | own check, runs/own_checks.rst |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 54.6 SS, 33.7 TT, 27.7 FF ps | 48.4 SS, 34.8 TT, 30.7 FF ps | own check |
+| SLVT share of cells | at most 35% | 1.35% | 2.25% | own check |
+| gated flops | at least 90% | 99.46% | 99.51% | own check |
+| idle over workload standard-cell power | at most 15% | 2.72% SS, 1.82% TT | 2.65% SS, 1.52% TT | own check |
 | static IR drop | at most 3% per rail | not yet run | met (sign-off ir) | sign-off |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | floorplan check |
 | utilization at the start of placement | final 47%, base near 43% | 41.76% | 47.09% | floorplan stage |
@@ -38,8 +38,7 @@ commit f58bc6c. The sign-off runs and what is still open are listed under Sign-o
 | routing and DRC | no violation | 0 router violations | 0 router violations, sign-off drc passes | flow; sign-off |
 | cells at synthesis | final nearest 52,000 | 44,289 | 51,026 | runs/synthesis_depth.rst |
 
-The base's own checks and skew figures are from the routed base of the layouts before the last stitching
-change (runs/own_checks.rst); they are to be run again on the frozen layout. The SRAM model is typical-only,
+The own checks ran on both frozen, routed layouts (runs/signoff_freeze.rst). The SRAM model is typical-only,
 so figures that include the macros (IR drop, total power, the SRAM read path) are estimates.
 
 ## Sign-off
