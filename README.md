@@ -48,11 +48,12 @@ with the specification's locked limits. `make signoff` rebuilds both revisions t
 in turn, and runs the project's own checks (scan shift through every chain, a four-state start, SLVT share,
 gated share, idle power ratio, clock skew, floorplan and pins). Misses stand in signoff/pending.
 
-The whole run of the final revision on the frozen layout passed every check it had reached when this page was
-written (lock, placement, size, design, structure, grid, macros, crossings, lvs, equiv, bench, rtl,
-parasitics, electrical, slack, corners, coverage, gatesim, routing, power, ir, drc, mutants). Its remaining
-checks (clocks among them, which takes about an hour on this design) and the whole run of the base have not
-finished. runs/signoff_freeze.rst records what was run.
+A whole run of the final revision on the frozen layout passed 28 checks, among them slack in every mode and
+corner, clocks, electrical, crossings, structure, equiv, rtl, gatesim, power, ir, drc, lvs, coverage and
+mutants. Its one miss was `record`, because runs/signoff.csv had no row yet. A second whole run with
+`--record`, to write that row, had passed every check it reached when this landing was made, and the row is
+still missing (signoff/pending). No whole run of the base has been made; its flow timing and own checks pass.
+runs/signoff_freeze.rst has the report lines.
 
 ## Building
 
