@@ -144,3 +144,69 @@ check-flow-selftest: build/final/layout/3_place.odb
 	  || true
 	grep -E '$(layout_sdc_misses)' build/final/layout/flow_selftest/sdc.log \
 	  && echo "selftest sdc: failed as expected"
+
+# Hand-off views of a finished revision: make handoff-REV
+# The router's session writes the abstract, the constraints of each mode as
+# resolved on the layout, and one timing view a corner, each in a session of its
+# own. GDS, DEF, netlist and SPEF are copied beside them.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_TOP := intrados_tbs
+handoff_views = $(addprefix build/$(1)/handoff/$(HANDOFF_TOP),.lef .func.sdc .shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .gds .def .v .spef)
+handoff_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) VIEW_DIR=build/$(1)/handoff
+
+# Timing views are written from the functional SDC without port drivers, since
+# a driver's delay would be counted into every arc of the view.
+build/%/handoff/views.sdc: constraints/func.sdc constraints/tbs_environment.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/tbs_environment.sdc > $(@D)/environment.sdc
+	sed 's#^source constraints/tbs_environment.sdc$$#source $(@D)/environment.sdc#' constraints/func.sdc > $@.new
+	@grep -q '^source $(@D)/environment.sdc$$' $@.new || { echo "views.sdc: environment not replaced"; exit 1; }
+	@! grep -q 'set_driving_cell' $@.new $(@D)/environment.sdc || { echo "views.sdc: a driver is left"; exit 1; }
+	@mv $@.new $@
+
+build/%/handoff/$(HANDOFF_TOP).lef: build/%/layout/final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(call handoff_env,$*) VIEW=lef LAYOUT_SDC=constraints/func.sdc \
+	  $(LAYPNR) -exit flow/handoff.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+	@grep -q '^MACRO $(HANDOFF_TOP)' $@ && grep -q 'PIN clk_core' $@ || { echo "$@: no macro or clock pin"; exit 1; }
+
+# One rule a mode and a corner: a pattern rule with several targets would be
+# taken to make them all in one run.
+define handoff_sdc_rule
+build/%/handoff/$(HANDOFF_TOP).$(1).sdc: build/%/layout/final.odb build/%/layout/final.spef flow/handoff.tcl \
+  $(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D)
+	$$(call handoff_env,$$*) VIEW=$(1) LAYOUT_SDC=constraints/$(1).sdc \
+	  $$(LAYPNR) -exit flow/handoff.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+	@grep -q '^create_clock' $$@ || { echo "$$@: no clock"; exit 1; }
+endef
+
+define handoff_lib_rule
+build/%/handoff/$(HANDOFF_TOP)_$(1).lib: build/%/layout/final.odb build/%/layout/final.spef \
+  build/%/handoff/views.sdc flow/handoff.tcl
+	$$(call handoff_env,$$*) VIEW=$(1) LAYOUT_SDC=build/$$*/handoff/views.sdc \
+	  $$(LAYPNR) -exit flow/handoff.tcl > $$(@D)/lib_$(1).log 2>&1 || { tail -20 $$(@D)/lib_$(1).log; exit 1; }
+	@if grep -E '$$(layout_sdc_misses)' $$(@D)/lib_$(1).log; then \
+	  echo "$$@: a constraint matches nothing"; rm -f $$@; exit 1; fi
+	@grep -q 'cell *( *"*$(HANDOFF_TOP)' $$@ && grep -q 'timing *( *)' $$@ || { echo "$$@: no cell or no arcs"; exit 1; }
+endef
+
+$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(mode))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(corner))))
+
+build/%/handoff/$(HANDOFF_TOP).gds: build/%/layout/final.gds
+	@mkdir -p $(@D) && cp $< $@
+build/%/handoff/$(HANDOFF_TOP).def: build/%/layout/final.def
+	@mkdir -p $(@D) && cp $< $@
+build/%/handoff/$(HANDOFF_TOP).v: build/%/layout/final.v
+	@mkdir -p $(@D) && cp $< $@
+build/%/handoff/$(HANDOFF_TOP).spef: build/%/layout/final.spef
+	@mkdir -p $(@D) && cp $< $@
+
+# The final stage writes these beside its database.
+$(foreach rev,$(LAYOUT_REVISIONS),$(foreach view,def spef v,\
+  $(eval build/$(rev)/layout/final.$(view): build/$(rev)/layout/final.odb ; @test -f $$@)))
+.PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(LAYOUT_REVISIONS),$(call handoff_views,$(rev)))
+$(foreach rev,$(LAYOUT_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
+.PHONY: $(addprefix handoff-,$(LAYOUT_REVISIONS))
