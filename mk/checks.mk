@@ -71,10 +71,10 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
-# Sign-off: both revisions rebuilt to GDS, the sign-off command on each, one at
+# Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on each, one at
 # a time, and the own checks. Every part runs even after a miss.
 .PHONY: signoff
-signoff: final-final final-base
+signoff: final-final final-base handoff-final handoff-base
 	@failed=0; \
 	for rev in final base; do \
 	  signoff run signoff/tbs_$$rev.toml -j 8 || failed=$$((failed + 1)); \
