@@ -7,8 +7,8 @@ CI_JOBS := 4
 ci:
 	scripts/ci_steps.sh \
 	  "lock signoff lock" \
-	  "bench_final signoff run signoff/tbs_final.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_final" \
-	  "bench_base signoff run signoff/tbs_base.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_base" \
+	  "bench_final signoff run signoff/tbs_final.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_final" \
+	  "bench_base signoff run signoff/tbs_base.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_base" \
 	  "place_final make place-final" \
 	  "place_base make place-base" \
 	  "flow_checks make check-flow-selftest" \
