@@ -1,0 +1,42 @@
+Hand-off views of the frozen layouts
+====================================
+
+``make handoff-final`` and ``make handoff-base`` wrote the abstract, the constraints of both modes and one
+timing view a corner from the layouts of f58bc6c, each in a router session of its own (about 50 s a revision).
+GDS, DEF, netlist and SPEF are copied beside them into build/REV/handoff.
+
+One corner a session
+--------------------
+
+The timing views were checked for corner-distinct figures, since a session with several corners loaded gives
+the fast view the slow corner's clock-to-output. Figures of the final revision, first entry of each table
+(smallest input slew and load):
+
+================================================  ==========  ==========  ==========
+arc                                               SS          TT          FF
+================================================  ==========  ==========  ==========
+``clk_core`` to ``rd_rsp_valid``, rise            677.6 ps    490.6 ps    381.5 ps
+``fill_valid`` hold against ``clk_core``          298.4 ps    222.4 ps    177.5 ps
+``fill_valid`` setup against ``clk_core``         -65.0 ps    -56.5 ps    -51.4 ps
+``clk_core`` tree, max                            424.7 ps    313.4 ps    253.2 ps
+``clk_fabric`` tree, max                          105.8 ps    77.7 ps     62.0 ps
+================================================  ==========  ==========  ==========
+
+The large hold figure and the negative setup at ``fill_valid`` are the clock tree's insertion delay, which
+the view keeps inside the block. The views hold 4,728 timing arcs each. The writer reported that it leaves
+out exceptions with ``-through`` or ``-to``, so the reset bounds and the crossings' exceptions relax no arc of
+the views.
+
+Checks on the rules
+-------------------
+
+The timing views come from the functional SDC with the port driving cell taken out. The rule stops when the
+environment file could not be swapped in, or when a ``set_driving_cell`` is left. Both were seen to fail on a
+scratch copy of the repository: with a ``set_driving_cell`` appended to the functional SDC the rule printed
+``views.sdc: a driver is left``, and with the ``source`` line of the environment changed it printed
+``views.sdc: environment not replaced``. Each view rule also stops on a missing clock, cell, macro or arc in
+its output, and the timing views on a constraint that matches nothing, with the same log scan as the layout
+stages.
+
+Not checked: the views have not been read back by a top-level design. The ``rebuilt`` check of sign-off is
+not configured, because the views are not committed.
