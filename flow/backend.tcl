@@ -21,13 +21,27 @@ set cts(hold_margin) 5
 set cts(local_skew_goal) 15
 set cts(hold_buffer_percent) 40
 
+# Hold repair options of the router in use, from the hook file that the make
+# rules name; with none, hold repair runs with the margins alone.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Routing
 set route(threads) 8
 set route(hold_margin) 10
 set route(setup_floor) -100
+
 # Fill and decap cells of every threshold flavour, since the filler must match
 # the implant of its neighbours
 set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# ECO on extracted wires
+# Ends under these margins are mended, so that an extraction other than the
+# router's own still finds slack left.
+set eco(setup_margin) 10
+set eco(hold_margin) 3
 
 # Slow and fast corners, for the stages from the clock tree on
 # The SRAM has one typical view, which both corners read. The platform gives

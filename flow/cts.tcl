@@ -73,7 +73,7 @@ report_clock_tree "tree" cts_before_repair
 repair_design_all_modes
 repair_timing -setup
 set cells_before [llength [get_cells *]]
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) {*}$hold_repair_options
 set hold_cells [expr {[llength [get_cells *]] - $cells_before}]
 detailed_placement
 global_connect

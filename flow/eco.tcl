@@ -31,7 +31,7 @@ proc net_signatures {} {
 }
 
 # Repair
-# Only ends that miss and pins over their limits are mended, with cells added
+# Only ends under the margins and pins over their limits are mended, with cells added
 # or resized; no buffer is taken out and no logic rebuilt, so every changed net
 # is one whose pins changed.
 set setup_slack [worst_slack max]
@@ -40,7 +40,7 @@ set limit_misses [limit_violations]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their limits before repair" \
         $setup_slack $hold_slack $limit_misses]
 set touched {}
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $limit_misses > 0} {
   set before [net_signatures]
   remove_fillers
   set cells_before [llength [get_cells *]]
@@ -48,11 +48,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   if {$limit_misses > 0} {
     repair_design
   }
-  if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 0 -skip_pin_swap
+  if {$hold_slack < $eco(hold_margin)} {
+    repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  if {$setup_slack < $eco(setup_margin)} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal
   }
   detailed_placement
   set after [net_signatures]
@@ -77,7 +77,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   puts "eco detailed route: [drc_count $report_dir/eco_drc.rpt] violations"
 } else {
-  puts "eco: setup, hold and limits are met on extracted wires; nothing to repair"
+  puts "eco: setup, hold and limits are within their margins on extracted wires; nothing to repair"
 }
 
 global_connect
