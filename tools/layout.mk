@@ -11,8 +11,9 @@ LAYPNR ?= laypnr
 IMAGE_WIDTH ?= 900
 
 layout_dir = build/$(1)/layout
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_NETLIST=build/$(1)/synth/synth.v
+  LAYOUT_NETLIST=build/$(1)/synth/synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Inputs of each stage, besides the previous stage's database
 layout_common := flow/config.tcl flow/common.tcl $(wildcard constraints/*.sdc)
@@ -21,10 +22,10 @@ floorplan_inputs = $(layout_common) flow/floorplan.tcl flow/scan_swap.tcl build/
 pdn_inputs = $(layout_common) flow/pdn.tcl build/$(1)/layout/1_floorplan.odb
 place_inputs = $(layout_common) flow/place.tcl flow/scan_stitch.tcl build/$(1)/layout/2_pdn.odb \
   build/$(1)/layout/regions.tcl
-cts_inputs = $(layout_common) flow/backend.tcl flow/cts.tcl build/$(1)/layout/3_place.odb
-route_inputs = $(layout_common) flow/backend.tcl flow/route.tcl build/$(1)/layout/4_cts.odb
-eco_inputs = $(layout_common) flow/backend.tcl flow/eco.tcl build/$(1)/layout/5_route.odb
-final_inputs = $(layout_common) flow/backend.tcl flow/final.tcl build/$(1)/layout/6_eco.odb
+cts_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/cts.tcl build/$(1)/layout/3_place.odb
+route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl build/$(1)/layout/4_cts.odb
+eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl build/$(1)/layout/5_route.odb
+final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl build/$(1)/layout/6_eco.odb
 
 # Input stamps
 # A stamp is rewritten only when the hash of a stage's inputs changes, so a
