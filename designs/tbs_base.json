@@ -65,7 +65,8 @@
       "+test=tokens +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=ahb +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=testmode +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
