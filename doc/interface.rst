@@ -230,8 +230,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. While
 the core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``tok_full_valid`` and
-``tok_free_ready`` are low. They fall without waiting for a clock edge, within two ``clk_core`` cycles of ``rst_core_n`` falling. While the fabric side is in reset,
-``ahb_hreadyout`` is low. No port accepts a transfer while the logic behind it is in reset.
+``tok_free_ready`` are low. They fall without waiting for a clock edge, and the block's constraints bound
+that path to two ``clk_core`` periods. While the fabric side is in reset, ``ahb_hreadyout`` is low. No port
+accepts a transfer while the logic behind it is in reset.
 
 A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.3 ns) with both clocks running, whichever
 reset it is. This covers the reset's own synchronizer, its crossing into the other clock domain, and the
@@ -242,6 +243,11 @@ The core side leaves reset at the second ``clk_core`` edge after ``rst_core_n`` 
 the third edge. A token can be offered only after a phase has been filled. A core reset empties the
 fill queue, drops every read in flight and returns both halves to FILLING with both pointers at half 0. The
 SRAM contents are not cleared. Counters, STATUS and COUNTER_CTRL return to their reset values. ERROR is kept.
+
+With ``test_mode`` high (and ``scan_en`` low, the capture mode of scan test) both synchronizers are
+bypassed, so each side follows its reset pin directly and leaves reset two edges sooner. ``tok_free_ready``
+is then high as soon as ``rst_core_n`` rises, ``fill_ready`` from the first ``clk_core`` edge, and ``ahb_hreadyout`` two ``clk_fabric`` edges sooner than with ``test_mode`` low.
+``test_mode`` may change only while both resets are held.
 
 A fabric reset alone clears ERROR and ends any AHB transfer. The core side keeps running, and fills, reads,
 tokens and counters are not disturbed.
