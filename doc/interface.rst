@@ -244,10 +244,11 @@ the third edge. A token can be offered only after a phase has been filled. A cor
 fill queue, drops every read in flight and returns both halves to FILLING with both pointers at half 0. The
 SRAM contents are not cleared. Counters, STATUS and COUNTER_CTRL return to their reset values. ERROR is kept.
 
-With ``test_mode`` high (and ``scan_en`` low, the capture mode of scan test) both synchronizers are
-bypassed, so each side follows its reset pin directly and leaves reset two edges sooner. ``tok_free_ready``
-is then high as soon as ``rst_core_n`` rises, ``fill_ready`` from the first ``clk_core`` edge, and ``ahb_hreadyout`` two ``clk_fabric`` edges sooner than with ``test_mode`` low.
-``test_mode`` may change only while both resets are held.
+With ``test_mode`` high (and ``scan_en`` low, the capture mode of scan test) both synchronizers are bypassed,
+so each side follows its reset pin directly and leaves reset two edges sooner. ``tok_free_ready`` is then high
+as soon as ``rst_core_n`` rises, ``fill_ready`` from the first ``clk_core`` edge, and ``ahb_hreadyout`` two
+``clk_fabric`` edges sooner than with ``test_mode`` low. ``test_mode`` may change only while both resets are
+held.
 
 A fabric reset alone clears ERROR and ends any AHB transfer. The core side keeps running, and fills, reads,
 tokens and counters are not disturbed.
