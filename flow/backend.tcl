@@ -42,6 +42,7 @@ set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75
 # router's own still finds slack left.
 set eco(setup_margin) 10
 set eco(hold_margin) 3
+set eco(port_hold_margin) 20
 
 # Slow and fast corners, for the stages from the clock tree on
 # The SRAM has one typical view, which both corners read. The platform gives
@@ -80,6 +81,23 @@ proc repair_design_all_modes {} {
   repair_design
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+}
+
+# Hold margin at the data inputs
+# Sign-off refers each port budget to the register nearest the mean clock
+# arrival of one corner at a time. With both corners loaded the flow picks one
+# register for both, which lay 11 ps later at the slow corner on the final, and
+# the driver and wires of the two extractions differ by a few picoseconds more.
+# A second minimum input delay, earlier than the budget by the margin, makes
+# hold repair leave room for both.
+proc add_port_hold_margin {margin} {
+  set core_inputs [get_ports {fill_* rd_req_* tok_*} -filter "direction == input"]
+  for {set k 0} {$k < 39} {incr k} {
+    lappend core_inputs [get_ports scan_in[$k]]
+  }
+  set_input_delay {*}[at_mean_arrival clk_core] -min -add_delay [expr {-$margin}] $core_inputs
+  set fabric_inputs [get_ports {ahb_* scan_in[39]} -filter "direction == input"]
+  set_input_delay {*}[at_mean_arrival clk_fabric] -min -add_delay [expr {-$margin}] $fabric_inputs
 }
 
 # Extracted wires for both corners; the platform has one set of rules

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_extracted $layout_dir/5_route.spef
+add_port_hold_margin $eco(port_hold_margin)
 report_stage_timing eco_before
 
 # Pins, masters and places of every net, to find the nets that the repair touches
