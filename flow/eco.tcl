@@ -52,7 +52,9 @@ if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $lim
   if {$hold_slack < $eco(hold_margin)} {
     repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
   }
-  if {$setup_slack < $eco(setup_margin)} {
+  # Hold cells can slow a path that shares its start, such as rd_req_half into
+  # both the request register and rd_req_ready, so setup is measured again.
+  if {[worst_slack max] < $eco(setup_margin)} {
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal
   }
   detailed_placement
