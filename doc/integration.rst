@@ -97,8 +97,8 @@ Clocks
      - ``scan_en`` and ``test_mode`` high
 
 The block has its own clock trees. Their insertion delays, from the clock pin to the registers, are in the
-timing views as clock-tree paths. At the layouts of f58bc6c (views built by ``make handoff-final``, 5% OCV
-included) they are:
+timing views as clock-tree paths. On the final layout built at commit 5a42934 (views built by
+``make handoff-final``, 5% OCV included) they are:
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +109,13 @@ included) they are:
      - TT
      - FF
    * - ``clk_core``
-     - 357 to 425 ps
-     - 266 to 313 ps
+     - 358 to 423 ps
+     - 266 to 312 ps
      - 213 to 253 ps
    * - ``clk_fabric``
      - 95 to 106 ps
      - 70 to 78 ps
-     - 55 to 62 ps
+     - 56 to 62 ps
 
 A top that balances its own registers against the block's should aim at these latencies, not at the clock pin.
 The port budgets below are referred to the mean arrival at the block's registers.

@@ -2,7 +2,7 @@ Hand-off views of the frozen layouts
 ====================================
 
 ``make handoff-final`` and ``make handoff-base`` wrote the abstract, the constraints of both modes and one
-timing view a corner from the layouts of f58bc6c, each in a router session of its own (about 50 s a revision).
+timing view a corner from the layouts built with the hold repair change (commit 5a42934), each in a router session of its own (about 50 s a revision).
 GDS, DEF, netlist and SPEF are copied beside them into build/REV/handoff.
 
 One corner a session
@@ -15,11 +15,11 @@ the fast view the slow corner's clock-to-output. Figures of the final revision, 
 ================================================  ==========  ==========  ==========
 arc                                               SS          TT          FF
 ================================================  ==========  ==========  ==========
-``clk_core`` to ``rd_rsp_valid``, rise            677.6 ps    490.6 ps    381.5 ps
-``fill_valid`` hold against ``clk_core``          298.4 ps    222.4 ps    177.5 ps
-``fill_valid`` setup against ``clk_core``         -65.0 ps    -56.5 ps    -51.4 ps
-``clk_core`` tree, max                            424.7 ps    313.4 ps    253.2 ps
-``clk_fabric`` tree, max                          105.8 ps    77.7 ps     62.0 ps
+``clk_core`` to ``rd_rsp_valid``, rise            666.9 ps    482.2 ps    374.5 ps
+``fill_valid`` hold against ``clk_core``          297.2 ps    220.7 ps    175.7 ps
+``fill_valid`` setup against ``clk_core``         -61.1 ps    -53.5 ps    -49.1 ps
+``clk_core`` tree, max                            423.0 ps    312.3 ps    253.4 ps
+``clk_fabric`` tree, max                          106.1 ps    77.9 ps     62.2 ps
 ================================================  ==========  ==========  ==========
 
 The large hold figure and the negative setup at ``fill_valid`` are the clock tree's insertion delay, which
