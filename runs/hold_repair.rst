@@ -49,5 +49,31 @@ scan links between gates, because the gates' branches part near the root and the
 latency is 15 to 35 ps at the fast corner. Stitching each gate's flops as one block would remove them, but
 it quadrupled the scan wire and failed global routing (the record on stitching by clock gate).
 
-Both revisions were then rebuilt with the change through make, and those layouts are the ones that the
-sign-off record covers.
+Port budgets at sign-off
+------------------------
+
+The rebuilt final passed ``signoff run --only slack,electrical`` on setup but missed hold by 2.2 ps at the
+slow corner, on one input::
+
+    fail hold/func/SS: -0.002189 ns (at least 0), fill_data[1009] to u_fill_in.data_q[1009]$_DFF_P_/D
+
+The flow had the same path at +21.3 ps. Sign-off refers the port budget to the register nearest the mean
+clock arrival of the one corner that it has loaded, and that register was reached 11.3 ps sooner than the
+one that the flow picks with both corners loaded. The port driver's slew and the capture branch took 6 and
+3.8 ps more. Before this change the padding had covered such differences, with 61 ps to spare on these inputs.
+The ECO now adds a second minimum input delay 20 ps earlier than each budget while it repairs hold, which
+added 87 cells on the final.
+
+The base then showed a second effect. Hold cells at ``rd_req_half`` slowed its port-to-port path into
+``rd_req_ready`` from 43.1 to 8.6 ps of setup, and the ECO had judged setup before the hold repair only. It
+now measures setup again after it.
+
+===========================  ==========  ==========  ==========  ==========  =============  =============
+layout (make, 5a42934)       hold cells  setup SS    hold FF     cell area   sign-off setup sign-off hold
+===========================  ==========  ==========  ==========  ==========  =============  =============
+final                        7,312       +15.6 ps    +3.5 ps     14,671.8    +40.9 ps       +2.5 ps
+base                         7,493       +10.9 ps    +3.2 ps     13,053.0    +9.7 ps        +1.9 ps
+===========================  ==========  ==========  ==========  ==========  =============  =============
+
+Sign-off figures in this table are from ``signoff run --only slack,electrical`` (electrical passed on both).
+The whole sign-off runs of these layouts are in the sign-off record.

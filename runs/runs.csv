@@ -17,3 +17,9 @@ route-2,0b3f747,base,global route,,,,,,,chains stitched by clock gate: tree setu
 final-3,28280cb,final,final,19.3,0,9.9,0,0,14911,chains by nearest-neighbour walk with gate penalty; 11.6k hold cells; first whole sign-off stopped after structure and crossings misses
 final-4,f58bc6c,final,final,18.9,0,6.9,0,0,14911,after reset-bypass and tie-off fixes; sign-off slack and electrical pass
 final-4,f58bc6c,base,final,17.5,0,5.1,0,0,13278,same outline and pins
+hold-1,f58bc6c,final,final,17.8,0,4.5,0,0,14886.7,trial on the frozen placement: route hold margin 5 ps; 11129 hold cells
+hold-2,f58bc6c,final,final,13.7,0,4.4,0,0,14929.7,trial: clock nets on M4-M7; 11919 hold cells
+hold-3,f58bc6c,final,final,2.0,0,0.3,0,0,14667.0,trial: no padding of ends that meet the hold margin; 7225 hold cells
+hold-4,a238a05,final,final,15.8,0,3.5,0,0,14667.7,trial: the same with ECO margins 10 and 3 ps; 7237 hold cells; sign-off hold -2.2 ps at fill_data[1009] (SS)
+final-5,5a42934,final,final,15.6,0,3.5,0,0,14671.8,ECO port hold margin 20 ps; 7312 hold cells; sign-off slack setup 40.9 ps hold 2.5 ps
+final-5,5a42934,base,final,10.9,0,3.2,0,0,13053.0,setup measured again after ECO hold repair; 7493 hold cells; sign-off slack setup 9.7 ps hold 1.9 ps
