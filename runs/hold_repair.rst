@@ -68,12 +68,12 @@ The base then showed a second effect. Hold cells at ``rd_req_half`` slowed its p
 ``rd_req_ready`` from 43.1 to 8.6 ps of setup, and the ECO had judged setup before the hold repair only. It
 now measures setup again after it.
 
-===========================  ==========  ==========  ==========  ==========  =============  =============
-layout (make, 5a42934)       hold cells  setup SS    hold FF     cell area   sign-off setup sign-off hold
-===========================  ==========  ==========  ==========  ==========  =============  =============
-final                        7,312       +15.6 ps    +3.5 ps     14,671.8    +40.9 ps       +2.5 ps
-base                         7,493       +10.9 ps    +3.2 ps     13,053.0    +9.7 ps        +1.9 ps
-===========================  ==========  ==========  ==========  ==========  =============  =============
+===========================  ==========  ==========  ==========  ==========  ==============  ==============
+layout (make, 5a42934)       hold cells  setup SS    hold FF     cell area   sign-off setup  sign-off hold
+===========================  ==========  ==========  ==========  ==========  ==============  ==============
+final                        7,312       +15.6 ps    +3.5 ps     14,671.8    +40.9 ps        +2.5 ps
+base                         7,493       +10.9 ps    +3.2 ps     13,053.0    +9.7 ps         +1.9 ps
+===========================  ==========  ==========  ==========  ==========  ==============  ==============
 
 Sign-off figures in this table are from ``signoff run --only slack,electrical`` (electrical passed on both).
 The whole sign-off runs of these layouts are in the sign-off record.
