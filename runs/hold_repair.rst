@@ -32,16 +32,16 @@ the tree, route and ECO stages read (tools/). Without the padding, detailed rout
 hold and the token input path 2 ps over setup, so the ECO on extracted wires now mends every end under
 10 ps of setup or 3 ps of hold, not only the misses.
 
-========================================  =========  ==========  =========  ==========  ==========
-final revision, from the frozen placement  hold cells  setup SS    hold FF    cell area   router
-                                                                               um2         violations
-========================================  =========  ==========  =========  ==========  ==========
-frozen layout                             11,877     +18.9 ps    +6.9 ps    14,931.7    0
-route hold margin 5 ps, not 10            11,129     +17.8 ps    +4.5 ps    14,886.7    0
-clock nets on M4 to M7                    11,919     +13.7 ps    +4.4 ps    14,929.7    0
-no padding of ends that meet the margin   7,225      +2.0 ps     +0.3 ps    14,667.0    0
-the same, with ECO margins 10 and 3 ps    7,237      +15.8 ps    +3.5 ps    14,667.7    0
-========================================  =========  ==========  =========  ==========  ==========
+==========================================  ==========  ==========  =========  ===========  ==========
+final revision, from the frozen placement   hold cells  setup SS    hold FF    cell area    router
+                                                                               (um2)        violations
+==========================================  ==========  ==========  =========  ===========  ==========
+frozen layout                               11,877      +18.9 ps    +6.9 ps    14,931.7     0
+route hold margin 5 ps, not 10              11,129      +17.8 ps    +4.5 ps    14,886.7     0
+clock nets on M4 to M7                      11,919      +13.7 ps    +4.4 ps    14,929.7     0
+no padding of ends that meet the margin     7,225       +2.0 ps     +0.3 ps    14,667.0     0
+the same, with ECO margins 10 and 3 ps      7,237       +15.8 ps    +3.5 ps    14,667.7     0
+==========================================  ==========  ==========  =========  ===========  ==========
 
 The worst setup path after the last trial is still ``tok_free_valid`` into ``fill_ready_q``, the token
 input that crosses the west bank group. The tree-stage repair still adds about 4,800 cells, nearly all on
