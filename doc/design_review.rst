@@ -92,7 +92,9 @@ showed each fix and where it stands.
        skew. One delay cell per macro input is counted in the estimate.
      - first routed layouts: local bank skew 31 ps at SS, above the 15 ps goal, and hold met at FF with
        21,190 hold cells, most on scan links between clock gates (runs/clock_tree_hold.rst,
-       runs/route_first.rst); the chains now keep each gate's flops together
+       runs/route_first.rst). Chains walked with a gate penalty cut that to 11,877 (runs/signoff_freeze.rst),
+       and hold repair without padding to 7,312 on the final and 7,493 on the base, with sign-off hold met
+       at every corner and local bank skew 25.7 ps on the final (runs/hold_repair.rst)
    * - R11
      - With 128 mask bits in every queue entry the final is 10 to 13% larger than the base, so no single
        depth gives both 48,000 and 52,000 cells.
