@@ -97,7 +97,7 @@ Clocks
      - ``scan_en`` and ``test_mode`` high
 
 The block has its own clock trees. Their insertion delays, from the clock pin to the registers, are in the
-timing views as clock-tree paths. On the final layout built at commit 5a42934 (views built by
+timing views as clock-tree paths. On the final layout built at commit 7c1467a (views built by
 ``make handoff-final``, 5% OCV included) they are:
 
 .. list-table::

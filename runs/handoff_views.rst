@@ -2,8 +2,9 @@ Hand-off views of the frozen layouts
 ====================================
 
 ``make handoff-final`` and ``make handoff-base`` wrote the abstract, the constraints of both modes and one
-timing view a corner from the layouts built with the hold repair change (commit 5a42934), each in a router session of its own (about 50 s a revision).
-GDS, DEF, netlist and SPEF are copied beside them into build/REV/handoff.
+timing view a corner from the layouts built with the hold repair change (commit 7c1467a), each in a router
+session of its own (about 50 s a revision). GDS, DEF, netlist and SPEF are copied beside them into
+build/REV/handoff.
 
 One corner a session
 --------------------

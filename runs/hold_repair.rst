@@ -69,7 +69,7 @@ The base then showed a second effect. Hold cells at ``rd_req_half`` slowed its p
 now measures setup again after it.
 
 ===========================  ==========  ==========  ==========  ==========  ==============  ==============
-layout (make, 5a42934)       hold cells  setup SS    hold FF     cell area   sign-off setup  sign-off hold
+layout (make, 7c1467a)       hold cells  setup SS    hold FF     cell area   sign-off setup  sign-off hold
 ===========================  ==========  ==========  ==========  ==========  ==============  ==============
 final                        7,312       +15.6 ps    +3.5 ps     14,671.8    +40.9 ps        +2.5 ps
 base                         7,493       +10.9 ps    +3.2 ps     13,053.0    +9.7 ps         +1.9 ps

@@ -21,5 +21,5 @@ hold-1,f58bc6c,final,final,17.8,0,4.5,0,0,14886.7,trial on the frozen placement:
 hold-2,f58bc6c,final,final,13.7,0,4.4,0,0,14929.7,trial: clock nets on M4-M7; 11919 hold cells
 hold-3,f58bc6c,final,final,2.0,0,0.3,0,0,14667.0,trial: no padding of ends that meet the hold margin; 7225 hold cells
 hold-4,a238a05,final,final,15.8,0,3.5,0,0,14667.7,trial: the same with ECO margins 10 and 3 ps; 7237 hold cells; sign-off hold -2.2 ps at fill_data[1009] (SS)
-final-5,5a42934,final,final,15.6,0,3.5,0,0,14671.8,ECO port hold margin 20 ps; 7312 hold cells; sign-off slack setup 40.9 ps hold 2.5 ps
-final-5,5a42934,base,final,10.9,0,3.2,0,0,13053.0,setup measured again after ECO hold repair; 7493 hold cells; sign-off slack setup 9.7 ps hold 1.9 ps
+final-5,7c1467a,final,final,15.6,0,3.5,0,0,14671.8,ECO port hold margin 20 ps; 7312 hold cells; sign-off slack setup 40.9 ps hold 2.5 ps
+final-5,7c1467a,base,final,10.9,0,3.2,0,0,13053.0,setup measured again after ECO hold repair; 7493 hold cells; sign-off slack setup 9.7 ps hold 1.9 ps
