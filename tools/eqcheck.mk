@@ -61,3 +61,7 @@ build/%/eqcheck/layout/verdict.txt: $(call LAYOUT_NETLIST,%) build/%/synth/synth
 	$(call eqcheck_job,$(@D),"constants: {scan_en: 0}")
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -3 eqcheck.out; echo "exit $$status" > verdict.txt; exit $$status
+
+# Tool-neutral names of the equivalence targets, for CI and the README
+.PHONY: equiv-layout-base equiv-layout-final
+equiv-layout-base equiv-layout-final: equiv-layout-%: eqcheck-layout-%
