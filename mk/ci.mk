@@ -15,6 +15,6 @@ ci:
 	  "floorplan_final make check-floorplan-final" \
 	  "floorplan_base make check-floorplan-base" \
 	  "floorplan_selftest make check-floorplan-selftest" \
-	  "eqcheck_final make eqcheck-layout-final" \
+	  "equiv_final make equiv-layout-final" \
 	  "early_final signoff run signoff/tbs_final.toml --early build/final/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_final" \
 	  "early_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base"
