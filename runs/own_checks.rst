@@ -1,15 +1,12 @@
 Own checks on the routed netlists
 =================================
 
-We ran ``make own-checks-base`` and ``make own-checks-final`` at commit
-6a909d9, on the routed netlists ``build/REVISION/layout/final.v`` with their
-``final.def`` and ``final.spef`` as the layout flow had last written them in
-the work tree when the checks started. The floorplan check read
-``3_place.def`` as before. Every check passed for both revisions, and
-``signoff/pending`` holds no row of these checks. Later commits stitch the
-chains by clock gate and change the fill-side gating, so these figures are
-not yet those of the current design, and the checks must run again on the
-next routed netlists.
+``make own-checks-base`` and ``make own-checks-final`` ran on the routed netlists
+``build/REVISION/layout/final.v`` with their ``final.def`` and ``final.spef``, as
+built with the hold repair change (layouts of 7c1467a). The floorplan check
+read ``3_place.def``. Every check passed for both revisions, and
+``signoff/pending`` holds no row of these checks. The sections after the
+results keep the record of the first run at commit 1ba73e4.
 
 Results
 -------
@@ -21,25 +18,26 @@ Scan shift, chains passed          40 of 40                  40 of 40
 Flops in chains, longest chain     23,621, longest 602       26,217, longest 669
 Four-state start, RTL              8 of 8 outputs known      8 of 8 outputs known
 Four-state start, netlist          8 of 8 outputs known      8 of 8 outputs known
-SLVT share                         2.53% (1,897 of 74,864)   4.38% (3,878 of 88,604)   35%
-Gated-flop share                   99.47% (23,499/23,625)    99.51% (26,093/26,221)    90% min.
-Idle power at SS, idle/workload    1.086 / 38.62 mW          1.313 / 41.82 mW
-Idle ratio at SS                   2.81%                     3.14%                     15%
-Idle power at TT, idle/workload    0.833 / 47.84 mW          0.837 / 51.33 mW
-Idle ratio at TT                   1.74%                     1.63%                     15%
+SLVT share                         1.55% (1,025 of 66,062)   2.47% (1,852 of 75,033)   35%
+Gated-flop share                   99.46% (23,498/23,625)    99.51% (26,092/26,221)    90% min.
+Idle power at SS, idle/workload    1.063 / 38.85 mW          1.098 / 41.48 mW
+Idle ratio at SS                   2.74%                     2.65%                     15%
+Idle power at TT, idle/workload    0.878 / 48.26 mW          0.788 / 51.36 mW
+Idle ratio at TT                   1.82%                     1.53%                     15%
 Bench idle and workload runs       BENCH PASS                BENCH PASS
+clk_core skew, SS / TT / FF        52.6 / 33.1 / 26.5 ps     46.0 / 33.3 / 32.7 ps     80 ps
 Floorplan and pins                 pass                      pass
 =================================  ========================  ========================  ==========
 
 The power figures are standard cells only, with the SRAM macros taken out.
-They come from the netlist's own activity: Poppy ran the bench's
+They come from the netlist's own activity: the simulator ran the bench's
 ``+test=workload +seed=1`` and ``+test=idle +seed=2`` runs on the routed
 netlist, dumping its nets, and each run's FIGURE window (103.1 to 2689.4 ns
 for the workload, 121.5 to 2848.5 ns for idle) became a SAIF file of every
 cell pin. OpenROAD read it with the extracted SPEF and propagated clocks, and
 98.8% of pins carried activity (the rest are tie and unconnected pins). The
 SRAM model is typical-only, so the macro rows, which the ratio leaves out, are
-estimates. The ungated flops, 126 (base) and 128 (final), are clocked straight
+estimates. The ungated flops, 127 (base) and 129 (final), are clocked straight
 from ``clk_core`` or ``clk_fabric``: the synchronizers and handshakes of the
 crossings, the reset synchronizers, the token unit, the scoreboard counters,
 the fill control's state and the AHB state. In idle, the clock tree
