@@ -65,8 +65,7 @@
       "+test=tokens +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=ahb +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=testmode +seed=13"
+      "+test=resets +next=testmode +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
