@@ -139,6 +139,37 @@ Two points stay uncovered on both revisions, and no exclusion was added.
   RESP_OKAY and only ever loaded with the five codes of ``resp_t``. An exclusion by text would also have
   taken out the covered default arm of the output decode at line 186, so it was left counted.
 
+Capture-mode reset path
+-----------------------
+
+A later mutant draw of sign-off left ``u_core_reset_sync.bypass_term`` stuck at 0 alive: no run held
+``test_mode`` high outside a reset, so nothing saw that the bypass no longer let the core side out of reset.
+The testmode check (run after the second resets run, ``+test=resets +next=testmode +seed=12``) measures each
+release at the ports with ``scan_en`` low, in functional mode and with ``test_mode`` high, fills and reads a
+tile, and reads ID and FILL_COUNT, all in capture mode.
+
+========================================================  ================  ===================
+port                                                      functional mode   ``test_mode`` high
+========================================================  ================  ===================
+``tok_free_ready``, edges after ``rst_core_n`` rises      2                 0 (before the first edge)
+``fill_ready``, edges after ``rst_core_n`` rises          3                 1
+``ahb_hreadyout``, edges after ``rst_fabric_n`` rises     2                 0
+========================================================  ================  ===================
+
+Hand-made mutants of ``tbs_reset_sync`` built under the bench's own flow:
+
+=============================================  =========================================================================
+mutant                                         result
+=============================================  =========================================================================
+``bypass_term`` stuck at 0, both instances     caught: ``test mode: tok_free_ready still low at edge 3 after the release``
+``bypass_term`` stuck at 0, core only          caught by the same check, on the core ports only
+``bypass_term = rst_in_n`` (always open)       caught by every run at start, and by the new check
+``sync_term = stage[1]`` (no test gating)      not caught, and cannot be at the ports: ``rst_in_n`` clears both stages,
+                                               so ``stage[1]`` is high only while ``rst_in_n`` is, and the OR equals
+                                               the raw pin either way. The difference is only in the gate structure,
+                                               which the crossings check of sign-off looks at.
+=============================================  =========================================================================
+
 Open points
 -----------
 
@@ -148,3 +179,7 @@ Open points
   ``tok_free_ready`` to the second rule only, and the interface should say which one applies.
 * The response hold check rests on the idle rule, not on a sentence of the interface.
 * Gate-level simulation was not run with the new bench.
+* The capture-mode check was not seen to fail for a wrong FILL_COUNT value, or for a functional
+  ``ahb_hreadyout`` still low at the fourth edge.
+* Changing ``test_mode`` outside reset is not specified, and the bench only changes it while both resets are
+  held.
