@@ -193,7 +193,7 @@ The four reset synchronizer flops are not scanned.
 Power
 -----
 
-The block draws about 177 mW at SS in the sign-off workload, SRAMs included at 5 mW each (an estimate, since
-the macro's power is a fixed figure), in the second whole sign-off run on the layouts of f58bc6c. Idle
-power with the clocks running and no traffic was 2.65% of the workload's standard-cell power at SS in the
+The final revision draws about 177 mW in the sign-off power run (176.8 mW on the layouts of 7c1467a), SRAMs
+included at 5 mW each, which is an estimate since the macro's power is a fixed figure. Idle power with the
+clocks running and no traffic was 2.65% of the workload's standard-cell power at SS and 1.53% at TT in the
 project's own check on the same layout.
