@@ -1,4 +1,27 @@
 name,figure,value
+tbs_base,bench_cycles,2839
+tbs_base,bench_fill_gbps,140.8
+tbs_base,bench_idle_cycles,3000
+tbs_base,bench_idle_end_ns,2847.5
+tbs_base,bench_idle_start_ns,120.5
+tbs_base,bench_read_gbps,140.8
+tbs_base,bench_read_latency_cycles,5
+tbs_base,bench_workload_cycles,2839
+tbs_base,bench_workload_end_ns,2690.3
+tbs_base,bench_workload_start_ns,103.6
+tbs_base,cell_area_um2,13053
+tbs_base,core_area_um2,55209.8
+tbs_base,die_area_um2,57317
+tbs_base,excepted_endpoints,1124
+tbs_base,exceptions,12
+tbs_base,hold_slack_ns,0.001869
+tbs_base,max_delays_ns,14.394
+tbs_base,period_ns,0.90909
+tbs_base,power_mw,173.45
+tbs_base,setup_slack_ns,0.009734
+tbs_base,synth_cells,45571
+tbs_base,timed_endpoints,101500
+tbs_base,wire_length_um,1.11523e+06
 tbs_final,bench_cycles,2839
 tbs_final,bench_fill_gbps,140.8
 tbs_final,bench_idle_cycles,3000
