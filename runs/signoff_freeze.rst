@@ -119,3 +119,27 @@ The capture-mode check now runs after the second resets run in the same simulati
 ``signoff run --only lock,design`` passes with the 12 runs. Its figures, in runs/signoff.csv: setup slack
 40.9 ps and hold slack 2.5 ps over every mode and corner, 176.8 mW, cell area 14,672 um2, wire 1.269 m.
 
+
+Whole run of the rebuilt base
+-----------------------------
+
+``signoff run signoff/tbs_base.toml --record -j 8`` at cedf8bf, on the base built with the same flow (layouts
+of 7c1467a) and the 12-run bench, passed every check in 81 minutes, beside a CI run::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS tbs_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, the first rows of the base in runs/signoff.csv: setup slack 9.7 ps and hold slack 1.9 ps over
+every mode and corner, 173.5 mW, cell area 13,053 um2, 45,571 cells at synthesis.
+
+The final's bench checks on the 12-run bench
+--------------------------------------------
+
+On the same final layout as the fourth whole run, ``signoff run signoff/tbs_final.toml --only
+lock,design,bench,coverage,mutants,gatesim --record -j 4`` passed all six checks in 51 minutes and renewed
+their figures, which did not change. Together with the fourth run every check of the final has passed on
+this layout, but in two runs. A whole run that prints SIGNOFF PASS for the final was not made, because it
+takes about 70 minutes.
