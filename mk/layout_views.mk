@@ -1,4 +1,5 @@
-# Hand-off views of the routed layout: make gds-REV, images-route-REV (REV is base or final)
+# Hand-off views of the routed layout: make gds-REV, images-route-REV (REV is base or final),
+# pin-compare, pin-compare-selftest
 
 PYTHON_EXE ?= python3
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
@@ -37,3 +38,45 @@ doc/images/congestion_route_%.png: doc/images/layout_route_%.png
 .PHONY: gds-base gds-final images-route-base images-route-final
 gds-base gds-final: gds-%: build/%/layout/final.gds
 images-route-base images-route-final: images-route-%: doc/images/layout_route_%.png doc/images/congestion_route_%.png
+
+# Outline, pins, macros and M8/M9 straps of the two routed revisions: make pin-compare
+# The base is built in the final revision's outline, so any difference fails.
+# PIN_COMPARE_FINAL and PIN_COMPARE_BASE can point at DEFs built elsewhere.
+PIN_COMPARE_FINAL ?= build/final/layout/final.def
+PIN_COMPARE_BASE ?= build/base/layout/final.def
+
+build/handoff/pin_compare.rpt: $(PIN_COMPARE_FINAL) $(PIN_COMPARE_BASE) scripts/pin_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_compare.py --labels final base $(PIN_COMPARE_FINAL) $(PIN_COMPARE_BASE) > $@.new \
+	  || { head -40 $@.new; echo "full report in $@.new"; exit 1; }
+	@mv $@.new $@
+	@grep '^verdict' $@
+
+# Self-test: a copy of the final DEF with its first M5 pin moved along the edge by
+# one M5 track must fail with exactly that one difference.
+pin_selftest_dir = build/handoff/pin_selftest
+pin-compare-selftest: $(PIN_COMPARE_FINAL) scripts/pin_compare.py
+	@mkdir -p $(pin_selftest_dir) && rm -f $(pin_selftest_dir)/moved_pin.txt
+	@step=$$(awk '$$1 == "TRACKS" && $$2 == "X" && $$6 == "STEP" && $$9 == "M5" { print $$7; exit }' $<); \
+	[ "$$step" -gt 0 ] 2>/dev/null || { echo "no M5 track step in $<"; exit 1; }; \
+	awk -v step=$$step -v record=$(pin_selftest_dir)/moved_pin.txt ' \
+	  /^PINS / { pins = 1 } \
+	  /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { name = $$2; on_m5 = 0 } \
+	  pins && $$2 == "LAYER" && $$3 == "M5" { on_m5 = 1 } \
+	  pins && on_m5 && !moved && $$2 == "FIXED" { \
+	    $$4 += step; moved = 1; print "        " $$0; print name > record; next } \
+	  { print }' $< > $(pin_selftest_dir)/moved.def; \
+	test -s $(pin_selftest_dir)/moved_pin.txt || { echo "no M5 pin was moved in the copy"; exit 1; }; \
+	pin=$$(cat $(pin_selftest_dir)/moved_pin.txt); \
+	echo "moved $$pin by $$step database units"; \
+	python3 scripts/pin_compare.py --labels final moved $< $(pin_selftest_dir)/moved.def \
+	  > $(pin_selftest_dir)/pin_compare.rpt; status=$$?; \
+	grep -F -e "$$pin position" -e 'verdict' $(pin_selftest_dir)/pin_compare.rpt; \
+	if [ $$status -ne 1 ] || ! grep -q '^verdict: FAIL, 1 difference$$' $(pin_selftest_dir)/pin_compare.rpt \
+	  || ! grep -qF "signal pins   $$pin position" $(pin_selftest_dir)/pin_compare.rpt; then \
+	  echo "pin_compare did not fail the moved pin alone (exit $$status)"; exit 1; fi; \
+	echo "pin_compare failed the moved pin, as it must"
+
+.PHONY: pin-compare pin-compare-selftest
+pin-compare: build/handoff/pin_compare.rpt
