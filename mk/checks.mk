@@ -73,8 +73,10 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 
 # Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on each, one at
 # a time, and the own checks. Every part runs even after a miss.
+# The pin comparison is a prerequisite instead, so a change of pins, macros or
+# upper straps between the revisions stops sign-off before it starts.
 .PHONY: signoff
-signoff: final-final final-base handoff-final handoff-base
+signoff: final-final final-base handoff-final handoff-base pin-compare
 	@failed=0; \
 	for rev in final base; do \
 	  signoff run signoff/tbs_$$rev.toml -j 8 || failed=$$((failed + 1)); \
