@@ -211,3 +211,68 @@ $(foreach rev,$(LAYOUT_REVISIONS),$(foreach view,def spef v,\
 .PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(LAYOUT_REVISIONS),$(call handoff_views,$(rev)))
 $(foreach rev,$(LAYOUT_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
 .PHONY: $(addprefix handoff-,$(LAYOUT_REVISIONS))
+
+# Read-back of the hand-off views: make readback-REV, readback-selftest
+# A one-instance top reads the abstract and one timing view a corner with the
+# functional budgets, and its port slacks must come within READBACK_TOLERANCE_PS
+# of the routed block's own at the same corner. Every session reads one corner.
+READBACK_CORNERS := SS FF
+READBACK_THREADS ?= 4
+# The views give the port's driver a lumped pin load where the block sees the
+# routed wire, which moved one slack by 6.1 ps; a view that counted the clock
+# port's driver twice would be 16 ps off at SS.
+READBACK_TOLERANCE_PS ?= 8
+readback_dir = build/$(1)/handoff/readback
+# Ports that the functional SDC bounds by set_max_delay from the port, which the views leave out
+readback_bounded := $(shell sed -n 's/^set_max_delay .*-from \[get_ports \([a-z_]*\)\]$$/\1/p' constraints/func.sdc)
+
+define readback_rule
+build/%/handoff/readback/block_$(1).txt: build/%/layout/final.odb build/%/layout/final.spef flow/readback.tcl \
+  $(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D)
+	SIDE=block CORNER=$(1) LAYOUT_DIR=build/$$*/layout READBACK_DIR=$$(@D) \
+	  $$(LAYPNR) -threads $$(READBACK_THREADS) -exit flow/readback.tcl > $$(@D)/block_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/block_$(1).log; rm -f $$@; exit 1; }
+	@if grep -E '$$(layout_sdc_misses)' $$(@D)/block_$(1).log; then \
+	  echo "$$@: a constraint matches nothing"; rm -f $$@; exit 1; fi
+
+build/%/handoff/readback/top_$(1).txt: build/%/handoff/readback/block_$(1).txt build/%/handoff/$(HANDOFF_TOP).lef \
+  build/%/handoff/$(HANDOFF_TOP)_$(1).lib flow/readback.tcl
+	SIDE=top CORNER=$(1) VIEW_LEF=build/$$*/handoff/$(HANDOFF_TOP).lef VIEW_LIB=build/$$*/handoff/$(HANDOFF_TOP)_$(1).lib \
+	  READBACK_DIR=$$(@D) $$(LAYPNR) -threads $$(READBACK_THREADS) -exit flow/readback.tcl > $$(@D)/top_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/top_$(1).log; rm -f $$@; exit 1; }
+	@if grep -E '$$(layout_sdc_misses)' $$(@D)/top_$(1).log; then \
+	  echo "$$@: a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_rule,$(corner))))
+.PRECIOUS: $(foreach corner,$(READBACK_CORNERS),build/%/handoff/readback/block_$(corner).txt \
+  build/%/handoff/readback/top_$(corner).txt)
+
+# Every corner is compared even after a miss.
+readback_compare = python3 scripts/compare_port_slacks.py --corner $(2) --tolerance $(READBACK_TOLERANCE_PS) \
+  --block $(3)/block_$(2).txt --block-no-crpr $(3)/block_$(2)_no_crpr.txt --top $(4)/top_$(2).txt \
+  --check-setup $(4)/reports/top_$(2)_check_setup.rpt --bounded $(readback_bounded)
+$(addprefix readback-,$(LAYOUT_REVISIONS)): readback-%: \
+  $(foreach corner,$(READBACK_CORNERS),build/%/handoff/readback/top_$(corner).txt)
+	@failed=0; \
+	for corner in $(READBACK_CORNERS); do \
+	  $(call readback_compare,$*,$${corner},$(call readback_dir,$*),$(call readback_dir,$*)) \
+	    > $(call readback_dir,$*)/compare_$${corner}.txt || failed=1; \
+	  cat $(call readback_dir,$*)/compare_$${corner}.txt; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The comparison must fail on a top that reads the fast view in a slow-corner session.
+readback_selftest_dir = $(call readback_dir,$(SELFTEST_REV))/selftest
+readback-selftest: build/$(SELFTEST_REV)/handoff/readback/top_SS.txt build/$(SELFTEST_REV)/handoff/$(HANDOFF_TOP)_FF.lib
+	@mkdir -p $(readback_selftest_dir)
+	@cp $(call readback_dir,$(SELFTEST_REV))/reference_SS.tcl $(readback_selftest_dir)/
+	SIDE=top CORNER=SS VIEW_LEF=build/$(SELFTEST_REV)/handoff/$(HANDOFF_TOP).lef \
+	  VIEW_LIB=build/$(SELFTEST_REV)/handoff/$(HANDOFF_TOP)_FF.lib READBACK_DIR=$(readback_selftest_dir) \
+	  $(LAYPNR) -threads $(READBACK_THREADS) -exit flow/readback.tcl > $(readback_selftest_dir)/top_SS.log 2>&1
+	@$(call readback_compare,$(SELFTEST_REV),SS,$(call readback_dir,$(SELFTEST_REV)),$(readback_selftest_dir)) \
+	  > $(readback_selftest_dir)/compare_SS.txt; status=$$?; tail -3 $(readback_selftest_dir)/compare_SS.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL readback SS' $(readback_selftest_dir)/compare_SS.txt; then \
+	  echo "the read-back passed the fast view in a slow session"; exit 1; fi; \
+	echo "the read-back failed the fast view in a slow session, as it must"
+.PHONY: $(addprefix readback-,$(LAYOUT_REVISIONS)) readback-selftest
