@@ -37,12 +37,9 @@ Hand-off views
 Each timing view is written in a session that has only its own corner loaded. With several corners loaded,
 the fast view takes the slow corner's clock-to-output and would hide hold misses at the top. The views are
 written from the functional constraints without the port driving cell, because the driver's delay would
-otherwise be counted into every arc. Two limits of the views should be known:
-
-- The timing-model writer leaves out exceptions given with ``-through`` or ``-to``. The reset bounds and the
-  crossings' exceptions therefore do not relax any arc, so the views are tighter than the block on those paths.
-- The SRAM has a typical view only, which every corner reads with a 10% derate. Arcs through the macros are
-  estimates at the slow and fast corners.
+otherwise be counted into every arc. The SRAM has a typical view only, which every corner reads with a 10%
+derate, so arcs through the macros are estimates at the slow and fast corners. How a top times the block
+with these views, and what they leave out, is described under "Timing at the top" below.
 
 Placement and supplies
 ----------------------
@@ -161,7 +158,167 @@ Both resets are active low and asserted asynchronously. Each must be held for at
 ``clk_fabric`` (13.3 ns) with both clocks running, whichever reset it is. The block synchronizes each release
 to its own clock, so the resets need no timing relation to any clock at the top. They are bounded inside the
 block (two ``clk_core`` periods for ``rst_core_n``, one ``clk_fabric`` period for ``rst_fabric_n``), which the
-top should respect when it buffers them.
+top should respect when it buffers them. The timing views do not carry these bounds, so the top applies
+them itself, as given under "Timing at the top".
+
+Timing at the top
+-----------------
+
+A top that reads the abstract and the timing views should time the block with propagated clocks. The views
+keep the block's clock trees inside their arcs and give the insertion as clock-tree arcs. With an ideal
+clock, OpenSTA takes that insertion off at the block's clock pin (it reports a "macro clock tree delay" of
+-358 ps on ``clk_core`` at SS), which times the block's registers as if they were clocked ideally.
+
+The port budgets count from one register of the block, the one whose clock arrival is nearest the mean at
+every corner (``at_mean_arrival`` in the functional constraints). A top that applies the budgets at the
+block's pins, with its own clock reaching the block's clock pin, therefore moves them by that register's
+arrival: input delays grow by it and output delays shrink by it. The late arrival serves the latest data at
+an input and the hold edge at an output, the early one the earliest data at an input and the setup edge at
+an output. For example, on the final revision at SS the 455 ps fill budget becomes an input delay of
+899.5 ps (max) and 386.4 ps (min), and the 320 ps read budget an output delay of -66.4 ps (max) and
+-444.5 ps (min). The arrivals below come from the block's own routed timing (``make readback-REV`` at
+commit 878ea8d, on the layouts of 7c1467a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - revision
+     - clock
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - final
+     - ``clk_core``
+     - 386.4 ps
+     - 444.5 ps
+     - 225.5 ps
+     - 258.5 ps
+   * - final
+     - ``clk_fabric``
+     - 111.3 ps
+     - 127.5 ps
+     - 61.9 ps
+     - 72.9 ps
+   * - base
+     - ``clk_core``
+     - 381.8 ps
+     - 443.0 ps
+     - 223.6 ps
+     - 258.0 ps
+   * - base
+     - ``clk_fabric``
+     - 113.0 ps
+     - 134.6 ps
+     - 64.3 ps
+     - 75.7 ps
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views hold functional mode only, and the timing-model writer leaves out every exception given with
+``-through`` or ``-to``. We measured the effect at the ports with the read-back below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - left out
+     - effect at the top
+     - what the top does
+   * - reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``)
+     - Each reset pin has a setup arc to its clock instead, counted from the block's clock pin, so the clock
+       insertion at the block's reset flops is taken off the reset path. With the block's bound applied at
+       the top, the top reads up to 370 ps more slack than the block (``rst_core_n``, final, SS). Because
+       the functional constraints give a reset no input delay, ``check_setup`` at the top also lists both
+       reset pins as unconstrained ends.
+     - Bound each reset from its source with ``set_max_delay -ignore_clock_latency`` of 1440 ps
+       (``rst_core_n``) and 1560 ps (``rst_fabric_n``), with ``set_false_path -hold``. These are the
+       block's bounds less the largest such difference over both revisions at SS and FF, so the top's
+       reset net gets no more time than the block leaves it.
+   * - the crossings' exceptions between ``clk_core`` and ``clk_fabric``
+     - None at the ports. Every arc of the views relates to one clock, and no port has a path to or from
+       the other clock.
+     - Nothing with the views. A top that times the block flat takes them from
+       ``intrados_tbs.func.sdc``.
+   * - scan shift and capture
+     - ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs, and no view holds the shift
+       budgets.
+     - Time scan shift with the block flat and ``intrados_tbs.shift.sdc``.
+   * - clock reconvergence credit at the outputs
+     - The block's own run credits an output path with the clock path that its launching register shares
+       with the reference register, up to 39 ps at SS and 23 ps at FF. A register outside the block shares
+       none of it, and the views give no credit, so the top reads outputs up to that much below the
+       block's own report.
+     - Take the views' figures. Every output kept positive slack at the top. The worst, ``rd_req_ready``
+       (19.3 ps setup on the base at SS, 18.7 ps hold on the final at FF), comes combinationally from
+       ``rd_req_half`` and takes no credit in either run.
+
+``ahb_htrans[0]`` and ``ahb_hwdata[31:2]`` reach no register, nor does ``fill_mask`` in the base, so these
+ports have no arcs in the views and no timing in the block.
+
+Read-back
+~~~~~~~~~
+
+``make readback-REV`` times the views the way a top would and compares the result with the routed block. A
+generated wrapper (``intrados_tbs_readback``) holds one instance of the block with every pin on a top port
+of the same name. The top reads the technology LEF, the cell LEFs, the abstract and one timing view, and
+takes ``constraints/func.sdc`` as it stands (clocks, uncertainties, the ``BUFx4_ASAP7_75t_R`` drivers and
+10 fF loads), with each input and output delay moved by the reference arrival above. Setup and hold are
+reported at SS and at FF, one session a corner, with propagated clocks. Sessions of the same corner time the
+routed block flat from its database and SPEF with the same constraints.
+
+The rule fails when a view can't be read or lacks a pin of the abstract, when ``check_setup`` at the top
+finds anything besides the two reset pins, when a port is timed on one side only, or when the worst setup or
+hold slack of a port at the top differs from the block's by more than 8 ps. The block's figure is taken
+without clock reconvergence credit for this comparison, and the resets' setup is listed but not compared.
+The views give each port's driver a lumped pin load where the block sees the routed wire behind the port, so
+small differences remain. The largest were at ``scan_in[39]`` of the final, whose port wire carries 18 fF
+(6.1 ps for setup at SS, 4.1 to 4.9 ps otherwise), and 5.8 ps for hold at ``ahb_hrdata[0]`` of the base at
+SS, through the ``clk_fabric`` driver. Every other port came within 3.1 ps. The 8 ps tolerance lies above
+these and below the faults that the check is there to find: a view written with the clock port's driver
+would count that driver twice (16 to 19 ps on ``clk_core`` at SS), and the FF view read in an SS session
+missed by up to 548 ps (``make readback-selftest``).
+
+At commit 878ea8d (``make readback-final readback-base readback-selftest``, on the views of 7c1467a) every
+compared port of both revisions came within the tolerance, and the self-test failed as it must. The record,
+with the port slacks of each interface, is runs/handoff_readback.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - revision
+     - corner
+     - worst setup, top
+     - worst hold, top
+     - largest difference, setup
+     - largest difference, hold
+   * - final
+     - SS
+     - 29.7 ps
+     - 41.2 ps
+     - 6.1 ps
+     - 4.9 ps
+   * - final
+     - FF
+     - 123.7 ps
+     - 18.7 ps
+     - 4.7 ps
+     - 4.1 ps
+   * - base
+     - SS
+     - 5.3 ps
+     - 41.1 ps
+     - 3.1 ps
+     - 5.8 ps
+   * - base
+     - FF
+     - 116.9 ps
+     - 19.6 ps
+     - 2.3 ps
+     - 2.0 ps
 
 Test
 ----
