@@ -39,5 +39,6 @@ scratch copy of the repository: with a ``set_driving_cell`` appended to the func
 its output, and the timing views on a constraint that matches nothing, with the same log scan as the layout
 stages.
 
-Not checked: the views have not been read back by a top-level design. The ``rebuilt`` check of sign-off is
-not configured, because the views are not committed.
+The views were later read back by a one-instance top, and every compared port came within 8 ps of the block's
+own at SS and FF (runs/handoff_readback.rst). Not checked: the ``rebuilt`` check of sign-off is not
+configured, because the views are not committed.

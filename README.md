@@ -79,8 +79,9 @@ What else stays open:
 - Bank local skew is 25.7 ps on the final and 30.0 ps on the base, over the 15 ps goal of the plan. Hold
   repair covers it.
 - The SRAM has a typical view only, so power, IR drop and the SRAM paths are estimates.
-- The hand-off timing views leave out exceptions with `-through` or `-to` and have not been read back by a
-  top-level design (runs/handoff_views.rst).
+- The hand-off timing views leave out the reset bounds, the crossings' exceptions and scan shift. A top
+  applies the resets' bounds itself, as doc/integration.rst says. Read back by a one-instance top, every
+  compared port came within 8 ps of the block's own slack at SS and FF (runs/handoff_readback.rst).
 - A mutant of the reset synchronizer that drops the test-mode gating of the synchronized term cannot be seen at
   the ports (runs/mutants_coverage.rst).
 
@@ -97,6 +98,7 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
 | `make own-checks-REV` | the project's own sign-off scripts |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
+| `make readback-REV` | the views read back by a one-instance top at SS and FF, port slacks against the block's own |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command on both revisions and the own checks |
 | `make model` | the Murphi models of the ownership protocol (outside CI; needs rumur) |
 | `make ci` | what CI runs |
