@@ -2,19 +2,24 @@
 
 .PHONY: ci ci-signoff ci-layout
 
-CI_JOBS := 4
+# Four lanes run side by side within 15 cores: one bench run a revision at
+# three threads each, the layouts at eight, and the short checks.
+CI_JOBS := 3
 
 ci:
 	scripts/ci_steps.sh \
 	  "lock signoff lock" \
 	  "bench_final signoff run signoff/tbs_final.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_final" \
+	  -- \
 	  "bench_base signoff run signoff/tbs_base.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_base" \
+	  -- \
 	  "place_final make place-final" \
 	  "place_base make place-base" \
-	  "flow_checks make check-flow-selftest" \
 	  "floorplan_final make check-floorplan-final" \
 	  "floorplan_base make check-floorplan-base" \
-	  "floorplan_selftest make check-floorplan-selftest" \
 	  "equiv_final make equiv-layout-final" \
 	  "early_final signoff run signoff/tbs_final.toml --early build/final/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_final" \
-	  "early_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base"
+	  "early_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base" \
+	  -- \
+	  "flow_checks make check-flow-selftest" \
+	  "floorplan_selftest make check-floorplan-selftest"
