@@ -1,11 +1,12 @@
 // Fill queue: an in-order circular buffer of rotated fill beats in flops, with
 // one-hot write and head pointers. Every entry is split into a common part
-// (row, half, tag, masked flag) and one 128-bit slice per bank, each behind a
-// clock gate opened by the write to that entry. The head is read through an
-// AND-OR of one-hot selects, and every bank slice keeps its own copy of the
-// head pointer so that the slice and its multiplexer can sit beside the bank.
-// Registered copies of the control fields of the head and of the entry after
-// it keep the issue decision and the read-ready bits off the head multiplexer.
+// (row, half, tag, masked flag) and one 128-bit slice per bank in four 32-bit
+// groups, each behind a clock gate opened by the write to that entry. The head
+// is read through an AND-OR of one-hot selects, and every bank slice keeps its
+// own copy of the head pointer so that the slice and its multiplexer can sit
+// beside the bank. Registered copies of the control fields of the head and of
+// the entry after it keep the issue decision and the read-ready bits off the
+// head multiplexer.
 module tbs_fill_queue
   import tbs_pkg::*;
   import tbs_rev_pkg::*;
@@ -38,6 +39,16 @@ module tbs_fill_queue
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // Gates per entry of a bank slice
+  // A slice's bits lie along its bank's channel in pin order, so a gate for each
+  // 32-bit group keeps its flops in one stretch of the channel. The gates of all
+  // entries for one group then stand together under one or two buffers of the
+  // tree, and a scan link between two entries sees little derate on its parted
+  // clock paths.
+  localparam int GATE_GROUPS = 4;
+  localparam int GROUP_BITS = WORD_BITS / GATE_GROUPS;
+  localparam int GROUP_MASK_BITS = WORD_MASK_BITS / GATE_GROUPS;
 
   typedef struct packed {
     logic valid;
@@ -191,9 +202,9 @@ module tbs_fill_queue
     // them and every slice's select lines cross the die.
     (* keep *) logic [DEPTH-1:0] slice_head_q;
 
-    logic [DEPTH-1:0]                slice_clk;
-    logic [DEPTH-1:0][WORD_BITS-1:0] entry_data;
-    logic [WORD_BITS-1:0]            data_select;
+    logic [DEPTH-1:0][GATE_GROUPS-1:0] slice_clk;
+    logic [DEPTH-1:0][WORD_BITS-1:0]   entry_data;
+    logic [WORD_BITS-1:0]              data_select;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -204,20 +215,22 @@ module tbs_fill_queue
     end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      logic [WORD_BITS-1:0] data_q;
+      for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+        logic [GROUP_BITS-1:0] data_q;
 
-      tbs_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_enable[e]),
-        .test_enable (scan_en),
-        .gclk        (slice_clk[e])
-      );
+        tbs_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (entry_enable[e]),
+          .test_enable (scan_en),
+          .gclk        (slice_clk[e][g])
+        );
 
-      always_ff @(posedge slice_clk[e]) begin
-        data_q <= wr_data[b];
+        always_ff @(posedge slice_clk[e][g]) begin
+          data_q <= wr_data[b][g*GROUP_BITS +: GROUP_BITS];
+        end
+
+        assign entry_data[e][g*GROUP_BITS +: GROUP_BITS] = data_q;
       end
-
-      assign entry_data[e] = data_q;
     end
 
     always_comb begin
@@ -234,13 +247,15 @@ module tbs_fill_queue
       logic [WORD_MASK_BITS-1:0]            mask_select;
 
       for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-        logic [WORD_MASK_BITS-1:0] mask_q;
+        for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+          logic [GROUP_MASK_BITS-1:0] mask_q;
 
-        always_ff @(posedge slice_clk[e]) begin
-          mask_q <= wr_mask[b];
+          always_ff @(posedge slice_clk[e][g]) begin
+            mask_q <= wr_mask[b][g*GROUP_MASK_BITS +: GROUP_MASK_BITS];
+          end
+
+          assign entry_mask[e][g*GROUP_MASK_BITS +: GROUP_MASK_BITS] = mask_q;
         end
-
-        assign entry_mask[e] = mask_q;
       end
 
       always_comb begin
