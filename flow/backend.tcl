@@ -30,7 +30,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 
 # Routing
 set route(threads) 8
-set route(hold_margin) 10
+set route(hold_margin) 5
 set route(setup_floor) -100
 
 # Fill and decap cells of every threshold flavour, since the filler must match
@@ -41,7 +41,7 @@ set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75
 # Ends under these margins are mended, so that an extraction other than the
 # router's own still finds slack left.
 set eco(setup_margin) 10
-set eco(hold_margin) 3
+set eco(hold_margin) 6
 set eco(port_hold_margin) 20
 
 # Slow and fast corners, for the stages from the clock tree on
@@ -90,14 +90,34 @@ proc repair_design_all_modes {} {
 # the driver and wires of the two extractions differ by a few picoseconds more.
 # A second minimum input delay, earlier than the budget by the margin, makes
 # hold repair leave room for both.
+#
+# An input with a path straight to an output port gets no margin. Both ends of
+# such a path refer to the same register, so the two extractions' difference
+# cancels, and the margin would only pad the path and cost its setup (on
+# rd_req_half into rd_req_ready).
 proc add_port_hold_margin {margin} {
   set core_inputs [get_ports {fill_* rd_req_* tok_*} -filter "direction == input"]
   for {set k 0} {$k < 39} {incr k} {
     lappend core_inputs [get_ports scan_in[$k]]
   }
-  set_input_delay {*}[at_mean_arrival clk_core] -min -add_delay [expr {-$margin}] $core_inputs
   set fabric_inputs [get_ports {ahb_* scan_in[39]} -filter "direction == input"]
-  set_input_delay {*}[at_mean_arrival clk_fabric] -min -add_delay [expr {-$margin}] $fabric_inputs
+  foreach {clock inputs} [list clk_core $core_inputs clk_fabric $fabric_inputs] {
+    set registered {}
+    foreach port $inputs {
+      set outputs 0
+      foreach end [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $end is_port]} {
+          incr outputs
+        }
+      }
+      if {$outputs > 0} {
+        puts "port hold margin: [get_full_name $port] reaches an output port and gets none"
+      } else {
+        lappend registered $port
+      }
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$margin}] $registered
+  }
 }
 
 # Extracted wires for both corners; the platform has one set of rules
