@@ -4,7 +4,8 @@ Intrados-TBS design review
 The plan was reviewed before design work began, by reviewers who had only the requirements and the plan.
 They worked concrete cases through it step by step, recomputed its budgets and kept only faults that they
 could show with a failing case (R1 to R12). A second review of the corrected plan found six more cases (S1 to
-S6). The Intrados-TBS plan has been fixed for every row. A fault "blocks" if it breaks a function or misses a
+S6). After RTL freeze the queue's slice clock gates were split by bit group to cut the hold cells on scan
+links, and that change was reviewed from the requirements, the plan and the change alone (T1 to T6). The Intrados-TBS plan has been fixed for every row. A fault "blocks" if it breaks a function or misses a
 target, and "degrades" if it costs margin or leaves an outcome unspecified. The last column says which run
 showed each fix and where it stands.
 
@@ -154,3 +155,48 @@ showed each fix and where it stands.
        stages, and edge detection is blocked while the other domain's reset is seen.
      - +test=resets, with each reset in every half cycle of a control write, passes. Zero-delay simulation cannot show the race itself, so the structure rests on sign-off's crossings
        check, which passes on the routed final (runs/signoff_freeze.rst)
+   * - T1
+     - The split helps only if each 32-bit group lies in its own stretch of the channel. Nothing forces that:
+       with the half-1 macro flipped, a bit's two write pins would sit symmetric about the middle of the
+       column for every bit, no pin would pull the slice into bit order, and each gate's flops would spread
+       over the whole slice again. The RTL comment and the plan also disagreed on how many tree buffers a
+       group's gates share.
+     - degrades
+     - Both macros of a column stand the same way (the floorplan keeps the half-1 macro unflipped), so pins
+       keep bit order. The comment now says one or two buffers, as the plan does. No check on the spread of a
+       gate's flops was added; the layout record measures it instead.
+     - the 18 gates of one group lie within about 10 um and hang on 2.6 tree buffers on average
+       (runs/clock_gate_split.rst)
+   * - T2
+     - 432 more gate clock pins sit behind the fill root gate, about 2.5 fJ a cycle each, about 1.2 mW at full
+       fill rate. The root gate stays open while the queue holds beats, including beats waiting for a return,
+       so idle power also rises in that state. The plan gave neither.
+     - degrades
+     - The plan now states the root gate's enable (a beat in the input stage or at the queue head) and the
+       cost. Idle power is measured with an empty queue, which is the state the 15% limit names.
+     - sign-off power and the idle-ratio check before and after (runs/clock_gate_split.rst)
+   * - T3
+     - The change lands after RTL freeze, so the freeze table's cell counts and start utilizations are stale.
+     - degrades
+     - The plan's freeze table now gives the counts and utilizations of the split RTL, with the outline,
+       macros and pins unchanged.
+     - make floorplan-final and floorplan-base (runs/clock_gate_split.rst)
+   * - T4
+     - The plan cited no run for the hold cells that motivate the change, set no target for them, and nothing
+       would notice if synthesis merged the four equal gates of a slice.
+     - degrades
+     - The layout record gives the cells before and after by origin, against a target of under 3,000 a
+       revision. Synthesis keeps every instantiated gate, and its summary counts them (630 in both revisions).
+       No CI step checks that count.
+     - runs/clock_gate_split.rst
+   * - T5
+     - The queue's data and mask flops take no reset, but the plan listed only SRAM contents and held crossing
+       data as never reset.
+     - degrades
+     - The plan's reset section now lists the queue entries' contents and says why they cannot be seen.
+     - doc/plan.rst, section Resets
+   * - T6
+     - The fill queue's opening comment grew past four sentences and repeated the reason given at the gates.
+     - blocks (style only)
+     - The comment is back to four sentences.
+     - rtl/tbs_fill_queue.sv

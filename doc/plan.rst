@@ -298,7 +298,9 @@ edges of its own clock. ``test_mode`` bypasses it with the raw pin. ASAP7's scan
 every other flop takes the synchronized reset synchronously, and every clock-gate enable is forced on while
 its domain is in reset so that gated flops see the edges that clear them. Every ready and valid output is
 ANDed with its domain's synchronized reset, so a port drops at once and accepts nothing while the logic
-behind it is in reset. SRAM contents and held crossing data are never reset.
+behind it is in reset. SRAM contents, held crossing data and the queue entries' contents (row, flags, data and
+mask) are never reset. An entry is read only after a write, and the queue's pointers, valid bits and count are
+reset, so its content before that write cannot be seen.
 
 Each domain also sees the other domain's reset through a clocked ``tbs_sync``, for assertion as well as
 release. Both sides of every toggle handshake are cleared while either domain is in reset. A toggle crosses
@@ -359,7 +361,8 @@ Idle power must stay within 15% of full load, so whole groups are gated near the
    * - root
      - SRAM clocks of half 0, SRAM clocks of half 1
    * - leaf
-     - every queue entry, with a gate in each bank slice opened by the write to that entry
+     - every queue entry, with four gates in each bank slice (one for each 32-bit group of the word and its
+       mask bits) and one for the entry's row and flags, all opened by the write to that entry
    * - leaf
      - bank write-data and macro input registers, bank read registers
    * - leaf
@@ -368,6 +371,20 @@ Idle power must stay within 15% of full load, so whole groups are gated near the
 Each bank's macro input and write-data registers hang on the same branch as its two macros' clocks, with a
 local skew target of about 15 ps. The macro's 50 ps hold otherwise meets the full 80 ps of skew between
 branches, which would need two or three delay cells on every macro input (see SRAM hold below).
+
+The slice gates are split by bit group because of scan. A slice's bits lie along its bank's channel in
+pin order, and bit i of all 18 entries sits together, since those flops share their write data and their
+head multiplexer. Chains stitched by placement therefore link flops of different entries at almost every
+step. With one gate for a whole slice, each entry's gated branch spanned the channel and the branches of two
+entries parted near the root of the fill side. The 5% derates on about 250 ps of parted latency then cost 15
+to 35 ps of hold at the fast corner on every such link, and the first layouts needed over 4,800 hold cells on
+them. A gate for each 32-bit group keeps its 36 flops (32 in the base) in one stretch of the channel, the 18
+gates of one group stand together under one or two buffers of the fill-side tree, and the parted part of a
+link shrinks to the gate and its short branch. The split adds 432 gates (18 entries, 8 slices, 3 more gates
+each), about 130 um2, and moves no flop off a gate. The root fill gate is open while the input stage or the
+queue head holds a beat, beats waiting for a return included, and the added gate clock pins then cost about
+2.5 fJ each a cycle, about 1.2 mW at full fill rate. With the queue empty the root gate is shut, so idle power
+is unchanged.
 
 At least 90% of flops must be behind a gate. By the estimates below only the control, counters, AHB and
 crossing flops (about 700) run free, so the gated share comes out near 97%.
@@ -550,8 +567,11 @@ is set at RTL freeze from the synthesized final netlist.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 1020017, and both revisions are laid out from it in one outline with the same
-macro placement and pins.
+The RTL was frozen at commit 1020017, and both revisions are laid out from it in one outline with the same
+macro placement and pins. One change followed the freeze: commit f01c33f splits each queue slice's clock gate
+into four (see Clocks and gating), to remove the hold cells that the scan links between entries needed. It
+keeps the outline, macros and pins, and adds 432 gates, so the counts and utilizations below are those of the
+split RTL.
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +580,16 @@ macro placement and pins.
    * - item
      - frozen value
    * - queue depth
-     - 18 (final 51,026 cells at synthesis, base 44,289; runs/synthesis_depth.rst)
+     - 18 (final 51,026 cells at synthesis, base 44,289, at the freeze; runs/synthesis_depth.rst). With the
+       split gates and the synthesis settings of the layouts, the summary counts 52,582 and 46,034
+       (make synth-final and synth-base at f01c33f)
    * - scan chains K
      - 40 in both revisions, at most 669 flops a chain in the final
    * - die
      - 302.832 x 189.270 um (57,316 um2), core 55,210 um2 inside a 2.16 um margin
    * - utilization at the start of placement
-     - final 47.09%, base 41.76% (make floorplan-final and floorplan-base at commit 28280cb)
+     - final 47.09%, base 41.76% at the freeze (make floorplan-final and floorplan-base at commit 28280cb);
+       final 47.48%, base 42.15% with the split gates (at f01c33f)
 
 The base lands at 41.8% rather than the 43% first expected, because the mask bits make the final 13% larger than
 the base (finding R11), so the same outline leaves the base sparser.
