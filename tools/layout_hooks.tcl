@@ -6,3 +6,8 @@
 # ends under the margin are repaired, and the ECO on extracted wires keeps the
 # last few picoseconds.
 set hold_repair_options {-hold_missed_only}
+
+# Clock tree
+# The tree builder spends skew on timing unless a bound is given. 60 ps leaves
+# 20 ps of the 80 ps limit for routing and the corners.
+set cts_tree_options {-max_skew 60}
