@@ -14,16 +14,16 @@ set cts(test_ports) {scan_en test_mode}
 set cts(reset_delay_cell) HB4xp67_ASAP7_75t_R
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(max_skew) 60
 set cts(wire_layer) M5
 set cts(signal_layers) {M3 M4}
 set cts(hold_margin) 5
 set cts(local_skew_goal) 15
 set cts(hold_buffer_percent) 40
 
-# Hold repair options of the router in use, from the hook file that the make
-# rules name; with none, hold repair runs with the margins alone.
+# Hold repair and tree options of the router in use, from the hook file that
+# the make rules name; with none, both run with the settings above alone.
 set hold_repair_options {}
+set cts_tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -53,7 +53,7 @@ set bank_registers [bank_input_registers]
 # clock path. The builder balances that gate's branch against the registers,
 # and the bank report below shows how close each bank's macros and input
 # registers land.
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew)
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) {*}$cts_tree_options
 report_cts -out_file $report_dir/cts_tree.rpt
 
 # Port delays follow the built tree, so the constraints are read again now
