@@ -21,3 +21,6 @@ sim4-base sim4-final: sim4-%: build/%/sim/files.f
 	done < $(SIM_RUNS); \
 	echo "total $$(( $$(date +%s) - start )) s, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Simulator command of make depths (mk/depths.mk): file list, cache folder, plusargs
+DEPTH_SIM = poppy sim -f $(1) --top tbs_tb --seed $(SIM4_SEED) --threads 1 --build-threads $(SIM4_THREADS) --cache $(2) $(3)
