@@ -17,9 +17,12 @@ ci:
 	  "place_base make place-base" \
 	  "floorplan_final make check-floorplan-final" \
 	  "floorplan_base make check-floorplan-base" \
+	  "pins_placed make pin-compare PIN_COMPARE_FINAL=build/final/layout/3_place.def PIN_COMPARE_BASE=build/base/layout/3_place.def" \
+	  "pins_selftest make pin-compare-selftest PIN_COMPARE_FINAL=build/final/layout/3_place.def" \
 	  "equiv_final make equiv-layout-final" \
 	  "early_final signoff run signoff/tbs_final.toml --early build/final/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_final" \
 	  "early_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base" \
 	  -- \
 	  "flow_checks make check-flow-selftest" \
-	  "floorplan_selftest make check-floorplan-selftest"
+	  "floorplan_selftest make check-floorplan-selftest" \
+	  "depths make depths"
