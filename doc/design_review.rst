@@ -32,8 +32,9 @@ showed each fix and where it stands.
      - blocks
      - Held beats issue by slot, the first one writing on the edge after the last read accepted before the
        return. The interface states the sequencer's conditions for full rate.
-     - +test=workload and +test=handover with leads of 8 and 32 beats pass at 140.8 GB/s both ways (the
-       depth is fixed at 18, so the lead stands in for it); murphi/pipeline.m
+     - +test=workload and +test=handover with leads of 8 and 32 beats pass at 140.8 GB/s both ways on both
+       revisions at the built depth of 18 (sign-off bench), and with the RTL built at depths 8 and 32
+       (``make depths`` at commit dd4a592, runs/queue_depths.rst); murphi/pipeline.m
    * - R3
      - Blocked bits registered from the current token state leave ``rd_req_ready`` high in the cycle after a
        return. That read shares an SRAM slot with the first held write.

@@ -72,6 +72,10 @@ over it.
 The fill port faces the DMA side and the read port faces the tensor array, whose 320 ps outside budget
 assumes that the array sits next to the south edge.
 
+The block is built with a fill queue of 18 beats, so the DMA can have at most 18 beats accepted and not yet
+written. Full rate needs only three of them at a hand-over, and the RTL testbench gives 140.8 GB/s both ways
+at depths 8 and 32 as well (runs/queue_depths.rst).
+
 Clocks
 ------
 

@@ -145,6 +145,10 @@ fill queue until the half is returned. ``fill_ready`` is high while the queue ha
 the fill pointer still has a closed phase that has not been offered. A half therefore never has more than one
 closed phase waiting for its offer.
 
+The fill queue and the input stage together hold at most D beats, where D is the queue depth given in CONFIG
+(18 in both revisions). The DMA can therefore be at most D beats ahead of the SRAM writes, and STATUS never
+counts more than D beats.
+
 The hand-over is early. A half can be offered and taken while beats of its phase are still in the queue. Reads
 of that half wait, with ``rd_req_ready`` low, until the last of those beats has been written. When the last beat is
 unmasked, the first read is accepted no later than the cycle in which that beat is issued to the SRAMs, so no
@@ -216,7 +220,7 @@ Conditions for full rate
 ------------------------
 
 The fill port and the read port both sustain one transfer every cycle, 128 bytes per 909.1 ps or 140.8 GB/s
-each, over any number of hand-overs and at any queue depth, provided that:
+each, over any number of hand-overs and at any queue depth from 8 to 32, provided that:
 
 * the DMA presents beats continuously and runs ahead of the array by at least three beats at a hand-over,
 * the sequencer takes an offered token in the cycle it appears,

@@ -609,6 +609,12 @@ Throughput and latency
 Each port moves 128 bytes every 909.1 ps, 140.8 GB/s, when the conditions in the interface, section
 Conditions for full rate, hold. The read latency is 5 cycles (4.55 ns) against a limit of 6.
 
+The queue depth is not among those conditions. It only limits how far the DMA can run ahead, and the hand-over
+needs a lead of three beats, far below the smallest depth of 8. The testbench gives the same rates and latency
+with the RTL built at depths 8 and 32 as at 18, on both revisions (``make depths`` at commit dd4a592,
+runs/queue_depths.rst). A depth of 3 would not do, because the lead then falls to 2 beats and the fill rate
+to 139.8 GB/s over the hand-overs.
+
 What the protocol models found
 ------------------------------
 

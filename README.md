@@ -26,6 +26,7 @@ commit 7c1467a. The sign-off runs and what is still open are listed under Sign-o
 |---|---|---|---|---|
 | fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | sign-off bench |
 | read latency, uncontended | at most 6 cycles | 5 | 5 | sign-off bench |
+| fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | `make depths` (runs/queue_depths.rst) |
 | setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack | +9.7 ps | +40.9 ps | sign-off slack |
 | hold, every mode and corner | no negative slack | +1.9 ps | +2.5 ps | sign-off slack |
 | clk_core skew over every flop and SRAM clock pin | at most 80 ps | 52.6 SS, 33.1 TT, 26.5 FF ps | 46.0 SS, 33.3 TT, 32.7 FF ps | own check |
@@ -94,6 +95,7 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | command | what it does |
 |---|---|
 | `make sim-base`, `make sim-final` | the testbench on the RTL, every run of tb/runs.txt |
+| `make depths` | the workload, hand-over, run-ahead and returns runs with the RTL built at queue depths 8 and 32, both revisions, in seconds |
 | `make synth-base`, `make synth-final` | synthesis |
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
 | `make own-checks-REV` | the project's own sign-off scripts |
@@ -108,10 +110,12 @@ The test command, which CI calls through `.ci/run`, is:
     make ci
 
 .ci/run first checks that the tools are installed (`make check-tools` for the team's own). `make ci` then
-runs the lock check, the bench, mutants and coverage of both revisions, both revisions through placement with
-the stage checks, the floorplan checks and their self-tests, the equivalence of the placed final with the RTL,
-and early sign-off on both placed designs. A clean clone of cedf8bf with an empty HOME passed `.ci/run` here
-(12 passed, 0 failed) in 76 minutes, beside a sign-off run. Later commits change records and documents only.
+runs the lock check, the bench, mutants and coverage of both revisions, the bench runs at queue depths 8 and
+32, both revisions through placement with the stage checks, the floorplan checks and their self-tests, the
+equivalence of the placed final with the RTL, and early sign-off on both placed designs. A clean clone of
+cedf8bf with an empty HOME passed `.ci/run` here (12 passed, 0 failed) in 76 minutes, beside a sign-off run.
+Since then the testbench has gained the depth checks and CI the depth step (13 steps). The depth step passes
+alone in 5 s, and a whole `.ci/run` has not been made since.
 
 ## Documents
 
