@@ -318,3 +318,34 @@ run 6 shows that it is too hopeful. The trials used one placement seed each, and
 placement moves setup by about 15 ps and the cell area by about 60 um2 by itself (runs 2 and 3). No trial
 layout went through sign-off, and their shift-mode timing and hand-off views were not made. The power figures
 are vectorless estimates, not the bench's activity.
+
+After the split of the queue's slice gates
+------------------------------------------
+
+The same script on the layouts that ``make signoff`` built from a clean checkout at 71e2c4a (the split gates
+of f01c33f and the hold margins of 08b2e96; runs/clock_gate_split.rst):
+
+=========================================  ========  ========  ========  ========
+Origin, cells                              final     final     base      base
+                                           6144d5d   71e2c4a   6144d5d   71e2c4a
+=========================================  ========  ========  ========  ========
+synthesis cells                              51,502    51,983    44,966    45,813
+timing-driven global placement                7,876     7,791     6,411     8,933
+placement repair_design buffers                 457       473       367       499
+port buffers                                  2,355     2,353     2,193     2,222
+clock tree buffers                            3,058     3,328     2,531     2,223
+tree stage setup repair                       2,012     1,707     1,825        93
+hold cells, tree stage                        4,914     2,556     4,666     4,005
+hold cells, routing stage                     2,310       217     2,673       653
+hold cells, ECO                                  88       322       154       232
+other (scan-out, ties, reset, repairs)          461       192       272       376
+**standard cells**                           75,033    70,922    66,062    65,259
+**cell area, um2**                         14,671.8  14,529.3  13,053.0  13,176.6
+=========================================  ========  ========  ========  ========
+
+The split takes 4,217 hold cells out of the final and 2,603 out of the base. Its 432 new gates add 481
+synthesis cells in the final and 847 in the base (the base's count also moves with placement), and the tree
+now reaches 594 queue gates instead of 162, so the final's tree has 270 more buffers. The base's placement
+came out differently (1,274 more placement buffers, and its tree stage had nearly nothing left to repair for
+setup), which leaves its cell area 124 um2 higher than before despite 2,600 fewer hold cells. The hold cells
+that remain are set by the fill ports' budget in both revisions and by the SRAM inputs in the base.
