@@ -338,7 +338,7 @@ tree stage setup repair                       2,012     1,707     1,825        9
 hold cells, tree stage                        4,914     2,556     4,666     4,005
 hold cells, routing stage                     2,310       217     2,673       653
 hold cells, ECO                                  88       322       154       232
-other (scan-out, ties, reset, repairs)          461       192       272       376
+other (scan-out, ties, reset, repairs)          461       192       276       586
 **standard cells**                           75,033    70,922    66,062    65,259
 **cell area, um2**                         14,671.8  14,529.3  13,053.0  13,176.6
 =========================================  ========  ========  ========  ========
@@ -346,6 +346,6 @@ other (scan-out, ties, reset, repairs)          461       192       272       37
 The split takes 4,217 hold cells out of the final and 2,603 out of the base. Its 432 new gates add 481
 synthesis cells in the final and 847 in the base (the base's count also moves with placement), and the tree
 now reaches 594 queue gates instead of 162, so the final's tree has 270 more buffers. The base's placement
-came out differently (1,274 more placement buffers, and its tree stage had nearly nothing left to repair for
+came out differently (2,522 more placement buffers, and its tree stage had nearly nothing left to repair for
 setup), which leaves its cell area 124 um2 higher than before despite 2,600 fewer hold cells. The hold cells
 that remain are set by the fill ports' budget in both revisions and by the SRAM inputs in the base.
