@@ -114,8 +114,9 @@ runs the lock check, the bench, mutants and coverage of both revisions, the benc
 32, both revisions through placement with the stage checks, the floorplan checks and their self-tests, the
 equivalence of the placed final with the RTL, and early sign-off on both placed designs. A clean clone of
 cedf8bf with an empty HOME passed `.ci/run` here (12 passed, 0 failed) in 76 minutes, beside a sign-off run.
-Since then the testbench has gained the depth checks and CI the depth step (13 steps). The depth step passes
-alone in 5 s, and a whole `.ci/run` has not been made since.
+Since then the testbench has gained the depth checks and CI the depth step (13 steps). With them the depth
+step passes in 5 s and the sign-off bench steps of both revisions pass (runs/queue_depths.rst), but a whole
+`.ci/run` has not been made since.
 
 ## Documents
 
