@@ -3,7 +3,9 @@
 .PHONY: ci ci-signoff ci-layout
 
 # Four lanes run side by side within 15 cores: one bench run a revision at
-# three threads each, the layouts at eight, and the short checks.
+# three threads each, the layouts and their checks at eight, and the depth runs
+# with the base's early sign-off, which waits for the base's placement. Steps
+# that read a layout stay in the layout lane, so no two makes build one target.
 CI_JOBS := 3
 
 ci:
@@ -17,12 +19,12 @@ ci:
 	  "place_base make place-base" \
 	  "floorplan_final make check-floorplan-final" \
 	  "floorplan_base make check-floorplan-base" \
+	  "floorplan_selftest make check-floorplan-selftest" \
+	  "flow_checks make check-flow-selftest" \
 	  "pins_placed make pin-compare PIN_COMPARE_FINAL=build/final/layout/3_place.def PIN_COMPARE_BASE=build/base/layout/3_place.def" \
 	  "pins_selftest make pin-compare-selftest PIN_COMPARE_FINAL=build/final/layout/3_place.def" \
 	  "equiv_final make equiv-layout-final" \
 	  "early_final signoff run signoff/tbs_final.toml --early build/final/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_final" \
-	  "early_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base" \
 	  -- \
-	  "flow_checks make check-flow-selftest" \
-	  "floorplan_selftest make check-floorplan-selftest" \
-	  "depths make depths"
+	  "depths make depths" \
+	  "early_base scripts/ci_after.sh place_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base"
