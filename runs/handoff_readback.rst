@@ -1,44 +1,51 @@
 Read-back of the hand-off views
 ===============================
 
-The hand-off views of both revisions (layouts and views of commit 7c1467a) were read back by a one-instance
-top at commit 878ea8d with ``make readback-final readback-base readback-selftest``. Each revision took four
-router sessions of four threads, block and top at SS and at FF, about 20 s in all. The databases and views
-were copies of those built at 7c1467a, so make was given ``-o`` for ``final.odb`` and ``final.spef`` and
-rebuilt neither layouts nor views.
+The hand-off views that ``make signoff`` built from a clean checkout at 71e2c4a were read back by a
+one-instance top at commit 88ba9e0, whose flow, constraints and scripts are those of 71e2c4a, with
+``make readback-final readback-base`` and then ``make readback-selftest``. The databases, SPEF files and
+views were copies from that build, and make was given ``-o`` for ``final.odb`` and ``final.spef`` of both
+revisions, so it rebuilt neither layouts nor views. Each revision took four router sessions of four threads,
+block and top at SS and at FF, and both revisions together took 35 s.
 
 Applying the budgets
 --------------------
 
-The first top read the functional constraints with ideal clocks. Its slacks were off by the clock insertion,
-because the router's timer, like OpenSTA, takes the view's clock-tree arcs off at the block's clock pin when
-the clock is ideal (OpenSTA prints ``macro clock tree delay`` of -357.97 ps on ``clk_core`` at SS). Network
-latency on the block's pin did not help either, since a pin with a latency is timed as ideal too.
+The first top, at commit 878ea8d on the views of 7c1467a, read the functional constraints with ideal clocks.
+Its slacks were off by the clock insertion, because the router's timer, like OpenSTA, takes the view's
+clock-tree arcs off at the block's clock pin when the clock is ideal (OpenSTA printed a ``macro clock tree
+delay`` of -357.97 ps on ``clk_core`` at SS on those views). Network latency on the block's pin did not help
+either, since a pin with a latency is timed as ideal too.
 
-The top now runs with propagated clocks, so the block's pin sees only the ``BUFx4_ASAP7_75t_R`` driver of the
-clock port (15.9 to 18.7 ps at SS), as in the block's own run. The budgets count from the block's reference
-register, which the top doesn't have, so each input and output delay is moved by that register's arrival in
-the block's run. The worst setup path of the final at SS then reads:
+The top runs with propagated clocks, so the block's pin sees only the ``BUFx4_ASAP7_75t_R`` driver of the
+clock port (14.2 to 21.5 ps at SS in this run), as in the block's own run. The budgets count from the
+block's reference register, which the top doesn't have, so each input and output delay is moved by that
+register's arrival in the block's run. The worst setup path of the final at SS then reads:
 
 ::
 
-   764.47  764.47 ^ input external delay
-     5.99  770.46 ^ rd_req_half (in)
-   148.35  918.81 ^ u_block/rd_req_ready (intrados_tbs)
+     0.00    0.00   clock network delay (propagated)
+   788.22  788.22 v input external delay
+     6.91  795.14 v tok_free_half (in)
+     0.00  795.14 v u_block/tok_free_half (intrados_tbs)
    ...
-    66.42  948.51   output external delay
-           948.51   data required time
-            29.70   slack (MET)
+    18.41  927.50 ^ clk_core (in)
+   -27.00  900.50   clock uncertainty
+   -95.91  804.59   library setup time
+           804.59   data required time
+             9.45   slack (MET)
 
-The block's own figure for this path is 29.99 ps. On the outputs the block's run credits the clock path that
-the launching register shares with the reference register (39.2 ps at ``tok_full_tile[0]``, final, SS). A
+The input delay is the 365 ps token budget plus the reference register's late arrival (423.2 ps). The
+block's own figure for this path is 8.67 ps. On the outputs the block's run credits the clock path that the
+launching register shares with the reference register (up to 34.2 ps at ``scan_out[38]``, final, SS). A
 register outside the block has no such share, so the comparison uses the block's slacks without that credit.
 
 Port slacks
 -----------
 
 Worst slack of each interface, block without the output credit and top, in ps. The resets are not compared,
-because the views hold a setup arc to the clock where the block has a bound from the port.
+because the views hold a setup arc to the clock where the block has a bound from the port. Their rows give
+the block's slack against that bound and the top's against the view's arc.
 
 .. list-table:: final
    :header-rows: 1
@@ -50,69 +57,69 @@ because the views hold a setup arc to the clock where the block has a bound from
      - FF setup
      - FF hold
    * - ``ahb_*`` in
-     - 384.7 / 384.5
-     - 72.2 / 72.2
-     - 639.3 / 639.3
-     - 27.7 / 27.5
+     - 362.4 / 362.7
+     - 67.1 / 66.4
+     - 627.6 / 628.0
+     - 26.8 / 26.0
    * - ``ahb_*`` out
-     - 372.3 / 371.6
-     - 154.7 / 154.9
-     - 629.8 / 629.2
-     - 68.0 / 68.3
+     - 351.7 / 350.0
+     - 152.3 / 153.0
+     - 622.8 / 621.7
+     - 67.9 / 68.7
    * - ``fill_*`` in
-     - 53.2 / 54.1
-     - 60.0 / 59.0
-     - 221.7 / 222.4
-     - 25.7 / 24.6
+     - 39.4 / 40.6
+     - 57.5 / 56.0
+     - 232.8 / 234.1
+     - 24.8 / 23.1
    * - ``fill_ready``
-     - 115.8 / 114.0
-     - 154.4 / 155.2
-     - 240.5 / 238.7
-     - 83.6 / 84.3
+     - 120.1 / 118.4
+     - 138.5 / 139.7
+     - 255.5 / 253.3
+     - 79.7 / 81.0
    * - ``rd_req_*`` in
-     - 30.0 / 29.7
-     - 41.0 / 41.2
-     - 123.9 / 123.7
-     - 18.6 / 18.7
+     - 55.4 / 55.1
+     - 11.2 / 11.3
+     - 140.3 / 140.0
+     - 10.4 / 10.4
    * - ``rd_req_ready``
-     - 30.0 / 29.7
-     - 41.0 / 41.2
-     - 123.9 / 123.7
-     - 18.6 / 18.7
+     - 55.4 / 55.1
+     - 11.2 / 11.3
+     - 140.3 / 140.0
+     - 10.4 / 10.4
    * - ``rd_rsp_*``
-     - 85.6 / 83.3
-     - 85.0 / 85.8
-     - 307.5 / 305.6
-     - 31.9 / 32.6
+     - 109.2 / 106.8
+     - 86.8 / 87.9
+     - 337.1 / 334.9
+     - 25.8 / 26.9
    * - ``tok_*`` in
-     - 34.0 / 34.5
-     - 55.8 / 54.9
-     - 248.4 / 249.1
-     - 25.8 / 24.9
+     - 8.7 / 9.5
+     - 68.9 / 67.7
+     - 239.9 / 240.9
+     - 31.8 / 30.4
    * - ``tok_*`` out
-     - 222.3 / 220.4
-     - 84.9 / 85.4
-     - 363.9 / 362.5
-     - 28.8 / 29.3
+     - 119.7 / 118.0
+     - 102.5 / 103.3
+     - 305.5 / 303.2
+     - 40.8 / 41.9
    * - ``scan_in``
-     - 466.9 / 467.5
-     - 81.4 / 80.4
-     - 636.7 / 637.3
-     - 25.7 / 24.6
+     - 475.9 / 476.8
+     - 84.6 / 83.4
+     - 638.7 / 639.8
+     - 28.0 / 26.6
    * - ``scan_out``
-     - 170.8 / 168.5
-     - 91.0 / 91.4
-     - 448.4 / 446.6
-     - 32.4 / 32.9
+     - 199.0 / 196.6
+     - 100.7 / 101.8
+     - 474.0 / 471.5
+     - 41.8 / 42.8
    * - ``rst_core_n``
-     - 1160.9 / 1531.5
+     - 1228.0 / 1595.8
      - -
-     - 1499.7 / 1715.9
+     - 1528.9 / 1745.6
      - -
    * - ``rst_fabric_n``
-     - 1520.4 / 1621.0
+     - 1529.1 / 1640.8
      - -
-     - 1596.5 / 1655.5
+     - 1601.5 / 1667.0
      - -
 
 .. list-table:: base
@@ -125,89 +132,139 @@ because the views hold a setup arc to the clock where the block has a bound from
      - FF setup
      - FF hold
    * - ``ahb_*`` in
-     - 415.1 / 415.1
-     - 60.7 / 60.5
-     - 650.3 / 650.4
-     - 24.8 / 24.6
+     - 325.6 / 326.8
+     - 69.2 / 67.7
+     - 617.7 / 619.1
+     - 30.8 / 29.0
    * - ``ahb_*`` out
-     - 368.7 / 368.1
-     - 148.0 / 148.4
-     - 617.6 / 616.8
-     - 65.2 / 65.6
+     - 311.2 / 308.9
+     - 196.0 / 197.4
+     - 595.3 / 592.7
+     - 86.2 / 87.9
    * - ``fill_*`` in
-     - 46.2 / 47.2
-     - 42.4 / 41.1
-     - 210.7 / 211.7
-     - 21.0 / 19.6
+     - 44.4 / 45.1
+     - 48.7 / 47.6
+     - 210.3 / 211.0
+     - 25.3 / 24.3
    * - ``fill_ready``
-     - 69.5 / 67.5
-     - 156.6 / 157.3
-     - 238.5 / 236.5
-     - 84.7 / 85.7
+     - 88.9 / 86.7
+     - 151.6 / 152.4
+     - 211.0 / 209.3
+     - 100.7 / 101.4
    * - ``rd_req_*`` in
-     - 19.5 / 19.3
-     - 44.5 / 44.6
-     - 117.1 / 116.9
-     - 20.1 / 20.1
+     - 37.6 / 37.3
+     - 24.3 / 24.4
+     - 126.4 / 126.1
+     - 12.9 / 12.9
    * - ``rd_req_ready``
-     - 19.5 / 19.3
-     - 44.5 / 44.6
-     - 117.1 / 116.9
-     - 20.1 / 20.1
+     - 37.6 / 37.3
+     - 24.3 / 24.4
+     - 126.4 / 126.1
+     - 12.9 / 12.9
    * - ``rd_rsp_*``
-     - 116.0 / 113.9
-     - 83.9 / 84.9
-     - 329.0 / 327.1
-     - 35.4 / 36.3
+     - 112.5 / 110.1
+     - 80.9 / 81.7
+     - 307.3 / 305.7
+     - 29.7 / 30.2
    * - ``tok_*`` in
-     - 4.7 / 5.3
-     - 63.8 / 62.6
-     - 239.1 / 239.9
-     - 27.4 / 26.1
+     - 28.2 / 28.7
+     - 73.9 / 73.1
+     - 245.2 / 245.8
+     - 31.9 / 31.1
    * - ``tok_*`` out
-     - 98.7 / 96.6
-     - 90.2 / 90.9
-     - 277.6 / 275.6
-     - 32.2 / 33.0
+     - 136.4 / 134.5
+     - 89.9 / 90.6
+     - 330.2 / 328.5
+     - 30.8 / 31.3
    * - ``scan_in``
-     - 470.4 / 471.5
-     - 78.2 / 77.2
-     - 636.6 / 637.7
-     - 23.3 / 22.1
+     - 471.5 / 472.1
+     - 85.4 / 84.6
+     - 633.9 / 634.4
+     - 26.3 / 25.5
    * - ``scan_out``
-     - 178.4 / 176.0
-     - 102.0 / 102.7
-     - 464.7 / 462.8
-     - 39.0 / 39.8
+     - 179.1 / 176.9
+     - 103.7 / 104.4
+     - 437.9 / 435.8
+     - 42.1 / 42.5
    * - ``rst_core_n``
-     - 1257.6 / 1626.7
+     - 533.0 / 902.4
      - -
-     - 1542.0 / 1763.4
+     - 1200.3 / 1419.5
      - -
    * - ``rst_fabric_n``
-     - 1536.8 / 1643.1
+     - 1390.9 / 1526.0
      - -
-     - 1605.1 / 1667.3
+     - 1536.7 / 1617.3
      - -
 
 Every compared port came within the 8 ps tolerance. The comparison printed, for the final at SS:
 
 ::
 
-   not compared: rst_core_n setup, block 1160.9 ps against its set_max_delay, top 1531.5 ps against the view's setup arc
+   not compared: rst_core_n setup, block 1228.0 ps against its set_max_delay, top 1595.8 ps against the view's setup arc
+   not compared: rst_fabric_n setup, block 1529.1 ps against its set_max_delay, top 1640.8 ps against the view's setup arc
    untimed in both: setup at 33 ports (ahb_htrans[*], ahb_hwdata[*], scan_en, test_mode)
    unconstrained end at the top, bounded in the block: rst_core_n
-   largest difference: setup 6.08 ps, hold 4.88 ps, tolerance 8 ps
+   unconstrained end at the top, bounded in the block: rst_fabric_n
+   largest difference: setup 2.84 ps, hold 1.55 ps, tolerance 8 ps
    pass readback SS: 2357 ports within 8 ps
 
-The largest differences were 6.1 ps for setup at ``scan_in[39]`` (final, SS), whose 18 fF port wire reaches
-the top's driver as a lumped pin load, and 5.8 ps for hold at ``ahb_hrdata[0]`` (base, SS). The base compared
-2,229 ports, since its ``fill_mask`` reaches no register.
+The largest differences were in the base at SS: 4.7 ps for setup at ``scan_in[39]``, whose 18.5 fF port
+wire reaches the top's driver as a lumped pin load, 4.3 ps at ``fill_data[9]``, and 3.7 ps for hold at
+``ahb_hrdata[0]``. Every port of the final came within 2.8 ps. The base compared 2,229 ports, since its
+``fill_mask`` reaches no register.
+
+The reset rows set the bounds that the integration notes ask of a top. The top reads up to 369.4 ps more
+slack than the block on ``rst_core_n`` and 135.1 ps more on ``rst_fabric_n``, both on the base at SS. Taken
+off the block's bounds (1818.2 ps and 1666.7 ps) and rounded down, that gives 1440 ps and 1530 ps.
+
+Against the earlier run
+-----------------------
+
+The earlier run was made at commit 878ea8d on the views of 7c1467a, before the split slice gates (f01c33f)
+and the new hold margins (08b2e96).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - views of 7c1467a, at 878ea8d
+     - views of 71e2c4a, at 88ba9e0
+   * - largest difference, setup
+     - 6.1 ps (``scan_in[39]``, final, SS)
+     - 4.7 ps (``scan_in[39]``, base, SS)
+   * - largest difference, hold
+     - 5.8 ps (``ahb_hrdata[0]``, base, SS)
+     - 3.7 ps (``ahb_hrdata[0]``, base, SS)
+   * - worst setup at the top
+     - 5.3 ps (``tok_*`` in, base, SS)
+     - 9.5 ps (``tok_free_half``, final, SS)
+   * - worst hold at the top
+     - 18.7 ps (``rd_req_*``, final, FF)
+     - 10.4 ps (``rd_req_half``, final, FF)
+   * - ``rd_req_ready`` setup, final, SS
+     - 29.7 ps
+     - 55.1 ps
+   * - reset differences, core and fabric
+     - 370.6 ps (final, SS) and 106.3 ps (base, SS)
+     - 369.4 ps and 135.1 ps (both base, SS)
+   * - top bounds for ``rst_core_n`` and ``rst_fabric_n``
+     - 1440 ps and 1560 ps
+     - 1440 ps and 1530 ps
+   * - self-test findings
+     - 4,676, up to 548 ps apart
+     - 4,591, up to 427 ps apart
+
+Since 08b2e96 the port hold margin leaves out inputs with a path straight to an output port, so
+``rd_req_half`` is no longer padded. Its hold slack fell and the setup of ``rd_req_ready`` rose, as that
+change intended.
 
 Failures seen
 -------------
 
-Each bad input was made in the build folder and not kept.
+Each bad input was made in the build folder and not kept. Only the self-test was repeated on the views of
+71e2c4a. The other three rows come from the earlier run at 878ea8d on the views of 7c1467a.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +272,13 @@ Each bad input was made in the build folder and not kept.
 
    * - input
      - outcome
-   * - the FF view read in an SS session (``make readback-selftest``)
-     - ``FAIL readback SS: 4676 findings``, up to 548 ps apart
-   * - the SS view of the final with the setup arc of ``fill_valid`` removed
+   * - the FF view read in an SS session (``make readback-selftest``, views of 71e2c4a)
+     - ``FAIL readback SS: 4591 findings``, up to 427 ps apart
+   * - the SS view of the final with the setup arc of ``fill_valid`` removed (earlier run)
      - ``FAIL fill_valid: setup not timed at the top (block 59.7 ps)``
-   * - the SS view cut off after 3 MB
+   * - the SS view cut off after 3 MB (earlier run)
      - the session stopped at ``STA-0164 ... syntax error``, so the rule stops
-   * - the SS view without the pin ``tok_free_half``
+   * - the SS view without the pin ``tok_free_half`` (earlier run)
      - the session stopped at ``the timing view lacks 1 pins of the abstract: u_block/tok_free_half``
 
 Not checked
@@ -230,6 +287,7 @@ Not checked
 The TT views were not read back, and no view holds scan shift. The reference arrivals that move the budgets
 come from the block's own run, so the read-back does not check them apart from it. The reset pins are accepted
 as unconstrained ends at the top by name, and their setup is listed without a limit. The block's figures here
-come from the layout's own extraction, not from sign-off's. The tolerance is the same at both corners, and a
-view that counted the clock port's driver twice would be off by about 8 ps at FF, so only the SS comparison
-would catch that fault for certain.
+come from the layout's own extraction, not from sign-off's, and the sign-off record of these layouts had not
+been written when this ran. The tolerance is the same at both corners, and a view that counted the clock
+port's driver twice would be off by less than 10 ps at FF (6.5 to 9.8 ps in this run's reports), so only the
+SS comparison would catch that fault for certain.
