@@ -6,7 +6,8 @@ accelerator, which carries 128 of them. A DMA engine fills one half of the buffe
 while the tensor array reads the other half over the read port, one 1024-bit row or word column per request.
 The core sequencer hands the halves back and forth with tokens, and a 32-bit AHB-Lite slave on its own clock
 gives status, counters and error bits. The block runs at 1.1 GHz (``clk_core``, 909.1 ps) in ASAP7 and is
-built flat, as one level, around 16 SRAM macros and about 52,000 standard cells.
+built flat, as one level, around 16 SRAM macros and, in the final, about 52,000 standard cells, the size
+that the requirements set. The counts that synthesis reached are given under RTL freeze.
 
 What the block does at its ports and registers is specified in the Intrados-TBS interface. This plan explains
 how it is built and derives its main sizes and margins. Cycle n is the ``clk_core`` cycle that starts at edge
@@ -370,38 +371,54 @@ Idle power must stay within 15% of full load, so whole groups are gated near the
 
 Each bank's macro input and write-data registers hang on the same branch as its two macros' clocks, with a
 local skew target of about 15 ps. The macro's 50 ps hold otherwise meets the full 80 ps of skew between
-branches, which would need two or three delay cells on every macro input (see SRAM hold below).
+branches, which would need two or three delay cells on every macro input (see SRAM hold below). The layouts
+of 71e2c4a miss that target. Their final stage measured 34.9 ps of bank local skew on the final and 34.6 ps
+on the base, and the hold repair pads the macro inputs for the rest. The whole ``clk_core`` tree stayed within
+the 80 ps, at 50.1 ps at SS on the final and 45.7 ps on the base (build/REV/layout/final.log of
+``make signoff`` at 71e2c4a).
 
 The slice gates are split by bit group because of scan. A slice's bits lie along its bank's channel in
 pin order, and bit i of all 18 entries sits together, since those flops share their write data and their
 head multiplexer. Chains stitched by placement therefore link flops of different entries at almost every
 step. With one gate for a whole slice, each entry's gated branch spanned the channel and the branches of two
 entries parted near the root of the fill side. The 5% derates on about 250 ps of parted latency then cost 15
-to 35 ps of hold at the fast corner on every such link, and the first layouts needed over 4,800 hold cells on
-them. A gate for each 32-bit group keeps its 36 flops (32 in the base) in one stretch of the channel, the 18
-gates of one group stand together under one or two buffers of the fill-side tree, and the parted part of a
-link shrinks to the gate and its short branch. The split adds 432 gates (18 entries, 8 slices, 3 more gates
-each), about 130 um2, and moves no flop off a gate. The root fill gate is open while the input stage or the
+to 35 ps of hold at the fast corner on every such link. The final's layout of 7c1467a needed 4,893 hold cells
+on them (runs/clock_gate_split.rst). A gate for each 32-bit group keeps its 36 flops (32 in the base) in one
+stretch of the channel, the 18 gates of one group stand together under one or two buffers of the fill-side
+tree, and the parted part of a link shrinks to the gate and its short branch. In the first tree stage of the
+split final (f01c33f) the 18 gates of a group lay within about 10 um and hung on 2.6 tree buffers on average.
+With the released flow (08b2e96, as built at 71e2c4a) these links carry 567 hold cells in the final and 852 in
+the base (runs/clock_gate_split.rst). The split adds 432 gates (18 entries, 8 slices, 3 more gates each), about
+130 um2 by estimate, and moves no flop off a gate. The root fill gate is open while the input stage or the
 queue head holds a beat, beats waiting for a return included, and the added gate clock pins then cost about
-2.5 fJ each a cycle, about 1.2 mW at full fill rate. With the queue empty the root gate is shut, so idle power
-is unchanged.
+2.5 fJ each a cycle, about 1.2 mW at full fill rate (both estimates). With the queue empty the root gate is
+shut, so idle power should not change. The idle check on the final's layout of 71e2c4a gives 2.51% of the
+workload's standard-cell power at SS and 1.50% at TT (``make check-idle-final`` at 88ba9e0), against 2.65% and
+1.53% on the layout of 7c1467a (runs/own_checks.rst).
 
 At least 90% of flops must be behind a gate. By the estimates below only the control, counters, AHB and
-crossing flops (about 700) run free, so the gated share comes out near 97%.
+crossing flops (about 700) run free, so the gated share comes out near 97%. Fewer run free in the layouts of
+71e2c4a, 129 in the final and 127 in the base, so 99.51% and 99.46% of flops are gated
+(``make check-gated-final`` and ``check-gated-base`` at 88ba9e0).
 
 Test
 ----
 
 Every flop except the four reset synchronizer flops is scanned (full scan). Chains stay within one clock
 domain, invert through ``SDFH`` (QN output only), and are stitched by placement after a first global placement.
-In ``shift``, ``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset synchronizers.
+In ``shift``, ``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset synchronizers. In
+capture (``scan_en`` low, ``test_mode`` high) the gates follow their enables as in ``func``, and the
+synchronizers stay bypassed, so each reset pin acts directly on its domain and the ports leave reset two
+edges sooner than in ``func`` (interface, section Resets).
 
 The chain count K is 40 in both revisions, so ``scan_in`` and ``scan_out`` are the same ports. It was fixed
-from the final's flop count with margin. About 27,400 flops at the expected depth need at least 34 chains of
-800 in the core domain, and one more chain holds the fabric domain's few hundred flops. With 40 the core chains hold about 700
-flops each. The limit of 800 a chain holds up to a queue depth of 22 in the final. A deeper queue would need
-more chains, which the ports cannot give, so the first synthesis must stay at or below 22. The base uses the
-same 40 chains, shorter.
+from the final's flop count with margin. By the estimate below, about 27,400 flops at the expected depth need
+at least 34 chains of 800 in the core domain, and one more chain holds the fabric domain's few hundred flops.
+With 40 the core chains hold about 700 flops each. The limit of 800 a chain holds up to a queue depth of 22 in
+the final. A deeper queue would need more chains, which the ports cannot give, so the first synthesis must stay
+at or below 22. The base uses the same 40 chains, shorter. In the layouts of 71e2c4a the final's chains hold
+26,217 flops, 668 or 669 on each core chain, and the base's 23,621, at most 602, with 162 ``clk_fabric`` flops
+on chain 39 in both (placement stage of ``make signoff`` at 71e2c4a).
 
 Floorplan
 ---------
@@ -409,28 +426,30 @@ Floorplan
 The outline is a 1.6:1 rectangle, wider than tall, set at RTL freeze so that the final netlist starts
 placement at 47% utilization. Utilization here is the standard-cell area after scan insertion (taps and fill
 excluded) over the core area less the macros and their 2 um halos. The estimate below gives about 305 x 190 um.
-The base reads the final's outline back, so macros and pins stay put, and starts near 42%.
+The base reads the final's outline back, so macros and pins stay put, and starts sparser, at 42.15% in the
+released layouts (see RTL freeze).
 
 The die is only tall enough for two macros a column, so the macros stand in eight columns, one a bank, with
 the half-0 macro above the half-1 macro. Banks 0 to 3 form the west group with their pins facing east, banks
 4 to 7 the east group with pins facing west. Each column's pin side has a channel of 12 to 14 um with the
-bank logic and the bank's queue slice. These channels are the densest part of the die, at about 60%, since
-the queue slices are most of the cell area.
+bank logic and the bank's queue slice. These channels are the densest part of the die, at about 60% by the
+estimate below, since the queue slices are most of the cell area.
 
 The macro's pins run from the read outputs at the bottom, through the write inputs, to address and control at
 the top. With both macros of a column stacked the same way, every bit's two pins are 84 um apart. Flipping the
 half-1 macro top to bottom brings the read outputs of both halves together at the middle of the column, where
 the half-select and read register go, but moves the write inputs further apart. Flipping the half-0 macro
 instead would put a read bit's two outputs up to 172 um apart and use about 90% of the channel's vertical
-tracks, so it is not considered. The first placement decides between the other two from the channel's
-vertical track use.
+tracks, so it is not considered. Both macros of a column stand the same way in the released floorplan. That
+keeps the write pins in bit order along the column, which the split slice gates rely on (Clocks and gating),
+and both revisions of 71e2c4a route with no violation (build/REV/layout/final.log of ``make signoff``).
 
-The 35 um region between the groups is kept sparse (about 35%), because the crossbars and the converging port
-wires need its tracks. From north to south it holds the fill input stage and write crossbar under the fill
-pins, the control (tokens, scoreboard, fill and read control, AHB and crossings), and the read crossbar and
-output register above the read pins. The crossbars' 128-bit buses to each bank cross the inner macro columns
-on M6, the only free horizontal layer over a macro. The innermost column carries about 1,100 of its 2,900 M6
-tracks.
+The 35 um region between the groups is kept sparse (about 35% by estimate), because the crossbars and the
+converging port wires need its tracks. From north to south it holds the fill input stage and write crossbar
+under the fill pins, the control (tokens, scoreboard, fill and read control, AHB and crossings), and the read
+crossbar and output register above the read pins. The crossbars' 128-bit buses to each bank cross the inner
+macro columns on M6, the only free horizontal layer over a macro. By estimate the innermost column carries
+about 1,100 of its 2,900 M6 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +475,10 @@ M4 and are reached from the M5 straps. Static IR drop must stay within 3% a rail
 Sizes and margins
 -----------------
 
-Figures in this section are estimates until the first synthesis and placement, and no run has made them
-yet. Those that rest on the macro's timing are marked, because the macro has a typical view only, which we
-derate by 10% (clock-to-output 218 ps becomes 240 ps, setup and hold 50 ps become 55 ps).
+Figures in this section are estimates made before the first synthesis and placement, except under RTL
+freeze, which gives what the runs measured. Those that rest on the macro's timing are marked, because the
+macro has a typical view only, which we derate by 10% (clock-to-output 218 ps becomes 240 ps, setup and hold
+50 ps become 55 ps).
 
 Budgets
 ~~~~~~~
@@ -582,17 +602,29 @@ split RTL.
    * - queue depth
      - 18 (final 51,026 cells at synthesis, base 44,289, at the freeze; runs/synthesis_depth.rst). With the
        split gates and the synthesis settings of the layouts, the summary counts 52,582 and 46,034
-       (make synth-final and synth-base at f01c33f)
+       (``make synth-final`` and ``synth-base`` at f01c33f, and the same in ``make signoff`` at 71e2c4a)
    * - scan chains K
-     - 40 in both revisions, at most 669 flops a chain in the final
+     - 40 in both revisions, at most 669 flops a chain in the final (``make signoff`` at 71e2c4a)
    * - die
      - 302.832 x 189.270 um (57,316 um2), core 55,210 um2 inside a 2.16 um margin
+   * - cell area after scan insertion
+     - final 12,808.4 um2, base 11,370.8 um2 (floorplan stage of ``make signoff`` at 71e2c4a), within the
+       12,500 to 13,500 um2 carried for the final above
    * - utilization at the start of placement
      - final 47.09%, base 41.76% at the freeze (make floorplan-final and floorplan-base at commit 28280cb);
-       final 47.48%, base 42.15% with the split gates (at f01c33f)
+       final 47.48%, base 42.15% with the split gates (at f01c33f, and the same in ``make signoff`` at
+       71e2c4a)
 
-The base lands at 41.8% rather than the 43% first expected, because the mask bits make the final 13% larger than
-the base (finding R11), so the same outline leaves the base sparser.
+Two results depart from the requirements' estimates. The base starts placement at 42.15% rather than near
+43%, and the reason is the size of the final. The final is about 14% larger than the base (52,582 against
+46,034 cells in the synthesis summary with the split gates, and 15% at the freeze, 51,026 against 44,289),
+where the requirements assumed about 8%. The difference is the masked fill. Every queue entry holds 128 mask
+bits, 16 in each bank slice, so the 18 entries add 2,304 flops and their share of the head multiplexer. The
+mask also passes through the input stage and the write crossbar, and each bank adds the read-modify-write
+merge. The summaries show 2,596 more flops and 4,794 more logic cells in the final (2,596 and 4,671 at the
+freeze). The table under Cells and flops put the difference at about 5,200 cells at D = 18, or 11%, so it
+came out about 1,350 cells larger than estimated. Both revisions share the final's outline, so the base is
+left sparser.
 
 SRAM hold
 ~~~~~~~~~
@@ -603,6 +635,26 @@ about 40 to 45 ps, so each of the 138 inputs of each macro needs about 30 ps of 
 2,208 in all (estimate, typical macro). With the registers on another branch the 80 ps tree skew would raise
 this to about 100 ps, two or three cells a pin.
 
+With the released flow (08b2e96, as built at 71e2c4a) the base carries 1,907 hold cells at SRAM inputs, close
+to that estimate, and the final 286, since its merge logic between the write-data register and the macro gives
+most of the delay (runs/clock_gate_split.rst).
+
+Hold margins
+~~~~~~~~~~~~
+
+Sign-off's hold check uses its own extraction, so the layout keeps a margin at every stage. Hold repair aims at
+5 ps at the clock tree and at global routing, and the ECO on the extracted wires pads every end still under
+6 ps. Inputs that reach registers get 20 ps more in the ECO, for sign-off's choice of reference register.
+Inputs with a path straight to an output port get none, since both ends of that path refer to the same
+register and the margin would only cost setup (``rd_req_half`` into ``rd_req_ready``). The final stage of the
+layouts of 71e2c4a left 6.08 ps of hold slack at the fast corner on the final and 6.11 ps on the base, and
+16.67 ps and 32.85 ps of setup slack at the slow corner (build/REV/layout/final.log).
+
+The margins cost hold cells. The layouts of 71e2c4a hold 3,095 in the final and 4,890 in the base, against a
+goal of fewer than 3,000 a revision. Most of them pad the fill port inputs, where the 5% derates on about
+250 ps of clock latency outweigh the port's buffer and wire at the fast corner, and in the base the SRAM
+inputs above (runs/clock_gate_split.rst, runs/cell_origin.rst).
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -610,10 +662,11 @@ Each port moves 128 bytes every 909.1 ps, 140.8 GB/s, when the conditions in the
 Conditions for full rate, hold. The read latency is 5 cycles (4.55 ns) against a limit of 6.
 
 The queue depth is not among those conditions. It only limits how far the DMA can run ahead, and the hand-over
-needs a lead of three beats, far below the smallest depth of 8. The testbench gives the same rates and latency
-with the RTL built at depths 8 and 32 as at 18, on both revisions (``make depths`` at commit dd4a592,
-runs/queue_depths.rst). A depth of 3 would not do, because the lead then falls to 2 beats and the fill rate
-to 139.8 GB/s over the hand-overs.
+needs a lead of three beats, far below the smallest depth of 8. The testbench gives the same rates (140.8 GB/s
+both ways) and a read latency of 5 cycles with the RTL built at depths 8 and 32 as at 18, on both revisions
+(``make depths`` at commit 88ba9e0, whose RTL and testbench are those of 71e2c4a). A depth of 3 would not do.
+The lead then falls to 2 beats, and the final's hand-over runs fall to 139.8 GB/s and fail
+(``make depths-final DEPTHS=3`` at the same commit).
 
 What the protocol models found
 ------------------------------
@@ -624,7 +677,8 @@ return of either half at any time, and a read. The pipeline model (``murphi/pipe
 clk_core cycle per rule with the input stage, the queue, the four counters, the tags, both pointers, the
 pending and pending-return flags, the ready registers with the early clear and the SRAM slot of every access.
 At two rows, a queue of two or three entries and phases of one and two rows, neither model finds an error
-with the protocol as specified here (319,004 and 554,555 states, 7 s and 88 s). They check ownership, that a
+with the protocol as specified here (319,004 and 554,555 states, 7 s and 88 s in the ``make model`` run
+recorded with the models at commit 86490ba). They check ownership, that a
 read sees exactly its phase, offer order, single use of every SRAM slot, that no read slot is lost at a
 hand-over, and that everything drains while the sequencer takes and returns halves.
 
