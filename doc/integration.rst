@@ -2,10 +2,11 @@ Intrados-TBS integration notes
 ==============================
 
 Intrados-TBS is delivered as a flat hard block, 302.832 x 189.270 um, one for each tensor core. Both
-revisions have the same outline, pins, macro placement and supply straps, so a top can be floorplanned with
-either and switched later. The ports and registers are specified in the interface document, and the design
+revisions have the same outline, pins, macro placement and supply straps (the pin comparison in
+``make signoff`` at 71e2c4a found no difference), so a top can be floorplanned with either and switched later. The ports and registers are specified in the interface document, and the design
 itself in the plan. These notes cover what the level above needs in order to place, connect, time and test
-the block.
+the block. Their figures come from the layouts that ``make signoff`` built from a clean checkout at commit
+71e2c4a (the layouts of 71e2c4a) and from runs on copies of them, each named where it is given.
 
 Hand-off views
 --------------
@@ -73,8 +74,10 @@ The fill port faces the DMA side and the read port faces the tensor array, whose
 assumes that the array sits next to the south edge.
 
 The block is built with a fill queue of 18 beats, so the DMA can have at most 18 beats accepted and not yet
-written. Full rate needs only three of them at a hand-over, and the RTL testbench gives 140.8 GB/s both ways
-at depths 8 and 32 as well (runs/queue_depths.rst).
+written. Full rate needs only three of them at a hand-over. With the RTL built at depths 8 and 32 the
+testbench's workload, hand-over, run-ahead and returns runs pass on both revisions at 140.8 GB/s both ways and
+a read latency of 5 cycles, as at 18 (``make depths`` at commit 88ba9e0, whose RTL and testbench are those of
+71e2c4a).
 
 Clocks
 ------
@@ -88,8 +91,7 @@ Clocks
      - notes
    * - ``clk_core``
      - 909.1 ps
-     - fill, read, tokens, queue and banks. Skew within the block is at most 80 ps over every flop and
-       SRAM clock pin
+     - fill, read, tokens, queue and banks
    * - ``clk_fabric``
      - 1666.7 ps
      - AHB-Lite register file only, asynchronous to ``clk_core``
@@ -97,26 +99,42 @@ Clocks
      - 10 ns
      - ``scan_en`` and ``test_mode`` high
 
-The block has its own clock trees. Their insertion delays, from the clock pin to the registers, are in the
-timing views as clock-tree paths. On the final layout built at commit 7c1467a (views built by
-``make handoff-final``, 5% OCV included) they are:
+The block has its own clock trees. The specification allows at most 80 ps of skew over every flop and SRAM
+clock pin of ``clk_core``. The final stage of the layouts of 71e2c4a measured 50.1 ps at SS and 23.1 ps at FF
+on the final, and 45.7 ps and 26.4 ps on the base (build/REV/layout/final.log).
+
+The insertion delays, from the clock pin to the registers, are in the timing views as clock-tree paths. In the
+views of 71e2c4a (shortest and longest clock-tree arc at the smallest input slew, 5% OCV included) they are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 18 22 22 22
 
-   * - clock
+   * - revision
+     - clock
      - SS
      - TT
      - FF
-   * - ``clk_core``
-     - 358 to 423 ps
-     - 266 to 312 ps
-     - 213 to 253 ps
-   * - ``clk_fabric``
-     - 95 to 106 ps
-     - 70 to 78 ps
-     - 56 to 62 ps
+   * - final
+     - ``clk_core``
+     - 333 to 401 ps
+     - 249 to 294 ps
+     - 201 to 235 ps
+   * - final
+     - ``clk_fabric``
+     - 99 to 112 ps
+     - 74 to 84 ps
+     - 59 to 68 ps
+   * - base
+     - ``clk_core``
+     - 363 to 423 ps
+     - 270 to 311 ps
+     - 214 to 249 ps
+   * - base
+     - ``clk_fabric``
+     - 129 to 139 ps
+     - 97 to 105 ps
+     - 79 to 86 ps
 
 A top that balances its own registers against the block's should aim at these latencies, not at the clock pin.
 The port budgets below are referred to the mean arrival at the block's registers.
@@ -170,8 +188,9 @@ Timing at the top
 
 A top that reads the abstract and the timing views should time the block with propagated clocks. The views
 keep the block's clock trees inside their arcs and give the insertion as clock-tree arcs. With an ideal
-clock, OpenSTA takes that insertion off at the block's clock pin (it reports a "macro clock tree delay" of
--358 ps on ``clk_core`` at SS), which times the block's registers as if they were clocked ideally.
+clock, OpenSTA takes that insertion off at the block's clock pin, which times the block's registers as if
+they were clocked ideally. On the views of 7c1467a it reported this as a "macro clock tree delay" of -358 ps
+on ``clk_core`` at SS, the shortest clock-tree arc of that view (runs/handoff_readback.rst).
 
 The port budgets count from one register of the block, the one whose clock arrival is nearest the mean at
 every corner (``at_mean_arrival`` in the functional constraints). A top that applies the budgets at the
@@ -179,9 +198,9 @@ block's pins, with its own clock reaching the block's clock pin, therefore moves
 arrival: input delays grow by it and output delays shrink by it. The late arrival serves the latest data at
 an input and the hold edge at an output, the early one the earliest data at an input and the setup edge at
 an output. For example, on the final revision at SS the 455 ps fill budget becomes an input delay of
-899.5 ps (max) and 386.4 ps (min), and the 320 ps read budget an output delay of -66.4 ps (max) and
--444.5 ps (min). The arrivals below come from the block's own routed timing (``make readback-REV`` at
-commit 878ea8d, on the layouts of 7c1467a).
+878.2 ps (max) and 360.6 ps (min), and the 320 ps read budget an output delay of -40.6 ps (max) and
+-423.2 ps (min). The arrivals below come from the block's own routed timing (``make readback-final
+readback-base`` at commit 88ba9e0, on the layouts of 71e2c4a).
 
 .. list-table::
    :header-rows: 1
@@ -195,28 +214,28 @@ commit 878ea8d, on the layouts of 7c1467a).
      - FF, late
    * - final
      - ``clk_core``
-     - 386.4 ps
-     - 444.5 ps
-     - 225.5 ps
-     - 258.5 ps
+     - 360.6 ps
+     - 423.2 ps
+     - 213.0 ps
+     - 243.8 ps
    * - final
      - ``clk_fabric``
-     - 111.3 ps
-     - 127.5 ps
-     - 61.9 ps
-     - 72.9 ps
+     - 118.3 ps
+     - 140.0 ps
+     - 66.9 ps
+     - 78.3 ps
    * - base
      - ``clk_core``
-     - 381.8 ps
-     - 443.0 ps
-     - 223.6 ps
-     - 258.0 ps
+     - 384.9 ps
+     - 448.0 ps
+     - 224.8 ps
+     - 259.9 ps
    * - base
      - ``clk_fabric``
-     - 113.0 ps
-     - 134.6 ps
-     - 64.3 ps
-     - 75.7 ps
+     - 149.5 ps
+     - 174.6 ps
+     - 85.5 ps
+     - 99.2 ps
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,13 +253,15 @@ The views hold functional mode only, and the timing-model writer leaves out ever
    * - reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``)
      - Each reset pin has a setup arc to its clock instead, counted from the block's clock pin, so the clock
        insertion at the block's reset flops is taken off the reset path. With the block's bound applied at
-       the top, the top reads up to 370 ps more slack than the block (``rst_core_n``, final, SS). Because
-       the functional constraints give a reset no input delay, ``check_setup`` at the top also lists both
-       reset pins as unconstrained ends.
+       the top, the top reads up to 369 ps more slack than the block (``rst_core_n``, base, SS) and up to
+       135 ps more on ``rst_fabric_n`` (base, SS), in the read-back at 88ba9e0. Because the functional
+       constraints give a reset no input delay, ``check_setup`` at the top also lists both reset pins as
+       unconstrained ends.
      - Bound each reset from its source with ``set_max_delay -ignore_clock_latency`` of 1440 ps
-       (``rst_core_n``) and 1560 ps (``rst_fabric_n``), with ``set_false_path -hold``. These are the
-       block's bounds less the largest such difference over both revisions at SS and FF, so the top's
-       reset net gets no more time than the block leaves it.
+       (``rst_core_n``) and 1530 ps (``rst_fabric_n``), with ``set_false_path -hold``. These are the
+       block's bounds less the largest such difference over both revisions at SS and FF, rounded down, so
+       the top's reset net gets no more time than the block leaves it. The views of 7c1467a gave 1560 ps
+       for ``rst_fabric_n``.
    * - the crossings' exceptions between ``clk_core`` and ``clk_fabric``
      - None at the ports. Every arc of the views relates to one clock, and no port has a path to or from
        the other clock.
@@ -252,11 +273,11 @@ The views hold functional mode only, and the timing-model writer leaves out ever
      - Time scan shift with the block flat and ``intrados_tbs.shift.sdc``.
    * - clock reconvergence credit at the outputs
      - The block's own run credits an output path with the clock path that its launching register shares
-       with the reference register, up to 39 ps at SS and 23 ps at FF. A register outside the block shares
-       none of it, and the views give no credit, so the top reads outputs up to that much below the
-       block's own report.
+       with the reference register, up to 34 ps at SS and 19 ps at FF in the read-back at 88ba9e0. A
+       register outside the block shares none of it, and the views give no credit, so the top reads
+       outputs up to that much below the block's own report.
      - Take the views' figures. Every output kept positive slack at the top. The worst, ``rd_req_ready``
-       (19.3 ps setup on the base at SS, 18.7 ps hold on the final at FF), comes combinationally from
+       (37.3 ps setup on the base at SS, 10.4 ps hold on the final at FF), comes combinationally from
        ``rd_req_half`` and takes no credit in either run.
 
 ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]`` reach no register, nor does ``fill_mask`` in the base, so these
@@ -278,16 +299,17 @@ finds anything besides the two reset pins, when a port is timed on one side only
 hold slack of a port at the top differs from the block's by more than 8 ps. The block's figure is taken
 without clock reconvergence credit for this comparison, and the resets' setup is listed but not compared.
 The views give each port's driver a lumped pin load where the block sees the routed wire behind the port, so
-small differences remain. The largest were at ``scan_in[39]`` of the final, whose port wire carries 18 fF
-(6.1 ps for setup at SS, 4.1 to 4.9 ps otherwise), and 5.8 ps for hold at ``ahb_hrdata[0]`` of the base at
-SS, through the ``clk_fabric`` driver. Every other port came within 3.1 ps. The 8 ps tolerance lies above
-these and below the faults that the check is there to find: a view written with the clock port's driver
-would count that driver twice (16 to 19 ps on ``clk_core`` at SS), and the FF view read in an SS session
-missed by up to 548 ps (``make readback-selftest``).
+small differences remain. In the read-back of the views of 71e2c4a the largest were on the base at SS, 4.7 ps
+for setup at ``scan_in[39]``, whose port wire carries 18.5 fF, and 3.7 ps for hold at ``ahb_hrdata[0]``.
+Every port of the final came within 2.8 ps. The 8 ps tolerance lies above these and below the faults that
+the check is there to find. A view written with the clock port's driver would count that driver twice, and
+that driver takes 15.5 to 21.5 ps on ``clk_core`` at SS in the same run. The FF view read in an SS session
+missed by up to 427 ps (``make readback-selftest``).
 
-At commit 878ea8d (``make readback-final readback-base readback-selftest``, on the views of 7c1467a) every
-compared port of both revisions came within the tolerance, and the self-test failed as it must. The record,
-with the port slacks of each interface, is runs/handoff_readback.rst.
+At commit 88ba9e0 (``make readback-final readback-base``, then ``make readback-selftest``, on copies of the
+layouts and views of 71e2c4a) every compared port of both revisions came within the tolerance, and the
+self-test failed as it must. The record, with the port slacks of each interface and the earlier run on the
+views of 7c1467a, is runs/handoff_readback.rst.
 
 .. list-table::
    :header-rows: 1
@@ -301,28 +323,28 @@ with the port slacks of each interface, is runs/handoff_readback.rst.
      - largest difference, hold
    * - final
      - SS
-     - 29.7 ps
-     - 41.2 ps
-     - 6.1 ps
-     - 4.9 ps
+     - 9.5 ps
+     - 11.3 ps
+     - 2.8 ps
+     - 1.5 ps
    * - final
      - FF
-     - 123.7 ps
-     - 18.7 ps
-     - 4.7 ps
-     - 4.1 ps
+     - 140.0 ps
+     - 10.4 ps
+     - 2.5 ps
+     - 1.7 ps
    * - base
      - SS
-     - 5.3 ps
-     - 41.1 ps
-     - 3.1 ps
-     - 5.8 ps
+     - 28.7 ps
+     - 24.4 ps
+     - 4.7 ps
+     - 3.7 ps
    * - base
      - FF
-     - 116.9 ps
-     - 19.6 ps
-     - 2.3 ps
-     - 2.0 ps
+     - 126.1 ps
+     - 12.9 ps
+     - 3.8 ps
+     - 3.2 ps
 
 Test
 ----
@@ -330,7 +352,9 @@ Test
 The block is full scan with 40 chains that share the ``scan_en`` port. Chains 0 to 38 are on ``clk_core`` and
 chain 39 holds the ``clk_fabric`` flops. Each chain starts at ``scan_in[k]`` and ends at ``scan_out[k]``, and
 the flops' inverting outputs mean that a chain may invert, so the ATPG tool should take the chain list from
-the layout (build/REV/layout/scan_chains.txt). Chains hold up to 800 flops.
+the layout (build/REV/layout/scan_chains.txt). The specification allows up to 800 flops a chain. In the
+layouts of 71e2c4a the final's chains hold 26,217 flops, at most 669 a chain, and the base's 23,621, at most
+602, with 162 ``clk_fabric`` flops on chain 39 in both.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +378,12 @@ The four reset synchronizer flops are not scanned.
 Power
 -----
 
-The final revision draws about 177 mW in the sign-off power run (176.8 mW on the layouts of 7c1467a), SRAMs
-included at 5 mW each, which is an estimate since the macro's power is a fixed figure. Idle power with the
-clocks running and no traffic was 2.65% of the workload's standard-cell power at SS and 1.53% at TT in the
-project's own check on the same layout.
+In the testbench's workload the final's standard cells draw 41.5 mW at SS and 51.5 mW at TT, and the base's
+41.7 mW and 51.3 mW. Idle power with the clocks running and no traffic is 2.51% of that at SS and 1.50% at TT
+on the final, and 3.06% and 1.69% on the base. These come from ``make check-idle-final`` and
+``check-idle-base`` at 88ba9e0 on copies of the layouts of 71e2c4a, with the activity of the routed netlist
+and its extracted wires.
+
+The SRAMs add an estimate of 5 mW each when accessed every cycle, since the macro's power is a fixed figure.
+Sign-off's power run, SRAMs included, has not been recorded for the layouts of 71e2c4a yet. On the layouts of
+7c1467a it gave 176.8 mW for the final and 173.5 mW for the base (runs/signoff_freeze.rst).
