@@ -25,7 +25,7 @@ showed each fix and where it stands.
      - blocks
      - ``fill_ready`` drops while the half under the fill pointer has a closed phase not yet offered. A half
        then has at most one unoffered phase queued, and one tag bit is enough.
-     - +test=runahead passes on both revisions (sign-off bench); the Murphi models find no error
+     - +test=runahead passes on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0); the Murphi models find no error
    * - R2
      - Held beats released a fixed time after a return lose one SRAM slot per hand-over. The backlog grows by
        a beat a phase and the rate falls to L/(L+1), 140.25 GB/s for 256-row tiles.
@@ -33,14 +33,14 @@ showed each fix and where it stands.
      - Held beats issue by slot, the first one writing on the edge after the last read accepted before the
        return. The interface states the sequencer's conditions for full rate.
      - +test=workload and +test=handover with leads of 8 and 32 beats pass at 140.8 GB/s both ways on both
-       revisions at the built depth of 18 (sign-off bench), and with the RTL built at depths 8 and 32
-       (``make depths`` at commit dd4a592, runs/queue_depths.rst); murphi/pipeline.m
+       revisions at the built depth of 18 (``make sim-base`` and ``sim-final`` at 88ba9e0), and with the RTL built at depths 8 and 32
+       (``make depths`` at 88ba9e0); murphi/pipeline.m
    * - R3
      - Blocked bits registered from the current token state leave ``rd_req_ready`` high in the cycle after a
        return. That read shares an SRAM slot with the first held write.
      - blocks
      - Blocked bits are computed from the next state, with the cycle's return and take included.
-     - +test=returns passes on both revisions; murphi/pipeline.m
+     - +test=returns passes on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0); murphi/pipeline.m
    * - R4
      - Selecting a blocked bit per row group by ``rd_req_addr`` is a 64:1 selection of about 227 ps before
        wire, against 242 ps from port to port. With the wire to the control region it misses by 17 to 43 ps.
@@ -48,43 +48,46 @@ showed each fix and where it stands.
      - One registered blocked bit per half, selected by ``rd_req_half``. Reads of a half wait until its whole
        closed phase is written.
      - placement: met after the read-ready registers were held beside the pins (runs/placement_timing.rst);
-       sign-off slack passes on the routed final (runs/signoff_freeze.rst)
+       sign-off slack passed on the routed final of 7c1467a (runs/signoff_freeze.rst); on the layouts of
+       71e2c4a the block's own run gives ``rd_req_ready`` 55.4 ps of setup at SS on the final and 37.6 ps on
+       the base (read-back at 88ba9e0, runs/handoff_readback.rst)
    * - R5
      - A scan flop as the reset synchronizer's second stage asserts the reset only at a clock edge. Meanwhile
        ``fill_ready`` stays high and beats, a last beat among them, are accepted and lost.
      - blocks
      - Reset synchronizers are non-scan flops with asynchronous clear, bypassed by ``test_mode``. Every ready
        and valid output is ANDed with the synchronized reset, and clock-gate enables are forced on in reset.
-     - +test=resets passes from a random start on both revisions
+     - +test=resets passes from a random start on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0)
    * - R6
      - A reset of one clock domain clears only its own side of a toggle handshake. A counter clear then runs
        twice, or a write made during the reset is answered OKAY and lost.
      - blocks
      - Both sides of every handshake are cleared while either domain is in reset, and held data is never
        reset. Core-side registers answer ERROR during a core reset.
-     - +test=resets and +test=ahb pass on both revisions
+     - +test=resets and +test=ahb pass on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0)
    * - R7
      - A chain count that follows each revision's flop count (about 28 chains in the base, 31 or more in the
        final) gives the two revisions different scan ports.
      - blocks
      - K = 40 in both revisions, fixed from the final's flop count with margin.
-     - 40 chains in both revisions; the pin comparison and the scan shift simulation through every chain
-       pass (runs/own_checks.rst)
+     - 40 chains in both revisions, at most 669 flops, and the pin comparison finds no difference
+       (``make signoff`` at 71e2c4a); the scan shift simulation through every chain passed on the layouts of
+       7c1467a (runs/own_checks.rst) and has not been run on those of 71e2c4a
    * - R8
      - A sticky error bit kept in the core domain is not cleared in time for an AHB read in the next cycle,
        and when the clear shows depends on the clock phase, so no outcome can be specified.
      - degrades
      - Sticky bits live in the fabric domain. A write to a core-side control holds ``ahb_hreadyout`` low
        until a fresh snapshot has arrived.
-     - +test=ahb passes on both revisions
+     - +test=ahb passes on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0)
    * - R9
      - The outline first planned (295 x 185 um) holds less cell area at 47% than the final needs, and the
        planned channel densities do not add up.
      - degrades
      - Estimate corrected to about 305 x 190 um, with 12 to 14 um channels at about 60%. The outline is set
        at RTL freeze from the synthesized final.
-     - placement: the final starts at 47% in a 302.8 x 189.3 um outline, channels near 60%
-       (runs/placement_timing.rst)
+     - the final starts placement at 47.48% in the 302.832 x 189.270 um outline (``make signoff`` at
+       71e2c4a); channels at 59% (final) and 52% (base) in an earlier placement (runs/placement_timing.rst)
    * - R10
      - Hold into the macro inputs was budgeted at zero skew, but the macros and their registers sit under
        different root gates, bounded only by the 80 ps target. That needs up to 108 ps, two or three delay
@@ -96,22 +99,28 @@ showed each fix and where it stands.
        21,190 hold cells, most on scan links between clock gates (runs/clock_tree_hold.rst,
        runs/route_first.rst). Chains walked with a gate penalty cut that to 11,877 (runs/signoff_freeze.rst),
        and hold repair without padding to 7,312 on the final and 7,493 on the base, with sign-off hold met
-       at every corner and local bank skew 25.7 ps on the final (runs/hold_repair.rst)
+       at every corner and local bank skew 25.7 ps on the final (layouts of 7c1467a, runs/hold_repair.rst).
+       The layouts of 71e2c4a hold 3,095 and 4,890 hold cells, the flow's own hold slack at FF is 6.08 and
+       6.11 ps, and local bank skew is 34.9 ps on the final and 34.6 ps on the base (final stage of
+       ``make signoff``, runs/cell_origin.rst); their sign-off hold is not recorded yet
    * - R11
      - With 128 mask bits in every queue entry the final is 10 to 13% larger than the base, so no single
        depth gives both 48,000 and 52,000 cells.
      - degrades
      - The depth is set from the final, nearest 52,000 cells, and where the base lands is recorded (expected
        near 46,500).
-     - first synthesis: final 51,026 cells at depth 18, base 44,289 (runs/synthesis_depth.rst)
+     - first synthesis: final 51,026 cells at depth 18, base 44,289 (runs/synthesis_depth.rst); with the
+       split gates 52,582 and 46,034 (synthesis in ``make signoff`` at 71e2c4a), 14% apart, so the base
+       starts placement at 42.15% (the plan, section RTL freeze)
    * - R12
      - With the half-0 macro flipped, a read bit's two outputs are up to 172 um apart and the channel's
        vertical tracks are about 90% used.
      - degrades
      - The half-0 macro is not flipped. Stacked or half-1 flipped is decided at first placement from track
        use, and the channels are 12 to 14 um wide.
-     - placement congestion map (doc/images) with both halves stacked the same way; routed with no overflow
-       (runs/route_first.rst)
+     - placement congestion map (doc/images, layouts of 7c1467a) with both halves stacked the same way;
+       routed with no overflow (runs/route_first.rst); the layouts of 71e2c4a, stacked the same way, route
+       with no violation (final stage of ``make signoff``)
    * - S1
      - The blocked bit clears only after the last beat of a closed phase has issued, so the SRAM edge after
        that beat's write stays unused. Every hand-over loses a slot, as in R2.
@@ -119,14 +128,14 @@ showed each fix and where it stands.
      - Early clear. The half opens in the cycle in which its last beat is certain to issue, if that beat is
        unmasked, and the first read takes the edge after the write.
      - +test=masked checks the exact cycle of the first read, +test=handover and +test=workload the rate;
-       all pass; murphi/pipeline.m
+       all pass (``make sim-base`` and ``sim-final`` at 88ba9e0); murphi/pipeline.m
    * - S2
      - The halves are returned in the opposite order to their offers while the DMA runs ahead. The next
        phase of the half returned first is offered although its beats wait in the queue behind held beats of
        the other half, so its reads stay blocked and phases reach the array out of fill order.
      - blocks
      - Offers follow the offer pointer, so phases are offered strictly in fill order.
-     - +test=returns and +test=tokens pass; murphi/messages.m
+     - +test=returns and +test=tokens pass (``make sim-base`` and ``sim-final`` at 88ba9e0); murphi/messages.m
    * - S3
      - The sequencer returns a half that it took early, before the last beats of its phase have left the
        queue. Flipping the tag at once makes those beats look like held beats of the next phase, which they
@@ -134,28 +143,30 @@ showed each fix and where it stands.
      - blocks
      - The return is kept pending, with reads blocked, and takes effect in the cycle in which the last beat
        issues.
-     - +test=returns passes; both Murphi models
+     - +test=returns passes (``make sim-base`` and ``sim-final`` at 88ba9e0); both Murphi models
    * - S4
      - A core reset arrives while a COUNTER_CTRL write waits for its handshake. The write then never
        completes, or completes with OKAY although the core side has lost it.
      - blocks
      - The waiting write ends with an ERROR response, and COUNTER_CTRL holds its reset value.
-     - +test=ahb passes on both revisions
+     - +test=ahb passes on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0)
    * - S5
      - An AHB transfer's address phase completes while the fabric side is in reset. The reset clears the
        slave's record of it, so after the release its data phase ends with OKAY and nothing done.
      - blocks
      - The transfer is recorded in a flop that is not reset, and its data phase ends with ERROR after the
        release.
-     - +test=ahb passes on both revisions
+     - +test=ahb passes on both revisions (``make sim-base`` and ``sim-final`` at 88ba9e0)
    * - S6
      - A reset asserted asynchronously in one domain clears that domain's toggles at a time unrelated to the
        other clock. The other domain takes the change for a toggle edge and replays a transfer.
      - blocks
      - Each reset crosses into the other domain through a clocked two-flop synchronizer, toggles pass three
        stages, and edge detection is blocked while the other domain's reset is seen.
-     - +test=resets, with each reset in every half cycle of a control write, passes. Zero-delay simulation cannot show the race itself, so the structure rests on sign-off's crossings
-       check, which passes on the routed final (runs/signoff_freeze.rst)
+     - +test=resets, with each reset in every half cycle of a control write, passes (``make sim-base`` and ``sim-final`` at 88ba9e0).
+       Zero-delay simulation cannot show the race itself, so the structure rests on sign-off's crossings
+       check, which passed on the routed final of 7c1467a (runs/signoff_freeze.rst) and is not yet recorded
+       for 71e2c4a
    * - T1
      - The split helps only if each 32-bit group lies in its own stretch of the channel. Nothing forces that:
        with the half-1 macro flipped, a bit's two write pins would sit symmetric about the middle of the
@@ -166,8 +177,8 @@ showed each fix and where it stands.
      - Both macros of a column stand the same way (the floorplan keeps the half-1 macro unflipped), so pins
        keep bit order. The comment now says one or two buffers, as the plan does. No check on the spread of a
        gate's flops was added; the layout record measures it instead.
-     - the 18 gates of one group lie within about 10 um and hang on 2.6 tree buffers on average
-       (runs/clock_gate_split.rst)
+     - in the first tree stage of the split final (f01c33f) the 18 gates of one group lay within about 10 um
+       and hung on 2.6 tree buffers on average (runs/clock_gate_split.rst)
    * - T2
      - 432 more gate clock pins sit behind the fill root gate, about 2.5 fJ a cycle each, about 1.2 mW at full
        fill rate. The root gate stays open while the queue holds beats, including beats waiting for a return,
@@ -175,13 +186,15 @@ showed each fix and where it stands.
      - degrades
      - The plan now states the root gate's enable (a beat in the input stage or at the queue head) and the
        cost. Idle power is measured with an empty queue, which is the state the 15% limit names.
-     - sign-off power and the idle-ratio check before and after (runs/clock_gate_split.rst)
+     - idle ratio of the final 2.65% at SS and 1.53% at TT before (layout of 7c1467a, runs/own_checks.rst),
+       2.51% and 1.50% after (``make check-idle-final`` at 88ba9e0 on the layout of 71e2c4a); sign-off power
+       of the split layouts is not recorded yet
    * - T3
      - The change lands after RTL freeze, so the freeze table's cell counts and start utilizations are stale.
      - degrades
      - The plan's freeze table now gives the counts and utilizations of the split RTL, with the outline,
        macros and pins unchanged.
-     - make floorplan-final and floorplan-base (runs/clock_gate_split.rst)
+     - 47.48% and 42.15% at the start of placement (floorplan stage of ``make signoff`` at 71e2c4a)
    * - T4
      - The plan cited no run for the hold cells that motivate the change, set no target for them, and nothing
        would notice if synthesis merged the four equal gates of a slice.
@@ -189,13 +202,15 @@ showed each fix and where it stands.
      - The layout record gives the cells before and after by origin, against a target of under 3,000 a
        revision. Synthesis keeps every instantiated gate, and its summary counts them (630 in both revisions).
        No CI step checks that count.
-     - runs/clock_gate_split.rst
+     - 3,095 hold cells in the final and 4,890 in the base on the layouts of 71e2c4a, so the target is
+       missed in both (runs/clock_gate_split.rst, runs/cell_origin.rst); 630 gates in both synthesis
+       summaries of ``make signoff`` at 71e2c4a
    * - T5
      - The queue's data and mask flops take no reset, but the plan listed only SRAM contents and held crossing
        data as never reset.
      - degrades
      - The plan's reset section now lists the queue entries' contents and says why they cannot be seen.
-     - doc/plan.rst, section Resets
+     - the plan, section Resets
    * - T6
      - The fill queue's opening comment grew past four sentences and repeated the reason given at the gates.
      - blocks (style only)
