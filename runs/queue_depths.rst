@@ -34,7 +34,8 @@ a run when they fire.
 Results
 -------
 
-Made with ``make depths`` at commit dd4a592, and with ``make depths DEPTHS=18`` for the rows of the built
+Made with ``make depths`` on the RTL of commit 6144d5d with the testbench and rules of 58f0eb5 (the split of
+the slice gates came later), and with ``make depths DEPTHS=18`` for the rows of the built
 depth. Fill and read are GB/s over the measurement windows of each run (the fourth to the last tile for fills
 and the second to the last for reads). The run-ahead and returns runs use random gaps and tile sizes, so only
 their checks count. The lead is the range of beats queued for a half at its returns, leaving out the first
@@ -115,7 +116,7 @@ and the workload, hand-over (leads 8, 20 and 32), run-ahead, returns, masked, to
 further seeds (21 to 30), 360 runs. Every one passed, and every workload and hand-over run gave 140.81 GB/s
 both ways.
 
-Verilator, which sign-off uses, built the same twenty runs once at commit dd4a592 through the bench's own
+Verilator, which sign-off uses, built the same twenty runs once on that RTL through the bench's own
 build rule (``make build/depths/DEPTH/REVISION/sim/obj/Vtbs_tb``, about 9 minutes a build) and ran them with
 the plusargs of tb/runs.txt. Every run passed with the same figures as in the table. The target itself stays
 on the four-state simulator for its speed. With the changed testbench, ``make sim-final`` and ``make
@@ -135,3 +136,7 @@ Not checked at depths 8 and 32: synthesis, layout, timing and scan. The plan's l
 chain holds only up to a depth of 22 in the final, so a deeper queue would need more chains or a new
 outline. Masked fills run at depths 8 and 32 only in the masked run, by hand, not in the target. The target
 uses one seed per run.
+
+After the split of the queue's slice gates (f01c33f), ``make depths`` was run again at 88ba9e0: all twenty
+runs passed at 140.8 GB/s both ways with a read latency of 5 cycles, and ``make depths-final DEPTHS=3`` failed
+at 139.8 GB/s, as before.
