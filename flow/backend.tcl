@@ -43,6 +43,8 @@ set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75
 set eco(setup_margin) 10
 set eco(hold_margin) 6
 set eco(port_hold_margin) 20
+set eco(slew_margin) 5
+set eco(slew_target) 304
 
 # Slow and fast corners, for the stages from the clock tree on
 # The SRAM has one typical view, which both corners read. The platform gives

@@ -47,7 +47,7 @@ if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $lim
   set cells_before [llength [get_cells *]]
   global_route -start_incremental
   if {$limit_misses > 0} {
-    repair_design
+    repair_design -slew_margin $eco(slew_margin)
   }
   if {$hold_slack < $eco(hold_margin)} {
     repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
