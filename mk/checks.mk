@@ -72,8 +72,9 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
 # Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on each, one at
-# a time, the own checks and the read-back of the views. Every part runs even after a miss, and a summary
-# of each revision's results goes beside its views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# a time, and beside those runs the own checks and the read-back of the views. Every part runs even after
+# a miss, and a summary of each revision's results goes beside its views. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 # The pin comparison is a prerequisite instead, so a change of pins, macros or
 # upper straps between the revisions stops sign-off before it starts.
 SIGNOFF_FLAGS ?=
@@ -81,14 +82,22 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final-final final-base handoff-final handoff-base pin-compare
 	@failed=0; \
+	for rev in final base; do mkdir -p build/$$rev/checks; done; \
+	( for rev in final base; do \
+	    $(MAKE) --no-print-directory own-checks-$$rev > build/$$rev/checks/own_checks.log 2>&1; \
+	    echo $$? > build/$$rev/checks/own_checks.status; \
+	    $(MAKE) --no-print-directory readback-$$rev > build/$$rev/handoff/readback.log 2>&1; \
+	    echo $$? > build/$$rev/handoff/readback.status; \
+	  done ) & checks=$$!; \
 	for rev in final base; do \
 	  signoff run signoff/tbs_$$rev.toml -j 8 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \
+	wait $$checks; \
 	for rev in final base; do \
-	  $(MAKE) --no-print-directory own-checks-$$rev || failed=$$((failed + 1)); \
-	  $(MAKE) --no-print-directory readback-$$rev > build/$$rev/handoff/readback.log 2>&1 \
-	    && echo "pass readback-$$rev" || { echo "FAIL readback-$$rev, see build/$$rev/handoff/readback.log"; \
-	    failed=$$((failed + 1)); }; \
+	  cat build/$$rev/checks/own_checks.log; \
+	  [ "$$(cat build/$$rev/checks/own_checks.status)" = 0 ] || failed=$$((failed + 1)); \
+	  [ "$$(cat build/$$rev/handoff/readback.status)" = 0 ] && echo "pass readback-$$rev" \
+	    || { echo "FAIL readback-$$rev, see build/$$rev/handoff/readback.log"; failed=$$((failed + 1)); }; \
 	  python3 scripts/handoff_summary.py $$rev > build/$$rev/handoff/signoff_summary.txt \
 	    || failed=$$((failed + 1)); \
 	  cat build/$$rev/handoff/signoff_summary.txt; \
