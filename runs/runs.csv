@@ -23,3 +23,11 @@ hold-3,f58bc6c,final,final,2.0,0,0.3,0,0,14667.0,trial: no padding of ends that 
 hold-4,a238a05,final,final,15.8,0,3.5,0,0,14667.7,trial: the same with ECO margins 10 and 3 ps; 7237 hold cells; sign-off hold -2.2 ps at fill_data[1009] (SS)
 final-5,7c1467a,final,final,15.6,0,3.5,0,0,14671.8,ECO port hold margin 20 ps; 7312 hold cells; sign-off slack setup 40.9 ps hold 2.5 ps
 final-5,7c1467a,base,final,10.9,0,3.2,0,0,13053.0,setup measured again after ECO hold repair; 7493 hold cells; sign-off slack setup 9.7 ps hold 1.9 ps
+split-1,f01c33f,final,final,17.6,0,3.3,0,0,14557.6,four gates a slice; route hold margin 10 and ECO 3 ps; 3571 hold cells (runs/clock_gate_split.rst)
+split-2,f01c33f+,final,final,18.3,0,5.0,0,0,14424.4,trial: input stage's gate one tree level up; 2924 hold cells; the base then missed setup by 7.45 ps at the gate's enable; dropped
+split-3,f01c33f+,final,final,1.5,0,6.1,0,0,14529.5,trial: hold margins 5 ps at route and 6 ps at the ECO; 3097 hold cells; rd_req_half padded into rd_req_ready
+split-4,08b2e96,final,final,16.7,0,6.1,0,0,14529.3,kept: no port hold margin on inputs with a path to an output; 3095 hold cells
+split-4,08b2e96,base,final,32.9,0,6.1,0,0,13176.6,kept flow on the base; 4890 hold cells (1907 at SRAM inputs)
+split-5,08b2e96+,final,final,40.1,0,6.1,0,0,14561.6,trial: port hold margin from the tree stage on; 3329 hold cells; dropped
+split-6,08b2e96+,final,cts,,,,,,,trial: tree skew bound 35 ps; 3055 hold cells at the tree stage against 2556; dropped
+slew-1,9363803,final,final,16.7,0,6.1,0,0,14529.3,final stage mends 4 pins over 304 ps slew (2 drivers resized) after sign-off read 332 ps on an ECO hold cell's input
