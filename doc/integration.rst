@@ -1,12 +1,17 @@
 Intrados-TBS integration notes
 ==============================
 
-Intrados-TBS is delivered as a flat hard block, 302.832 x 189.270 um, one for each tensor core. Both
-revisions have the same outline, pins, macro placement and supply straps (the pin comparison in
-``make signoff`` at 71e2c4a found no difference), so a top can be floorplanned with either and switched later. The ports and registers are specified in the interface document, and the design
-itself in the plan. These notes cover what the level above needs in order to place, connect, time and test
-the block. Their figures come from the layouts that ``make signoff`` built from a clean checkout at commit
-71e2c4a (the layouts of 71e2c4a) and from runs on copies of them, each named where it is given.
+Intrados-TBS is delivered as a flat hard block, 302.832 x 189.270 um, one for each tensor core. Both revisions
+have the same outline, pins, macro placement and supply straps (the pin comparison in ``make signoff`` found no
+difference at 71e2c4a and at 3595090), so a top can be floorplanned with either and switched later. The ports
+and registers are specified in the interface document, and the design itself in the plan. These notes cover
+what the level above needs in order to place, connect, time and test the block.
+
+The released layouts are those that ``make signoff`` built from a clean checkout at commit 3595090. Most
+figures here were measured on the layouts that the same command built at 71e2c4a, and runs on copies of them,
+each named where it is given. The two are the same design: the base's routed DEF is identical, and the final's
+differs only in two drivers that the final stage's slew repair resized and their four nets, with the same flow
+slacks and cell area.
 
 Hand-off views
 --------------

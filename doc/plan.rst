@@ -593,6 +593,11 @@ into four (see Clocks and gating), to remove the hold cells that the scan links 
 keeps the outline, macros and pins, and adds 432 gates, so the counts and utilizations below are those of the
 split RTL.
 
+The released layouts are those that ``make signoff`` built from a clean checkout at 3595090. Figures in this
+plan that name 71e2c4a come from the same command at that commit, whose layouts are the same design: the base's
+routed DEF is identical, and the final's differs only in two drivers that the final stage's slew repair
+resized (after sign-off read 332 ps of slew against the 320 ps limit there) and their four nets.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
