@@ -32,16 +32,16 @@ tbs_final,bench_read_latency_cycles,5
 tbs_final,bench_workload_cycles,2839
 tbs_final,bench_workload_end_ns,2690.3
 tbs_final,bench_workload_start_ns,103.6
-tbs_final,cell_area_um2,14671.8
+tbs_final,cell_area_um2,14529.3
 tbs_final,core_area_um2,55209.8
 tbs_final,die_area_um2,57317
 tbs_final,excepted_endpoints,1124
 tbs_final,exceptions,12
-tbs_final,hold_slack_ns,0.002472
+tbs_final,hold_slack_ns,0.002794
 tbs_final,max_delays_ns,14.394
 tbs_final,period_ns,0.90909
-tbs_final,power_mw,176.753
-tbs_final,setup_slack_ns,0.040882
-tbs_final,synth_cells,52198
-tbs_final,timed_endpoints,111884
-tbs_final,wire_length_um,1.26908e+06
+tbs_final,power_mw,176.931
+tbs_final,setup_slack_ns,0.019914
+tbs_final,synth_cells,52582
+tbs_final,timed_endpoints,112748
+tbs_final,wire_length_um,1.16942e+06
