@@ -89,8 +89,7 @@ write_stage 6_eco
 
 # Timing on extracted wires, after the database is written
 if {[llength $touched] > 0} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/6_eco.spef
+  extract_wires 6_eco
   read_extracted $layout_dir/6_eco.spef
 }
 report_stage_timing eco

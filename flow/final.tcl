@@ -81,8 +81,7 @@ puts "final: [drc_count $report_dir/final_drc.rpt] routing violations"
 check_antennas -report_file $report_dir/final_antenna.rpt
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
+extract_wires final
 read_extracted $layout_dir/final.spef
 report_stage_timing final
 report_clock_tree "final" final

@@ -65,10 +65,8 @@ report_design_area
 write_stage 5_route
 
 # Timing on extracted wires
-# Extraction drops the router's patches from the database, so it comes after
-# the database and the DEF are written.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/5_route.spef
+# The written DEF is extracted in a session of its own.
+extract_wires 5_route
 read_extracted $layout_dir/5_route.spef
 report_stage_timing route
 report_clock_tree "routed" route
