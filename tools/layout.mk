@@ -23,9 +23,9 @@ pdn_inputs = $(layout_common) flow/pdn.tcl build/$(1)/layout/1_floorplan.odb
 place_inputs = $(layout_common) flow/place.tcl flow/scan_stitch.tcl build/$(1)/layout/2_pdn.odb \
   build/$(1)/layout/regions.tcl
 cts_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/cts.tcl build/$(1)/layout/3_place.odb
-route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl build/$(1)/layout/4_cts.odb
-eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl build/$(1)/layout/5_route.odb
-final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl build/$(1)/layout/6_eco.odb
+route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl flow/extract.tcl build/$(1)/layout/4_cts.odb
+eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/extract.tcl build/$(1)/layout/5_route.odb
+final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl flow/extract.tcl build/$(1)/layout/6_eco.odb
 
 # Input stamps
 # A stamp is rewritten only when the hash of a stage's inputs changes, so a
@@ -33,7 +33,7 @@ final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl 
 define layout_stamp
 build/$(1)/layout/$(2).sha256: FORCE $(3)
 	@mkdir -p $$(@D)
-	@{ $(LAYPNR) -version 2>&1 | head -1; sha256sum $(3); } > $$@.new
+	@{ $(LAYPNR) -version 2>&1 | head -1; openroad -version 2>&1 | head -1; sha256sum $(3); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
