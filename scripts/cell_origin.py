@@ -49,7 +49,7 @@ RULES = [
     ("eco_hold", "hold cells, ECO", "6_eco", r"^hold\d+$", r"", STANDARD),
     ("eco_other", "other ECO cells", "6_eco", r"^(?!hold\d+$|FILLER_)", r"^(?!FILLER|DECAP|TAPCELL)", STANDARD),
     ("taps", "tap and row-end cells", "2_pdn", r"^(TAP_|PHY_EDGE_)", r"^TAPCELL", APART),
-    ("fill", "fill and decap cells", "5_route|6_eco", r"^FILLER_", r"^(FILLER|DECAP)", APART),
+    ("fill", "fill and decap cells", "5_route|6_eco|final", r"^FILLER_", r"^(FILLER|DECAP)", APART),
 ]
 LABEL = {rule[0]: rule[1] for rule in RULES}
 KIND = {rule[0]: rule[5] for rule in RULES}
