@@ -31,3 +31,7 @@ split-4,08b2e96,base,final,32.9,0,6.1,0,0,13176.6,kept flow on the base; 4890 ho
 split-5,08b2e96+,final,final,40.1,0,6.1,0,0,14561.6,trial: port hold margin from the tree stage on; 3329 hold cells; dropped
 split-6,08b2e96+,final,cts,,,,,,,trial: tree skew bound 35 ps; 3055 hold cells at the tree stage against 2556; dropped
 slew-1,9363803,final,final,16.7,0,6.1,0,0,14529.3,final stage mends 4 pins over 304 ps slew (2 drivers resized) after sign-off read 332 ps on an ECO hold cell's input
+hold-m9,df5e246+,final,final,,0,9.1,0,0,14551.1,trial: ECO hold margin 9 ps on the router's extraction; sign-off hold 5.98 ps and setup 17.6 ps (--only slack;electrical); 692 ECO hold cells; dropped
+hold-m9,df5e246+,base,final,,0,9.1,0,0,13199.6,trial: same; sign-off hold 2.30 ps on an SRAM input (flow 9.0 ps); 629 ECO hold cells; dropped
+extract-1,3dca3e0,final,final,12.5,0,6.1,0,0,14532.8,kept: stages extract with OpenROAD's extractor as sign-off does; sign-off hold 6.06 ps and setup 7.2 ps (--only slack;electrical); 3159 hold cells
+extract-1,3dca3e0,base,final,32.1,0,6.0,0,0,13180.2,kept: same; sign-off hold 6.06 ps and setup 30.4 ps; 4957 hold cells; bank local skew 39.4 ps
