@@ -371,11 +371,11 @@ Idle power must stay within 15% of full load, so whole groups are gated near the
 
 Each bank's macro input and write-data registers hang on the same branch as its two macros' clocks, with a
 local skew target of about 15 ps. The macro's 50 ps hold otherwise meets the full 80 ps of skew between
-branches, which would need two or three delay cells on every macro input (see SRAM hold below). The layouts
-of 71e2c4a miss that target. Their final stage measured 34.9 ps of bank local skew on the final and 34.6 ps
-on the base, and the hold repair pads the macro inputs for the rest. The whole ``clk_core`` tree stayed within
-the 80 ps, at 50.1 ps at SS on the final and 45.7 ps on the base (build/REV/layout/final.log of
-``make signoff`` at 71e2c4a).
+branches, which would need two or three delay cells on every macro input (see SRAM hold below). The released
+layouts miss that target. Their final stage measured 36.2 ps of bank local skew on the final and 39.4 ps on
+the base, and the hold repair pads the macro inputs for the rest. The whole ``clk_core`` tree stayed within
+the 80 ps, at 50.3 ps at SS on the final and 42.3 ps on the base (own skew check in ``make signoff`` at
+4049892; the layouts of 71e2c4a measured 34.9 and 34.6 ps of bank skew on the router's own extraction).
 
 The slice gates are split by bit group because of scan. A slice's bits lie along its bank's channel in
 pin order, and bit i of all 18 entries sits together, since those flops share their write data and their
@@ -593,10 +593,12 @@ into four (see Clocks and gating), to remove the hold cells that the scan links 
 keeps the outline, macros and pins, and adds 432 gates, so the counts and utilizations below are those of the
 split RTL.
 
-The released layouts are those that ``make signoff`` built from a clean checkout at 3595090. Figures in this
-plan that name 71e2c4a come from the same command at that commit, whose layouts are the same design: the base's
-routed DEF is identical, and the final's differs only in two drivers that the final stage's slew repair
-resized (after sign-off read 332 ps of slew against the 320 ps limit there) and their four nets.
+The released layouts are those that ``make signoff`` built from a clean checkout at 4049892, the release run
+of 1.0 (runs/signoff_release.rst). Figures in this plan that name 71e2c4a come from the same command at that
+commit. Its layouts are the same design with the same floorplan, placement and clock tree; the released ones
+differ in the ECO, whose hold repair now reads wires extracted as sign-off extracts them and added 386 hold
+cells to the final and 299 to the base, where 71e2c4a added 322 and 232 (runs/hold_extraction.rst), and in the
+final stage's slew repair of two drivers.
 
 .. list-table::
    :header-rows: 1
@@ -647,16 +649,18 @@ most of the delay (runs/clock_gate_split.rst).
 Hold margins
 ~~~~~~~~~~~~
 
-Sign-off's hold check uses its own extraction, so the layout keeps a margin at every stage. Hold repair aims at
-5 ps at the clock tree and at global routing, and the ECO on the extracted wires pads every end still under
-6 ps. Inputs that reach registers get 20 ps more in the ECO, for sign-off's choice of reference register.
+The layout keeps a hold margin at every stage. Hold repair aims at 5 ps at the clock tree and at global
+routing, and the ECO pads every end still under 6 ps on wires that OpenROAD's extractor gives, with the
+platform's rules and via resistances, as sign-off extracts them. On the router's own extraction the flow had
+read hold into the base's SRAM inputs 6.7 ps better than sign-off (runs/hold_extraction.rst). Inputs that reach registers get 20 ps more in the ECO, for sign-off's choice of reference register.
 Inputs with a path straight to an output port get none, since both ends of that path refer to the same
 register and the margin would only cost setup (``rd_req_half`` into ``rd_req_ready``). The final stage of the
-layouts of 71e2c4a left 6.08 ps of hold slack at the fast corner on the final and 6.11 ps on the base, and
-16.67 ps and 32.85 ps of setup slack at the slow corner (build/REV/layout/final.log).
+released layouts left 6.08 ps of hold slack at the fast corner on the final and 6.04 ps on the base, and
+12.46 ps and 32.12 ps of setup slack at the slow corner (build/REV/layout/final.log of ``make signoff`` at
+4049892); sign-off's figures are in runs/signoff_release.rst.
 
-The margins cost hold cells. The layouts of 71e2c4a hold 3,095 in the final and 4,890 in the base, against a
-goal of fewer than 3,000 a revision. Most of them pad the fill port inputs, where the 5% derates on about
+The margins cost hold cells. The released layouts hold 3,159 in the final and 4,957 in the base (3,095 and
+4,890 in those of 71e2c4a), against a goal of fewer than 3,000 a revision. Most of them pad the fill port inputs, where the 5% derates on about
 250 ps of clock latency outweigh the port's buffer and wire at the fast corner, and in the base the SRAM
 inputs above (runs/clock_gate_split.rst, runs/cell_origin.rst).
 

@@ -35,8 +35,10 @@ input stage's gate one tree level up        2,924       +18.3 ps    +5.0 ps    1
 hold margins 5 ps at route, 6 at the ECO    3,097       +1.5 ps     +6.1 ps    14,529.5    
 same, no port margin on port-to-port paths  3,095       +16.7 ps    +6.1 ps    14,529.3    yes
 port hold margin from the tree stage on     3,329       +40.1 ps    +6.1 ps    14,561.6    no
-tree skew limit 35 ps, not 60               (tree stage: 3,055 cells, not 2,556)           no
+tree skew limit 35 ps, not 60 (a)           3,055 (a)                                          no
 ==========================================  ==========  ==========  =========  ==========  ===========
+
+(a) judged at the tree stage: 3,055 hold cells there, against 2,556 with the limit of 60 ps.
 
 Moving the fill input stage's gate one level up the tree clocks the input registers one buffer earlier, which
 saved 640 cells on the fill ports. It also moves the gate's clock pin earlier, and its enable comes straight
@@ -89,3 +91,7 @@ The goal of fewer than 3,000 hold cells a revision is missed by 95 cells in the 
 base, after three different attempts beyond the split (the early input stage, the margins, the margin from the
 tree stage). What remains is the fill ports' budget in both and the SRAM inputs in the base, which the gates
 do not touch. Sign-off hold is judged by the sign-off record of these layouts.
+
+Sign-off read 2.8 ps of hold on the final of 3595090, under the goal of 5 ps, although the flow had 6.1 ps.
+The gap came from the flow's extraction, not from the margins: runs/hold_extraction.rst shows it, and the
+change that met 6.06 ps on both revisions, at 3,159 and 4,957 hold cells.

@@ -256,6 +256,23 @@ and the new hold margins (08b2e96).
      - 4,676, up to 548 ps apart
      - 4,591, up to 427 ps apart
 
+In the release run (``make signoff SIGNOFF_FLAGS=--record`` at 4049892, clean checkout), whose layouts
+extract their wires as sign-off does (runs/hold_extraction.rst), the read-back gave::
+
+    final  SS  largest difference: setup 2.86 ps, hold 1.81 ps, tolerance 8 ps   pass readback SS: 2357 ports within 8 ps
+    final  FF  largest difference: setup 2.41 ps, hold 1.59 ps, tolerance 8 ps   pass readback FF: 2357 ports within 8 ps
+    base   SS  FAIL fill_data[24]: setup 176.7 ps at the top, 184.8 ps in the block (-8.1 ps)
+               FAIL fill_data[9]: setup 173.5 ps at the top, 181.8 ps in the block (-8.4 ps)
+               largest difference: setup 8.37 ps, hold 6.75 ps, tolerance 8 ps     FAIL readback SS: 2 findings
+    base   FF  largest difference: setup 6.23 ps, hold 5.27 ps, tolerance 8 ps   pass readback FF: 2229 ports within 8 ps
+
+The base's miss at SS stands as a miss (signoff/pending). Both ports reach input registers over long wires.
+Sign-off's extraction, which the layouts now share, lumps more of a wire's capacitance at its far end, and the
+view's lumped pin load departs further from the routed wire than it did on the router's own extraction (4.7
+ps at most on the views of 71e2c4a). The top reads less setup slack and more hold slack than the block there,
+so the view is pessimistic for setup and up to 6.8 ps optimistic for hold at SS; doc/integration.rst gives the
+margin a top should keep. The tolerance was not changed.
+
 Since 08b2e96 the port hold margin leaves out inputs with a path straight to an output port, so
 ``rd_req_half`` is no longer padded. Its hold slack fell and the setup of ``rd_req_ready`` rose, as that
 change intended.

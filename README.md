@@ -15,76 +15,111 @@ The picture shows the placed final revision: eight bank columns of two SRAMs eac
 bank logic and queue slices in the channels beside them, and the control and crossbars in the sparse middle
 region. Pictures of the routed revisions are in doc/images.
 
-**Status:** the base revision is signed off (SIGNOFF PASS). The final revision is not signed off yet: on one
-layout it passed every check, but across two sign-off runs, as listed under Sign-off. The RTL is frozen (queue
-depth 18, 40 scan chains, outline 302.832 x 189.270 um), and both revisions are routed to GDS in that outline. The figures below come from the layouts built at
-commit 7c1467a. The sign-off runs and what is still open are listed under Sign-off.
+**Status:** Both revisions are signed off (SIGNOFF PASS) by one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 4049892, the release run of 1.0 (runs/signoff_release.rst). In the same run the own
+checks passed on both revisions and the pin comparison found no difference; the read-back of the hand-off views
+passed on the final and missed its 8 ps tolerance on two ports of the base at SS (8.1 and 8.4 ps), so the
+command ended with one of its eight parts failed. The RTL was frozen at 1020017 with one later change, the
+split of the queue's slice clock gates (f01c33f); queue depth 18, 40 scan chains, outline 302.832 x 189.270 um.
+Later commits change only documents, run records, the sign-off record that this run wrote and the project's own
+rows of signoff/pending. Open: the hold-cell goal, the plan's bank skew goal and the base's read-back tolerance
+(see the open items).
 
 ## Targets and results
+
+Every figure in this table comes from that release run at 4049892, unless the last column names another run.
 
 | target | limit | base | final | measured by |
 |---|---|---|---|---|
 | fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | sign-off bench |
 | read latency, uncontended | at most 6 cycles | 5 | 5 | sign-off bench |
 | fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | `make depths` (runs/queue_depths.rst) |
-| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack | +9.7 ps | +40.9 ps | sign-off slack |
-| hold, every mode and corner | no negative slack | +1.9 ps | +2.5 ps | sign-off slack |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 52.6 SS, 33.1 TT, 26.5 FF ps | 46.0 SS, 33.3 TT, 32.7 FF ps | own check |
-| SLVT share of cells | at most 35% | 1.55% | 2.47% | own check |
+| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack | +30.4 ps | +7.2 ps | sign-off slack |
+| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | sign-off slack |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 42.3 SS, 36.8 TT, 33.5 FF ps | 50.3 SS, 30.2 TT, 26.8 FF ps | own check |
+| SLVT share of cells | at most 35% | 5.37% | 1.19% | own check |
 | gated flops | at least 90% | 99.46% | 99.51% | own check |
-| idle over workload standard-cell power | at most 15% | 2.74% SS, 1.82% TT | 2.65% SS, 1.53% TT | own check |
+| idle over workload standard-cell power | at most 15% | 3.12% SS, 1.72% TT | 2.55% SS, 1.53% TT | own check |
 | static IR drop | at most 3% per rail | met | met | sign-off ir |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | floorplan check |
-| utilization at the start of placement | final 47%, base near 43% | 41.76% | 47.09% | floorplan stage |
-| pins and macros | equal in both revisions | equal | equal | floorplan check |
+| utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | floorplan stage |
+| pins, macros and M8/M9 straps | equal in both revisions | equal | equal | `make pin-compare` on the routed DEFs |
 | routing and DRC | no violation | 0 router violations, sign-off drc passes | 0 router violations, sign-off drc passes | flow; sign-off |
-| cells at synthesis | final nearest 52,000 | 44,289 | 51,026 | runs/synthesis_depth.rst |
+| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | synthesis summary |
+| hold cells | goal under 3,000 | 4,957 (missed) | 3,159 (missed) | scripts/cell_origin.py (runs/hold_extraction.rst) |
 
-The own checks ran on both routed layouts (runs/own_checks.rst). The SRAM model is typical-only, so figures
-that include the macros (IR drop, total power, the SRAM read path) are estimates. The layouts hold 7,312
-(final) and 7,493 (base) hold cells, most on scan links between clock gates (runs/hold_repair.rst).
+The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
+are estimates.
 
 ## Sign-off
 
 Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml and signoff/tbs_final.toml
 with the specification's locked limits. `make signoff` rebuilds both revisions to GDS with their hand-off
-views, runs the command on each in turn, and runs the project's own checks (scan shift through every chain, a
-four-state start, SLVT share, gated share, idle power ratio, clock skew, floorplan and pins). Misses stand in
-signoff/pending, and the recorded figures in runs/signoff.csv.
+views, compares their pins, macros and upper straps, runs the command on each in turn, runs the project's own
+checks (scan shift through every chain, a four-state start, SLVT share, gated share, idle power ratio, clock
+skew, floorplan and pins), reads the views back with a one-instance top, and writes each revision's results
+beside its views (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has
+no check of its own. Misses stand in signoff/pending, and the recorded figures in runs/signoff.csv.
 
-| revision | whole run on the layouts of 7c1467a | result |
+| revision | `make signoff SIGNOFF_FLAGS=--record` at 4049892, clean checkout | result |
 |---|---|---|
-| base | `signoff run signoff/tbs_base.toml --record -j 8`, at cedf8bf | SIGNOFF PASS, 28 checks passed (81 minutes) |
-| final | `signoff run signoff/tbs_final.toml --record -j 8`, with the bench of 13 runs | 27 passed, design failed: the bench had 13 runs, one over the limit of 12 |
+| final | sign-off command, own checks, read-back, pin comparison | SIGNOFF PASS, 27 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,357 ports within 2.9 ps) |
+| base | the same | SIGNOFF PASS, 27 checks passed; own checks 7 of 7; read-back passed at FF, missed at SS on two ports (8.1 and 8.4 ps against 8 ps) |
 
-The final's miss was in the bench, not in the layout. The capture-mode reset check, which had been the
-thirteenth run, now runs inside the twelfth (`+test=resets +next=testmode`), and `signoff run --only
-lock,design` passes with it. On the same layout, `signoff run signoff/tbs_final.toml --only
-lock,design,bench,coverage,mutants,gatesim --record` then passed all six checks with the 12-run bench. A
-whole run of the final at the current commit, which alone can print SIGNOFF PASS, has not been made and is
-the first open item (about 70 minutes). The final's layout before the hold repair change passed every check
-in one whole run, failing only on its own pending row (runs/signoff_freeze.rst).
+The run and the worst path of each mode and corner are in runs/signoff_release.rst. Since the previous release
+run (3595090), the layout stages extract their wires with OpenROAD's extractor as sign-off does, which took
+sign-off hold from 2.8 to 6.1 ps on the final (runs/hold_extraction.rst).
 
 Recorded figures (runs/signoff.csv):
 
 | figure | base | final |
 |---|---|---|
-| setup slack over every mode and corner | 9.7 ps | 40.9 ps |
-| hold slack over every mode and corner | 1.9 ps | 2.5 ps |
-| power in the workload, SRAMs at 5 mW each (estimate) | 173.5 mW | 176.8 mW |
-| cell area | 13,053 um2 | 14,672 um2 |
-| cells at synthesis, as sign-off counts them | 45,571 | 52,198 |
+| setup slack over every mode and corner | +30.4 ps | +7.2 ps |
+| hold slack over every mode and corner | +6.1 ps | +6.1 ps |
+| power in the workload, SRAMs at 5 mW each (estimate) | 176.4 mW | 176.9 mW |
+| cell area | 13,180 um2 | 14,533 um2 |
+| cells at synthesis, as sign-off counts them | 46,034 | 52,582 |
 
-What else stays open:
+## Known deviations and open items
 
-- Bank local skew is 25.7 ps on the final and 30.0 ps on the base, over the 15 ps goal of the plan. Hold
-  repair covers it.
+Deviations from the requirements' estimates:
+
+- The base starts placement at 42.15% rather than near 43%, because the final is 14% larger than the base, not
+  8% (52,582 against 46,034 cells in the synthesis summaries of the release run). The final's 2,304 mask flops
+  per queue slice set (18 entries, 8 slices, 16 bits), its mask path and the read-modify-write merge make the
+  difference, and one outline serves both.
+- Throughput at queue depths 8 and 32 is shown in RTL simulation (`make depths`); the layouts are built at the
+  frozen depth of 18.
+
+Open items:
+
+- Hold cells: 3,159 in the final and 4,957 in the base, against a goal of under 3,000. The split of the queue's
+  slice gates took out about 4,200 and 2,600 of them. What remains is set by the fill ports' budget (a minimum
+  input delay of 0 at the mean clock arrival leaves about 30 ps to make up at the fast corner) and, in the base,
+  by the SRAM inputs, which it writes straight from its registers (about 1,900 cells). Three further attempts
+  did not reach the goal (runs/clock_gate_split.rst).
+- The final's setup slack, 7.2 ps at SS, is the thinnest figure of the release: the input
+  `tok_free_valid` into `u_fill_ctrl.fill_ready_q`, under a port budget whose reference register sign-off picks
+  5.3 ps later than the flow does (runs/hold_extraction.rst).
+- Bank local skew is 36.2 ps on the final and 39.4 ps on the base (final stage report of the release run), over
+  the 15 ps goal of the plan. Hold repair covers it.
+- Read-back of the base's views at SS: `fill_data[24]` and `fill_data[9]` come out 8.1 and 8.4 ps below the
+  block's own setup slack, against the 8 ps tolerance (hold 6.4 ps above). The view is the pessimistic side
+  for setup: it gives each input's driver the wire as a lumped load, and on the extraction that the layouts now
+  use the gap grew from 4.7 to 8.4 ps. Every other compared port of both revisions came within the tolerance
+  at SS and FF (runs/handoff_readback.rst).
 - The SRAM has a typical view only, so power, IR drop and the SRAM paths are estimates.
-- The hand-off timing views leave out the reset bounds, the crossings' exceptions and scan shift. A top
-  applies the resets' bounds itself, as doc/integration.rst says. Read back by a one-instance top, every
-  compared port came within 8 ps of the block's own slack at SS and FF (runs/handoff_readback.rst).
-- A mutant of the reset synchronizer that drops the test-mode gating of the synchronized term cannot be seen at
-  the ports (runs/mutants_coverage.rst).
+- The hand-off timing views leave out the reset bounds, the crossings' exceptions and scan shift. A top applies
+  the resets' bounds itself, as doc/integration.rst says.
+- Two mutants survive: the half-1 SRAM clock gate's enable stuck at 1, which changes only
+  clock power, and a reset-synchronizer mutant that drops the test-mode gating of the synchronized term, which
+  cannot be seen at the ports (runs/mutants_coverage.rst). The capture-mode reset check has not been seen to
+  fail on a wrong FILL_COUNT value or on a functional `ahb_hreadyout` still low at the fourth edge.
+- Nothing checks in CI that each queue gate's flops stay in one stretch of the channel, or that synthesis
+  keeps the 594 queue gates; the layout record measures both (design review T1 and T4).
+- The clock tree's leaves are aimed at the builder's default slew. A 55 ps aim saved about 180 um2 a revision
+  in trials but costs 21 ps of skew and was not taken (runs/cell_origin.rst).
+- The Murphi model's case 4 one-cycle STATUS bit cannot be seen through the snapshot copies.
 
 ## Building
 
@@ -100,8 +135,9 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
 | `make own-checks-REV` | the project's own sign-off scripts |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
+| `make pin-compare` | pins, macros and M8/M9 straps of the two routed revisions, item by item |
 | `make readback-REV` | the views read back by a one-instance top at SS and FF, port slacks against the block's own |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command on both revisions and the own checks |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on both revisions, the own checks and the read-back (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the Murphi models of the ownership protocol (outside CI; needs rumur) |
 | `make ci` | what CI runs |
 
@@ -110,13 +146,14 @@ The test command, which CI calls through `.ci/run`, is:
     make ci
 
 .ci/run first checks that the tools are installed (`make check-tools` for the team's own). `make ci` then
-runs the lock check, the bench, mutants and coverage of both revisions, the bench runs at queue depths 8 and
-32, both revisions through placement with the stage checks, the floorplan checks and their self-tests, the
-equivalence of the placed final with the RTL, and early sign-off on both placed designs. A clean clone of
-cedf8bf with an empty HOME passed `.ci/run` here (12 passed, 0 failed) in 76 minutes, beside a sign-off run.
-Since then the testbench has gained the depth checks and CI the depth step (13 steps). With them the depth
-step passes in 5 s and the sign-off bench steps of both revisions pass (runs/queue_depths.rst), but a whole
-`.ci/run` has not been made since.
+runs its steps in four lanes side by side within 15 cores: the lock check with the final's bench, mutants and
+coverage; the same for the base; both revisions through placement with the stage checks, the floorplan and
+flow self-tests, the pin comparison of the placed revisions with its self-test, the equivalence of the placed
+final with the RTL and the final's early sign-off; and the bench runs at queue depths 8 and 32 with the base's
+early sign-off, which waits for the base's placement. A clean clone of 4049892 with an empty HOME passed
+`.ci/run` (15 passed, 0 failed) in 1,743 s, run at the lowest priority beside the release run's `make
+signoff`. The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's
+synthesis while the layout lane did, and failed (9909ae8 moved it into the layout lane).
 
 ## Documents
 
