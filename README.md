@@ -19,7 +19,7 @@ region. Pictures of the routed revisions are in doc/images.
 clean checkout of commit 4049892, the release run of 1.0 (runs/signoff_release.rst). In the same run the own
 checks passed on both revisions and the pin comparison found no difference; the read-back of the hand-off views
 passed on the final and missed its 8 ps tolerance on two ports of the base at SS (8.1 and 8.4 ps), so the
-command ended with one of its eight parts failed. The RTL was frozen at 1020017 with one later change, the
+command ended with two of its eight parts failed: that read-back and the base's summary, which reports it. The RTL was frozen at 1020017 with one later change, the
 split of the queue's slice clock gates (f01c33f); queue depth 18, 40 scan chains, outline 302.832 x 189.270 um.
 Later commits change only documents, run records, the sign-off record that this run wrote and the project's own
 rows of signoff/pending. Open: the hold-cell goal, the plan's bank skew goal and the base's read-back tolerance
