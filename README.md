@@ -152,7 +152,10 @@ flow self-tests, the pin comparison of the placed revisions with its self-test, 
 final with the RTL and the final's early sign-off; and the bench runs at queue depths 8 and 32 with the base's
 early sign-off, which waits for the base's placement. A clean clone of 4049892 with an empty HOME passed
 `.ci/run` (15 passed, 0 failed) in 1,743 s, run at the lowest priority beside the release run's `make
-signoff`. The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's
+signoff`, and a clean clone of b06183e alone, with nothing else running, in 1,786 s. The two bench lanes bound
+it: the sign-off command's Verilator build of the bench took 17.5 minutes to verilate, on one thread, and 9
+minutes to compile at three jobs, while every other lane had ended after about 11 minutes. CI therefore stays
+near 30 minutes, not 20; more jobs would shorten only the compile. The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's
 synthesis while the layout lane did, and failed (9909ae8 moved it into the layout lane).
 
 ## Documents
