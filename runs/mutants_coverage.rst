@@ -170,6 +170,79 @@ mutant                                         result
                                                which the crossings check of sign-off looks at.
 =============================================  =========================================================================
 
+Capture-mode check on patched RTL
+---------------------------------
+
+The two parts of the testmode check that no mutant had reached, the FILL_COUNT read in test mode and the
+functional release of ``ahb_hreadyout``, were each seen to fail on a patched copy of the RTL. The patches
+are in sim/faults, each with a ``.expect`` file beside it. Its first line is the failure the run must print,
+and any further line is another failure the run may print with it. ``make bench-faults`` copies rtl/ to
+build/faults/NAME/rtl, applies the patch with ``patch -p1``, writes a file list for the copy and builds the
+bench with the Verilator rule of mk/sim.mk. It then runs the testmode line of tb/runs.txt (``+test=resets
++next=testmode +seed=12``) on each build. An unpatched copy is built and run the same way and must pass as in
+``make sim-final``. The target fails when a patch does not apply, a build fails, the unpatched copy fails, or
+a patched run passes, misses its expected failure or prints one that its ``.expect`` file does not list. It is
+run by hand and is not part of CI.
+
+==========================  ==========================================================================
+patch                       fault
+==========================  ==========================================================================
+``fill_count_gates_open``   ``u_cdc.scan_en`` is wired to ``test_mode``, so in capture the crossing's
+                            clock gates stay open and the event counters advance on every ``clk_core``
+                            edge
+``hreadyout_late_release``  the fabric reset synchronizer is five flops deep (a ``STAGES`` parameter on
+                            ``tbs_reset_sync``, set on the fabric instance only), so in functional mode
+                            the fabric side and ``ahb_hreadyout`` leave reset at the fifth ``clk_fabric``
+                            edge. The test-mode bypass is unchanged.
+==========================  ==========================================================================
+
+The run was ``make -j3 bench-faults SIM_THREADS=1`` on the final revision at f8dff4b, with uncommitted
+changes to the layout flow, constraints and sign-off settings of other work in the tree, none of them in
+rtl/, tb/, model/ or mk/sim.mk, and with the new files of this section not yet committed. It took 637 s of
+wall time from empty build folders, almost all of it the three builds side by side at one thread each, while
+other runs shared the machine. The target printed::
+
+    revision final, run +test=resets +next=testmode +seed=12 +verilator+rand+reset+2 +verilator+seed+12
+    unpatched                    pass   0.30 s
+        functional mode: tok_free_ready from edge 2, fill_ready from edge 3, ahb_hreadyout from edge 2
+        test mode: tok_free_ready from edge 0, fill_ready from edge 1, ahb_hreadyout from edge 0
+    fill_count_gates_open        pass   0.32 s
+        functional mode: tok_free_ready from edge 2, fill_ready from edge 3, ahb_hreadyout from edge 2
+        test mode: tok_free_ready from edge 0, fill_ready from edge 1, ahb_hreadyout from edge 0
+        BENCH FAIL at 30472.613 ns, core edge 33523: AHB  read 0x010 (size 2, trans 2): counter reads 163, between 16 and 16 expected
+        BENCH FAIL at 30474.280 ns, core edge 33525: test mode: FILL_COUNT read returned 000000a3, 00000010 with OKAY expected
+        BENCH FAIL: 2 failed checks, first: AHB  read 0x010 (size 2, trans 2): counter reads 163, between 16 and 16 expected
+    hreadyout_late_release       pass   0.25 s
+        functional mode: tok_free_ready from edge 2, fill_ready from edge 3, ahb_hreadyout from edge -1
+        BENCH FAIL at 22417.670 ns, core edge 24662: functional mode: ahb_hreadyout still low at edge 4 after the release
+        test mode: tok_free_ready from edge 0, fill_ready from edge 1, ahb_hreadyout from edge 0
+        BENCH FAIL: 1 failed checks, first: functional mode: ahb_hreadyout still low at edge 4 after the release
+    total 0.94 s, 0 failed
+
+The FILL_COUNT read also fails the bus monitor's counter check, one ``clk_fabric`` cycle before the testmode
+check, because the monitor holds every register read to the model's bounds and these are 16 to 16 after the
+test-mode tile. No wrong value can pass the one and fail the other, so that message is listed as allowed for
+this patch. Nothing else in the run fails. A plain error in the count is a poor fault for this check. With the
+fill counter cleared to 1 instead of 0, the monitor fails the resets part of the same line long before the
+testmode part (first ``BENCH FAIL at 219.897 ns, core edge 242: AHB  read 0x010 (size 2, trans 2): counter
+reads 36, between 35 and 35 expected``). The gate wiring changes the counters in capture mode only.
+
+One extra synchronizer stage does not reach the ``ahb_hreadyout`` check. ``ahb_hreadyout`` then rises at the
+third edge, which the functional check accepts, and the run fails on the test-mode release instead
+(``BENCH FAIL at 29627.445 ns, core edge 32593: test mode: ahb_hreadyout high from edge 0 after the release, 1
+expected``), because the bench expects the bypass to save two edges. The check needs at least three more
+stages. These two copies were built by hand with the Verilator command of mk/sim.mk and are not in
+sim/faults.
+
+The target was also seen to fail on bad input: a patch with stale context (``Hunk #1 FAILED at 372``,
+``does not apply to rtl/``), the ``.expect`` file of ``hreadyout_late_release`` replaced by that of the
+FILL_COUNT patch (``expected failure missing``), and a patch that changes only a comment (``run did not fail:
+BENCH PASS``). The first run of the target failed as well, because Verilator pads the word ``read`` in the
+monitor's message to the width of ``write``, so the allowed line now starts at ``read``.
+
+``make -j3 bench-faults SIM_THREADS=1 REV=base`` at the same commit gave the same verdicts and printed the same
+bench lines (599 s of wall time, builds included).
+
 Open points
 -----------
 
@@ -179,7 +252,5 @@ Open points
   ``tok_free_ready`` to the second rule only, and the interface should say which one applies.
 * The response hold check rests on the idle rule, not on a sentence of the interface.
 * Gate-level simulation was not run with the new bench.
-* The capture-mode check was not seen to fail for a wrong FILL_COUNT value, or for a functional
-  ``ahb_hreadyout`` still low at the fourth edge.
 * Changing ``test_mode`` outside reset is not specified, and the bench only changes it while both resets are
   held.

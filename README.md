@@ -113,8 +113,7 @@ Open items:
   the resets' bounds itself, as doc/integration.rst says.
 - Two mutants survive: the half-1 SRAM clock gate's enable stuck at 1, which changes only
   clock power, and a reset-synchronizer mutant that drops the test-mode gating of the synchronized term, which
-  cannot be seen at the ports (runs/mutants_coverage.rst). The capture-mode reset check has not been seen to
-  fail on a wrong FILL_COUNT value or on a functional `ahb_hreadyout` still low at the fourth edge.
+  cannot be seen at the ports (runs/mutants_coverage.rst).
 - Nothing checks in CI that each queue gate's flops stay in one stretch of the channel, or that synthesis
   keeps the 594 queue gates; the layout record measures both (design review T1 and T4).
 - The clock tree's leaves are aimed at the builder's default slew. A 55 ps aim saved about 180 um2 a revision
