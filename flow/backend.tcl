@@ -10,6 +10,7 @@ set dont_use_cells {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp33_ASAP7*}
 
 # Clock tree
 set cts(port_buffer) BUFx2_ASAP7_75t_R
+set cts(port_buffer_reach) 10.0
 set cts(test_ports) {scan_en test_mode}
 set cts(reset_delay_cell) HB4xp67_ASAP7_75t_R
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -42,9 +43,15 @@ set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75
 # sign-off extracts them (flow/extract.tcl), and the ECO's hold margin of 6 ps
 # keeps the goal of 5 ps of sign-off hold slack with about 1 ps in hand; the
 # flow's and sign-off's hold slacks agreed within 0.05 ps on both revisions.
+# The port budgets count from sign-off's own reference registers since release
+# 1.0.1, which gave the ports 20 ps more in that release; 1 ps more is left for
+# the timers' remaining difference at the ports.
 set eco(setup_margin) 10
 set eco(hold_margin) 6
-set eco(port_hold_margin) 20
+set eco(port_hold_margin) 1
+# A port stem that is a delay cell gets its buffer back where a branch has less
+# setup slack than this.
+set eco(stem_setup_floor) 30
 set eco(slew_margin) 5
 set eco(slew_target) 304
 
@@ -88,17 +95,14 @@ proc repair_design_all_modes {} {
 }
 
 # Hold margin at the data inputs
-# Sign-off refers each port budget to the register nearest the mean clock
-# arrival of one corner at a time. With both corners loaded the flow picks one
-# register for both, which lay 11 ps later at the slow corner on the final, and
-# the driver and wires of the two extractions differ by a few picoseconds more.
 # A second minimum input delay, earlier than the budget by the margin, makes
-# hold repair leave room for both.
+# hold repair leave room at the ports for what the flow and sign-off still see
+# differently there. It counts from the same reference register as the budget.
 #
 # An input with a path straight to an output port gets no margin. Both ends of
-# such a path refer to the same register, so the two extractions' difference
-# cancels, and the margin would only pad the path and cost its setup (on
-# rd_req_half into rd_req_ready).
+# such a path refer to the same register, so any difference cancels, and the
+# margin would only pad the path and cost its setup (on rd_req_half into
+# rd_req_ready).
 proc add_port_hold_margin {margin} {
   set core_inputs [get_ports {fill_* rd_req_* tok_*} -filter "direction == input"]
   for {set k 0} {$k < 39} {incr k} {
@@ -120,8 +124,98 @@ proc add_port_hold_margin {margin} {
         lappend registered $port
       }
     }
-    set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$margin}] $registered
+    set_input_delay {*}$::budget_reference($clock,min) -min -add_delay [expr {-$margin}] $registered
   }
+}
+
+# Port input buffers
+# Hold repair may size a port's input buffer into a delay cell, which slows
+# every branch behind the port, setup-critical ones as well (tok_free_valid into
+# fill_ready_q on the final of release 1.0, where 729 port buffers were delay
+# cells). The port wires are kept free of hold cells while hold is repaired. The
+# router's hold repair sizes the buffers themselves even when they are marked
+# dont_touch, so the ECO gives a stem whose branches are short of setup its
+# plain buffer back and puts the delay on the loads that need it.
+proc port_input_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  set found {}
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        lappend found $cell
+      }
+    }
+  }
+  return $found
+}
+
+proc repair_hold {args} {
+  set buffers [port_input_buffers]
+  set nets [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == input"]]
+  set_dont_touch $buffers
+  set_dont_touch $nets
+  repair_timing -hold {*}$args
+  unset_dont_touch $nets
+  unset_dont_touch $buffers
+}
+
+# Delay-cell stems with a branch under the setup floor, as {cell slack}
+proc delay_stems_under {floor} {
+  set found {}
+  foreach cell [port_input_buffers] {
+    if {![string match HB* [get_property $cell ref_name]]} {
+      continue
+    }
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    if {$slack ne "" && $slack < $floor} {
+      lappend found [list $cell $slack]
+    }
+  }
+  return $found
+}
+
+proc mend_delay_stems {floor} {
+  global cts eco
+  set stems [delay_stems_under $floor]
+  foreach entry $stems {
+    lassign $entry cell slack
+    set delay_cell [get_property $cell ref_name]
+    set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    replace_cell $cell $cts(port_buffer)
+    set loads {}
+    foreach pin [get_pins -of_objects $output_net -filter "direction == input"] {
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold < $eco(hold_margin)} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads]} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name stem_hold -net_name stem_hold
+    }
+    puts [format "delay stem %s (%.1f ps of setup): plain buffer again, %s on %d of its loads" \
+            [get_full_name $cell] $slack $delay_cell [llength $loads]]
+  }
+  return [llength $stems]
+}
+
+proc report_port_buffers {label} {
+  global eco
+  set delay_cells 0
+  set buffers [port_input_buffers]
+  foreach cell $buffers {
+    if {[string match HB* [get_property $cell ref_name]]} {
+      incr delay_cells
+    }
+  }
+  puts "$label: [llength $buffers] port input buffers, $delay_cells of them delay cells,\
+    [llength [delay_stems_under $eco(stem_setup_floor)]] with a branch under $eco(stem_setup_floor) ps of setup"
 }
 
 # Extraction of a stage's routed DEF into its SPEF, by OpenROAD's extractor in a
@@ -132,6 +226,58 @@ proc extract_wires {name} {
   exec env EXTRACT_DEF=$layout_dir/$name.def EXTRACT_SPEF=$layout_dir/$name.spef \
     openroad -no_splash -exit -threads 1 $flow_dir/extract.tcl >& $layout_dir/${name}_extract.log
   puts "extracted $name: [lindex [split [string trim [exec tail -1 $layout_dir/${name}_extract.log]] \n] end]"
+}
+
+# Budget reference registers
+# Sign-off picks the register of each port budget in a session of one corner,
+# and so takes at each corner the register nearest that corner's mean clock
+# arrival. Each corner's pick is made here the same way, in an OpenROAD session
+# of its own (flow/references.tcl), and the constraints then count -max budgets
+# from the slow corner's register and -min budgets from the fast corner's.
+proc pick_port_references {database spef corners name} {
+  global layout_dir flow_dir
+  set jobs {}
+  foreach tag $corners {
+    lappend jobs [format {env -u LAYOUT_HOOKS CORNER=%s REFERENCE_STAGE=%s REFERENCE_SPEF=%s REFERENCE_OUT=%s \
+      openroad -no_splash -exit -threads 1 %s > %s 2>&1 &
+      pids="$pids $!"} $tag $database $spef $layout_dir/${name}_references_$tag.tcl \
+      $flow_dir/references.tcl $layout_dir/${name}_references_$tag.log]
+  }
+  set script "pids=\"\"\n[join $jobs \n]\nstatus=0\nfor pid in \$pids; do wait \$pid || status=1; done\nexit \$status"
+  if {[catch {exec sh -c $script} message]} {
+    error "reference registers of $name: a session failed, see $layout_dir/${name}_references_*.log ($message)"
+  }
+  set handle [open $layout_dir/${name}_references.tcl w]
+  foreach tag $corners {
+    set part [open $layout_dir/${name}_references_$tag.tcl]
+    puts -nonewline $handle [read $part]
+    close $part
+  }
+  close $handle
+}
+
+# The picks of a stage, for the constraints that are read next
+proc use_port_references {name} {
+  global layout_dir timing_corners
+  source $layout_dir/${name}_references.tcl
+  set slow [dict get $timing_corners slow]
+  set fast [dict get $timing_corners fast]
+  foreach clock {clk_core clk_fabric} {
+    set ::port_reference_pins($clock,max) $port_reference($clock,$slow)
+    set ::port_reference_pins($clock,min) $port_reference($clock,$fast)
+  }
+}
+
+# Each reference register with its clock arrival at both corners
+proc report_port_references {label} {
+  foreach clock {clk_core clk_fabric} {
+    foreach side {max min} {
+      set pin [get_pins $::port_reference_pins($clock,$side)]
+      lassign [clock_arrival $pin] fast_early slow_late
+      puts [format "%s reference %s -%s: %s, slow late %.2f ps, fast early %.2f ps" $label $clock $side \
+              [get_full_name $pin] $slow_late $fast_early]
+    }
+  }
 }
 
 # Extracted wires for both corners; the platform has one set of rules

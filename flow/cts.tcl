@@ -12,6 +12,48 @@ set_dont_use $dont_use_cells
 # are the same in every layout; placement leaves ports with few loads bare.
 buffer_ports -buffer_cell $cts(port_buffer)
 
+# Ports left with a distant buffer
+# buffer_ports passes over an input whose only loads are buffers, and placement
+# may have put such a buffer far from the pin, halfway to its registers (110 um
+# on fill_data[9] of the base in release 1.0). The hand-off views model that
+# port wire as a lumped pin load, 8 ps from the routed block at SS, so those
+# ports get a buffer at the pin as well.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set far_ports 0
+foreach port [get_ports * -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in $cts(test_ports)} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne {} && $nearest > $cts(port_buffer_reach)} {
+    set x [expr {min(max($pin_x, $core_x0), $core_x1 - 2.0)}]
+    set y [expr {min(max($pin_y, $core_y0), $core_y1 - 2.0)}]
+    insert_buffer -buffer_cell $cts(port_buffer) -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name port_input -net_name port_input
+    puts [format "port buffer added at %s, whose nearest load was %.1f um away" $name $nearest]
+    incr far_ports
+  }
+}
+puts "port buffers added at $far_ports ports with distant loads"
+
 # Reset synchronizers in scan shift
 # test_mode bypasses the reset synchronizers in shift, and their asynchronous
 # reset pins then get a removal check against the reset port, which the clock
@@ -56,12 +98,18 @@ set bank_registers [bank_input_registers]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) {*}$cts_tree_options
 report_cts -out_file $report_dir/cts_tree.rpt
 
+# Budget reference registers on the built tree, picked one corner a session
+write_def $layout_dir/4_cts_tree.def
+pick_port_references 4_cts_tree "" [dict values $timing_corners] 4_cts
+use_port_references 4_cts
+
 # Port delays follow the built tree, so the constraints are read again now
 # that their helper sees the registers' clock arrivals.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_port_references "clock tree"
 report_clock_tree "tree" cts_before_repair
 
 # Repair
@@ -73,7 +121,7 @@ report_clock_tree "tree" cts_before_repair
 repair_design_all_modes
 repair_timing -setup
 set cells_before [llength [get_cells *]]
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) {*}$hold_repair_options
+repair_hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) {*}$hold_repair_options
 set hold_cells [expr {[llength [get_cells *]] - $cells_before}]
 detailed_placement
 global_connect
@@ -84,6 +132,7 @@ check_supplies
 report_clock_tree "repaired tree" cts
 report_bank_skew $bank_registers $report_dir/cts_bank_skew.rpt
 report_stage_timing cts
+report_port_buffers "clock tree"
 puts "hold repair: $hold_cells cells added"
 set util [report_utilization "clock tree"]
 report_design_area

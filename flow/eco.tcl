@@ -6,10 +6,12 @@ file mkdir $report_dir
 set start [clock seconds]
 
 set_dont_use $dont_use_cells
+use_port_references 5_route
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_extracted $layout_dir/5_route.spef
+report_port_references eco
 add_port_hold_margin $eco(port_hold_margin)
 report_stage_timing eco_before
 
@@ -38,10 +40,11 @@ proc net_signatures {} {
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 set limit_misses [limit_violations]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their limits before repair" \
-        $setup_slack $hold_slack $limit_misses]
+set stems [llength [delay_stems_under $eco(stem_setup_floor)]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their limits, %d delay stems short of setup before repair" \
+        $setup_slack $hold_slack $limit_misses $stems]
 set touched {}
-if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $limit_misses > 0} {
+if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $limit_misses > 0 || $stems > 0} {
   set before [net_signatures]
   remove_fillers
   set cells_before [llength [get_cells *]]
@@ -50,7 +53,12 @@ if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $lim
     repair_design -slew_margin $eco(slew_margin)
   }
   if {$hold_slack < $eco(hold_margin)} {
-    repair_timing -hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
+    repair_hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
+  }
+  # A stem given its buffer back can leave a branch short of hold, which the
+  # repair then mends on that branch.
+  if {[mend_delay_stems $eco(stem_setup_floor)] > 0} {
+    repair_hold -hold_margin $eco(hold_margin) -skip_pin_swap {*}$hold_repair_options
   }
   # Hold cells can slow a path that shares its start, such as rd_req_half into
   # both the request register and rd_req_ready, so setup is measured again.
@@ -93,4 +101,5 @@ if {[llength $touched] > 0} {
   read_extracted $layout_dir/6_eco.spef
 }
 report_stage_timing eco
+report_port_buffers "eco"
 puts "eco stage: [expr {[clock seconds] - $start}] s"

@@ -5,6 +5,7 @@ set report_dir $layout_dir/reports
 file mkdir $report_dir
 set start [clock seconds]
 
+use_port_references 5_route
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -82,8 +83,18 @@ check_antennas -report_file $report_dir/final_antenna.rpt
 
 # Timing on extracted wires
 extract_wires final
+
+# Reference registers of the finished layout, which sign-off picks again; the
+# typical corner's serves the hand-off views.
+pick_port_references final $layout_dir/final.spef {SS TT FF} final
+use_port_references final
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_max_transition $eco(slew_target) [current_design]
 read_extracted $layout_dir/final.spef
+report_port_references final
 report_stage_timing final
+report_port_buffers "final"
 report_clock_tree "final" final
 report_bank_skew [bank_input_registers] $report_dir/final_bank_skew.rpt
 set util [report_utilization "final"]

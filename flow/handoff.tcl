@@ -13,6 +13,20 @@ if {$view in {SS TT FF}} {
 read_libraries
 read_db $layout_dir/final.odb
 read_spef $layout_dir/final.spef
+
+# Reference registers as sign-off picks them: each timing view takes its own
+# corner's, and the constraint views the slow corner's for -max and the fast
+# corner's for -min, as the layout stages do.
+source $layout_dir/final_references.tcl
+foreach clock {clk_core clk_fabric} {
+  if {$view in {SS TT FF}} {
+    set ::port_reference_pins($clock,max) $port_reference($clock,$view)
+    set ::port_reference_pins($clock,min) $port_reference($clock,$view)
+  } else {
+    set ::port_reference_pins($clock,max) $port_reference($clock,SS)
+    set ::port_reference_pins($clock,min) $port_reference($clock,FF)
+  }
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

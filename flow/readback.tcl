@@ -41,17 +41,25 @@ switch $side {
   block {
     read_db $::env(LAYOUT_DIR)/final.odb
     read_spef $::env(LAYOUT_DIR)/final.spef
+
+    # Reference registers
+    # The port budgets count from the register that sign-off picks at this
+    # corner, which the final stage picked the same way (flow/references.tcl),
+    # early for one side of a check and late for the other.
+    source $::env(LAYOUT_DIR)/final_references.tcl
+    foreach clock {clk_core clk_fabric} {
+      foreach budget_side {max min} {
+        set ::port_reference_pins($clock,$budget_side) $port_reference($clock,$corner)
+      }
+    }
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
 
-    # Reference registers
-    # The port budgets count from the clock's arrival at the register that
-    # at_mean_arrival picks, early for one side of a check and late for the other.
     set handle [open $readback_dir/reference_$corner.tcl w]
     foreach clock [all_clocks] {
       set name [get_name $clock]
-      set words [at_mean_arrival $name]
+      set words $::budget_reference($name,max)
       if {[llength $words] != 4} {
         error "no reference register for $name"
       }

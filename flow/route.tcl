@@ -6,6 +6,7 @@ file mkdir $report_dir
 set start [clock seconds]
 
 set_dont_use $dont_use_cells
+use_port_references 4_cts
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -20,7 +21,7 @@ report_stage_timing global_route
 global_route -start_incremental
 repair_design_all_modes
 repair_timing -setup
-repair_timing -hold -hold_margin $route(hold_margin) {*}$hold_repair_options
+repair_hold -hold_margin $route(hold_margin) {*}$hold_repair_options
 # Hold cells can land far from their loads, so their nets are checked again.
 repair_design_all_modes
 detailed_placement
@@ -67,7 +68,13 @@ write_stage 5_route
 # Timing on extracted wires
 # The written DEF is extracted in a session of its own.
 extract_wires 5_route
+pick_port_references 5_route $layout_dir/5_route.spef [dict values $timing_corners] 5_route
+use_port_references 5_route
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 read_extracted $layout_dir/5_route.spef
+report_port_references routed
 report_stage_timing route
+report_port_buffers "routed"
 report_clock_tree "routed" route
 puts "routing stage: [expr {[clock seconds] - $start}] s"

@@ -36,6 +36,7 @@ RULES = [
      r"", STANDARD),
     ("place_ties", "placement repair_design tie copies", "3_place", r"_\d+$", r"^TIE", STANDARD),
     ("port_buffers", "port buffers", "4_cts", r"^(input|output)\d+$", r"", STANDARD),
+    ("far_port_buffers", "port buffers at pins with distant loads", "4_cts", r"^port_input\d+$", r"^BUF", STANDARD),
     ("reset_delay", "reset delay cells", "4_cts", r"^reset_delay", r"^HB", STANDARD),
     ("clock_tree", "clock tree buffers", "4_cts", r"^clk(buf|load|inv)_", r"", STANDARD),
     ("tree_design", "tree stage repair_design buffers", "4_cts", r"^(load_slew|max_cap|max_length|fanout)\d+$",
@@ -47,7 +48,8 @@ RULES = [
     ("route_setup", "routing stage setup repair", "5_route", r"^(rebuffer|remap|split|clone)\d+$", r"", STANDARD),
     ("route_hold", "hold cells, routing stage", "5_route", r"^hold\d+$", r"", STANDARD),
     ("eco_hold", "hold cells, ECO", "6_eco", r"^hold\d+$", r"", STANDARD),
-    ("eco_other", "other ECO cells", "6_eco", r"^(?!hold\d+$|FILLER_)", r"^(?!FILLER|DECAP|TAPCELL)", STANDARD),
+    ("eco_stem_hold", "hold cells moved off port stems, ECO", "6_eco", r"^stem_hold\d+$", r"^HB", STANDARD),
+    ("eco_other", "other ECO cells", "6_eco", r"^(?!hold\d+$|stem_hold\d+$|FILLER_)", r"^(?!FILLER|DECAP|TAPCELL)", STANDARD),
     ("taps", "tap and row-end cells", "2_pdn", r"^(TAP_|PHY_EDGE_)", r"^TAPCELL", APART),
     ("fill", "fill and decap cells", "5_route|6_eco|final", r"^FILLER_", r"^(FILLER|DECAP)", APART),
 ]
