@@ -22,10 +22,14 @@ floorplan_inputs = $(layout_common) flow/floorplan.tcl flow/scan_swap.tcl build/
 pdn_inputs = $(layout_common) flow/pdn.tcl build/$(1)/layout/1_floorplan.odb
 place_inputs = $(layout_common) flow/place.tcl flow/scan_stitch.tcl build/$(1)/layout/2_pdn.odb \
   build/$(1)/layout/regions.tcl
-cts_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/cts.tcl build/$(1)/layout/3_place.odb
-route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl flow/extract.tcl build/$(1)/layout/4_cts.odb
-eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/extract.tcl build/$(1)/layout/5_route.odb
-final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl flow/extract.tcl build/$(1)/layout/6_eco.odb
+cts_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/cts.tcl flow/references.tcl \
+  build/$(1)/layout/3_place.odb
+route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl flow/extract.tcl flow/references.tcl \
+  build/$(1)/layout/4_cts.odb build/$(1)/layout/4_cts_references.tcl
+eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/extract.tcl \
+  build/$(1)/layout/5_route.odb build/$(1)/layout/5_route_references.tcl
+final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl flow/extract.tcl flow/references.tcl \
+  build/$(1)/layout/6_eco.odb build/$(1)/layout/5_route_references.tcl
 
 # Input stamps
 # A stamp is rewritten only when the hash of a stage's inputs changes, so a
@@ -166,7 +170,7 @@ build/%/handoff/views.sdc: constraints/func.sdc constraints/tbs_environment.sdc
 	@! grep -q 'set_driving_cell' $@.new $(@D)/environment.sdc || { echo "views.sdc: a driver is left"; exit 1; }
 	@mv $@.new $@
 
-build/%/handoff/$(HANDOFF_TOP).lef: build/%/layout/final.odb flow/handoff.tcl
+build/%/handoff/$(HANDOFF_TOP).lef: build/%/layout/final.odb build/%/layout/final_references.tcl flow/handoff.tcl
 	@mkdir -p $(@D)
 	$(call handoff_env,$*) VIEW=lef LAYOUT_SDC=constraints/func.sdc \
 	  $(LAYPNR) -exit flow/handoff.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
@@ -176,6 +180,7 @@ build/%/handoff/$(HANDOFF_TOP).lef: build/%/layout/final.odb flow/handoff.tcl
 # taken to make them all in one run.
 define handoff_sdc_rule
 build/%/handoff/$(HANDOFF_TOP).$(1).sdc: build/%/layout/final.odb build/%/layout/final.spef flow/handoff.tcl \
+  build/%/layout/final_references.tcl \
   $(wildcard constraints/*.sdc)
 	@mkdir -p $$(@D)
 	$$(call handoff_env,$$*) VIEW=$(1) LAYOUT_SDC=constraints/$(1).sdc \
@@ -185,6 +190,7 @@ endef
 
 define handoff_lib_rule
 build/%/handoff/$(HANDOFF_TOP)_$(1).lib: build/%/layout/final.odb build/%/layout/final.spef \
+  build/%/layout/final_references.tcl \
   build/%/handoff/views.sdc flow/handoff.tcl
 	$$(call handoff_env,$$*) VIEW=$(1) LAYOUT_SDC=build/$$*/handoff/views.sdc \
 	  $$(LAYPNR) -exit flow/handoff.tcl > $$(@D)/lib_$(1).log 2>&1 || { tail -20 $$(@D)/lib_$(1).log; exit 1; }
@@ -205,9 +211,12 @@ build/%/handoff/$(HANDOFF_TOP).v: build/%/layout/final.v
 build/%/handoff/$(HANDOFF_TOP).spef: build/%/layout/final.spef
 	@mkdir -p $(@D) && cp $< $@
 
-# The final stage writes these beside its database.
+# The final stage writes these beside its database, and the tree, routing and
+# final stages their budget reference registers.
 $(foreach rev,$(LAYOUT_REVISIONS),$(foreach view,def spef v,\
   $(eval build/$(rev)/layout/final.$(view): build/$(rev)/layout/final.odb ; @test -f $$@)))
+$(foreach rev,$(LAYOUT_REVISIONS),$(foreach stage,4_cts 5_route final,\
+  $(eval build/$(rev)/layout/$(stage)_references.tcl: build/$(rev)/layout/$(stage).odb ; @test -f $$@)))
 .PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(LAYOUT_REVISIONS),$(call handoff_views,$(rev)))
 $(foreach rev,$(LAYOUT_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
 .PHONY: $(addprefix handoff-,$(LAYOUT_REVISIONS))
@@ -228,6 +237,7 @@ readback_bounded := $(shell sed -n 's/^set_max_delay .*-from \[get_ports \([a-z_
 
 define readback_rule
 build/%/handoff/readback/block_$(1).txt: build/%/layout/final.odb build/%/layout/final.spef flow/readback.tcl \
+  build/%/layout/final_references.tcl \
   $(wildcard constraints/*.sdc)
 	@mkdir -p $$(@D)
 	SIDE=block CORNER=$(1) LAYOUT_DIR=build/$$*/layout READBACK_DIR=$$(@D) \
