@@ -147,3 +147,18 @@ What was missed
 - The base's read-back at SS, by 0.4 ps over the 8 ps tolerance on two ports.
 
 Each stands in signoff/pending. The goal of 5 ps of sign-off hold slack is met on both revisions (6.1 ps each).
+
+Re-run on another machine
+-------------------------
+
+A later clean run of f8dff4b on another machine, with the same steps, took 12,177 s and ended with 3 of 8
+parts failed. The final signed off with every figure of this record. On the base, the functional constraint
+audit at SS (timing/func/SS/audit.log) was stopped by the sign-off command's 60-minute time-out, so ``sdc``,
+``exceptions``, ``clocks`` and ``constrained`` ended in ERROR, and ``record`` then missed the four figures that
+session gives. Every other figure equalled this record, and the base's read-back missed at SS as above.
+
+The audit searches from each input port in turn, before and after the exceptions are applied. In a session of
+its own on this run's routed final, one such search took 1.1 to 1.7 s, so about 2,600 searches take about an
+hour (runs/signoff_timeouts.rst). The audits of this run lasted 58.2 min (final, func), 54.3 min (final,
+shift), 54.6 min (base, func) and 62.4 min (base, shift), from the command file to the end of each log. The
+verdict therefore depended on the machine. Release 1.0.1 gives both configurations a patience of 3.

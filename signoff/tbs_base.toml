@@ -1,6 +1,15 @@
 include = "signoff/tbs_base.limits.toml"
 design = "designs/tbs_base.json"
 
+# Time-outs
+# The constraint audit of each mode at SS is the longest session: it searches
+# from each of the block's input ports in turn, at about 1.3 s a port on this
+# layout. In the clean run of release 1.0 it took 54.6 min (func) and 62.4 min
+# (shift) here, and the final's 58.2 and 54.3 min; on a slower machine this
+# functional audit reached the 60-minute limit. A patience of 3 allows 180 min,
+# about three times the longest session measured.
+patience = 3
+
 [files]
 synth = "build/base/synth/synth.v"
 def = "build/base/layout/final.def"

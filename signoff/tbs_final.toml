@@ -1,6 +1,15 @@
 include = "signoff/tbs_final.limits.toml"
 design = "designs/tbs_final.json"
 
+# Time-outs
+# The constraint audit of each mode at SS is the longest session: it searches
+# from each of the block's input ports in turn, at about 1.3 s a port on this
+# layout. In the clean run of release 1.0 it took 58.2 min (func) and 54.3 min
+# (shift) here, and the base's 54.6 and 62.4 min; on a slower machine the base's
+# functional audit reached the 60-minute limit. A patience of 3 allows 180 min,
+# about three times the longest session measured.
+patience = 3
+
 [files]
 synth = "build/final/synth/synth.v"
 def = "build/final/layout/final.def"
