@@ -71,36 +71,49 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
-# Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on each, one at
-# a time, and beside those runs the own checks and the read-back of the views. Every part runs even after
-# a miss, and a summary of each revision's results goes beside its views. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on both at once,
+# and beside those runs the own checks and the read-back of the views. Every part runs even after a miss,
+# its wall time goes to build/signoff_parts.txt, and a summary of each revision's results goes beside its
+# views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The pin comparison is a prerequisite instead, so a change of pins, macros or
 # upper straps between the revisions stops sign-off before it starts.
 SIGNOFF_FLAGS ?=
+# Each run's longest session is single-threaded (about an hour), so the two
+# runs share the machine rather than queue one behind the other.
+SIGNOFF_JOBS ?= 6
+
+# A part's command, its log, status and wall time
+signoff_part = t0=$$(date +%s); $(2) > $(3) 2>&1; echo $$? > $(3).status; \
+  echo "$(1) $$(( $$(date +%s) - t0 )) s" >> build/signoff_parts.txt
 
 .PHONY: signoff
 signoff: final-final final-base handoff-final handoff-base pin-compare
 	@failed=0; \
 	for rev in final base; do mkdir -p build/$$rev/checks; done; \
+	rm -f build/signoff_parts.txt; \
 	( for rev in final base; do \
-	    $(MAKE) --no-print-directory own-checks-$$rev > build/$$rev/checks/own_checks.log 2>&1; \
-	    echo $$? > build/$$rev/checks/own_checks.status; \
-	    $(MAKE) --no-print-directory readback-$$rev > build/$$rev/handoff/readback.log 2>&1; \
-	    echo $$? > build/$$rev/handoff/readback.status; \
-	  done ) & checks=$$!; \
+	    $(call signoff_part,own-checks-$$rev,$(MAKE) --no-print-directory own-checks-$$rev,build/$$rev/checks/own_checks.log); \
+	    $(call signoff_part,readback-$$rev,$(MAKE) --no-print-directory readback-$$rev,build/$$rev/handoff/readback.log); \
+	  done ) & \
 	for rev in final base; do \
-	  signoff run signoff/tbs_$$rev.toml -j 8 $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  ( $(call signoff_part,signoff-$$rev,signoff run signoff/tbs_$$rev.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/$$rev/checks/signoff.log) ) & \
 	done; \
-	wait $$checks; \
+	wait; \
+	for rev in final base; do \
+	  cat build/$$rev/checks/signoff.log; \
+	  [ "$$(cat build/$$rev/checks/signoff.log.status)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
 	for rev in final base; do \
 	  cat build/$$rev/checks/own_checks.log; \
-	  [ "$$(cat build/$$rev/checks/own_checks.status)" = 0 ] || failed=$$((failed + 1)); \
-	  [ "$$(cat build/$$rev/handoff/readback.status)" = 0 ] && echo "pass readback-$$rev" \
+	  [ "$$(cat build/$$rev/checks/own_checks.log.status)" = 0 ] || failed=$$((failed + 1)); \
+	  [ "$$(cat build/$$rev/handoff/readback.log.status)" = 0 ] && echo "pass readback-$$rev" \
 	    || { echo "FAIL readback-$$rev, see build/$$rev/handoff/readback.log"; failed=$$((failed + 1)); }; \
+	  t0=$$(date +%s); \
 	  python3 scripts/handoff_summary.py $$rev > build/$$rev/handoff/signoff_summary.txt \
 	    || failed=$$((failed + 1)); \
+	  echo "summary-$$rev $$(( $$(date +%s) - t0 )) s" >> build/signoff_parts.txt; \
 	  cat build/$$rev/handoff/signoff_summary.txt; \
 	done; \
+	echo "wall time of each part:"; sed 's/^/  /' build/signoff_parts.txt; \
 	echo "signoff: $$failed of 8 parts failed"; \
 	[ $$failed -eq 0 ]
