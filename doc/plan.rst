@@ -652,17 +652,27 @@ Hold margins
 The layout keeps a hold margin at every stage. Hold repair aims at 5 ps at the clock tree and at global
 routing, and the ECO pads every end still under 6 ps on wires that OpenROAD's extractor gives, with the
 platform's rules and via resistances, as sign-off extracts them. On the router's own extraction the flow had
-read hold into the base's SRAM inputs 6.7 ps better than sign-off (runs/hold_extraction.rst). Inputs that reach registers get 20 ps more in the ECO, for sign-off's choice of reference register.
-Inputs with a path straight to an output port get none, since both ends of that path refer to the same
-register and the margin would only cost setup (``rd_req_half`` into ``rd_req_ready``). The final stage of the
-released layouts left 6.08 ps of hold slack at the fast corner on the final and 6.04 ps on the base, and
-12.46 ps and 32.12 ps of setup slack at the slow corner (build/REV/layout/final.log of ``make signoff`` at
-4049892); sign-off's figures are in runs/signoff_release.rst.
+read hold into the base's SRAM inputs 6.7 ps better than sign-off (runs/hold_extraction.rst).
 
-The margins cost hold cells. The released layouts hold 3,159 in the final and 4,957 in the base (3,095 and
-4,890 in those of 71e2c4a), against a goal of fewer than 3,000 a revision. Most of them pad the fill port inputs, where the 5% derates on about
-250 ps of clock latency outweigh the port's buffer and wire at the fast corner, and in the base the SRAM
-inputs above (runs/clock_gate_split.rst, runs/cell_origin.rst).
+Each port budget counts from a reference register, the one nearest the mean clock arrival, which sign-off
+picks anew at each corner in a session of that corner alone. The layout's sessions time the slow and fast
+corners together, so from the clock tree on each stage has OpenROAD pick the register of each corner in a
+session of its own (flow/references.tcl), and the constraints count the -max budgets from the slow corner's
+pick and the -min budgets from the fast corner's. On the routed layouts these are the registers that sign-off
+picks. Inputs that reach registers get 1 ps of hold margin beyond the 6 ps in the ECO, for what the two timers
+still read differently at the ports. Release 1.0 counted from one register for both corners and gave those
+inputs 20 ps, since sign-off's slow-corner pick lay 5.3 ps later than the flow's. Inputs with a path straight
+to an output port get none, since both ends of that path refer to the same register and the margin would only
+cost setup (``rd_req_half`` into ``rd_req_ready``).
+
+Hold repair may size a port's input buffer into a delay cell, which delays every branch behind the port. The
+ECO gives such a stem its plain buffer back where a branch has less than 30 ps of setup slack, and repairs hold
+on the branches again. On the layouts of release 1.0.1 no stem came near that floor (runs/reference_registers.rst).
+
+The margins cost hold cells, most of them on the fill port inputs, where the 5% derates on about 250 ps of
+clock latency outweigh the port's buffer and wire at the fast corner, and in the base on the SRAM inputs that
+it writes straight from its registers (runs/clock_gate_split.rst, runs/cell_origin.rst). Their counts are in
+runs/reference_registers.rst, against a goal of fewer than 3,000 a revision.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
