@@ -277,6 +277,48 @@ Since 08b2e96 the port hold margin leaves out inputs with a path straight to an 
 ``rd_req_half`` is no longer padded. Its hold slack fell and the setup of ``rd_req_ready`` rose, as that
 change intended.
 
+The cause of the base's miss
+----------------------------
+
+The release run's files were examined port by port. No fill input of the final differed by more than 5 ps at
+either corner. On the base three did at SS (``fill_data[9]``, ``[24]`` and ``[6]``) and two at FF, and all three
+had the same shape (their hold differences were +6.7, +6.4 and +5.0 ps at SS, the top reading more): no port buffer at all. Timing-driven global placement had put a ``BUFx4`` halfway to the
+input registers, and ``buffer_ports`` passes over an input whose only loads are buffers. The port wire then ran
+110 to 112 um to that buffer (13 to 19 fF, 1.5 kohm), and the view gives the port's driver that wire as a
+lumped pin load.
+
+==================  ===============  ================  ===================  ===============  ==============
+port (base, SS)     first cell       pin to the cell   port wire, C and R   pin to register  top - block
+==================  ===============  ================  ===================  ===============  ==============
+``fill_data[9]``    ``BUFx4``        111.8 um          18.8 fF, 1,457 ohm   191 um           -8.4 ps setup
+``fill_data[24]``   ``BUFx4``        110.2 um          17.5 fF, 1,500 ohm   184 um           -8.1 ps setup
+``fill_data[6]``    ``BUFx4``        111.5 um          13.3 fF, 1,560 ohm   187 um           -5.5 ps setup
+==================  ===============  ================  ===================  ===============  ==============
+
+Over every timed fill input of the base at SS, the setup difference followed the port wire's capacitance (r =
+-0.98) and its length (-0.95), and not the distance from the port buffer to the register (-0.06). Ports whose
+buffer sits at the pin differ by about 0.7 ps whether their register is 40 or 274 um away, so a register placed
+far from its pin is not the cause, and a band of fill registers under the pins would not have helped. The
+residual of the view's load model is the uniform 0.7 to 1.5 ps on 2 to 4 um port wires. The final had four
+inputs of the same kind with short wires (20 to 38 um), which differed by under 1 ps.
+
+The clock tree stage now gives every input whose nearest load lies over 10 um from the pin a buffer at the pin
+(65 ports on the base, 10 on the final, in trial 1 of runs/reference_registers.rst), and hold repair keeps its
+cells off the port wires. The trial's read-back (``make readback-final readback-base`` on the layouts of trial
+2) gave:
+
+======== ======  ========================  ========================  ===============================
+revision corner  largest difference, 1.0   largest difference, now   fill inputs, top - block, now
+======== ======  ========================  ========================  ===============================
+final    SS      2.86 setup, 1.81 hold     2.99 setup, 1.70 hold     +1.1 to +1.3 setup, -1.7 to -1.6 hold
+final    FF      2.41 setup, 1.59 hold     2.53 setup, 1.80 hold     +1.3 to +1.4 setup, -1.8 to -1.7 hold
+base     SS      8.37 setup, 6.75 hold     2.88 setup, 2.64 hold     +0.9 to +1.3 setup, -1.6 to -1.3 hold
+base     FF      6.23 setup, 5.27 hold     2.45 setup, 1.83 hold     +1.1 to +1.3 setup, -1.6 to -1.4 hold
+======== ======  ========================  ========================  ===============================
+
+The fill inputs' view now reads 0.9 to 1.4 ps more setup slack and 1.3 to 1.8 ps less hold slack than the
+block, so it is no longer optimistic for hold anywhere on them.
+
 Failures seen
 -------------
 

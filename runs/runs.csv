@@ -35,3 +35,5 @@ hold-m9,df5e246+,final,final,,0,9.1,0,0,14551.1,trial: ECO hold margin 9 ps on t
 hold-m9,df5e246+,base,final,,0,9.1,0,0,13199.6,trial: same; sign-off hold 2.30 ps on an SRAM input (flow 9.0 ps); 629 ECO hold cells; dropped
 extract-1,3dca3e0,final,final,12.5,0,6.1,0,0,14532.8,kept: stages extract with OpenROAD's extractor as sign-off does; sign-off hold 6.06 ps and setup 7.2 ps (--only slack;electrical); 3159 hold cells
 extract-1,3dca3e0,base,final,32.1,0,6.0,0,0,13180.2,kept: same; sign-off hold 6.06 ps and setup 30.4 ps; 4957 hold cells; bank local skew 39.4 ps
+refs-1,b6b7a33+,final,final,44.9,0,6.1,0,0,14363.9,kept: each corner's budget reference register picked as sign-off picks it; port hold margin 20 -> 1 ps; sign-off setup 45.7 ps and hold 6.11 ps (--only slack;electrical); 2718 hold cells; read-back within 3.0 ps
+refs-1,b6b7a33+,base,final,20.5,0,6.1,0,0,12847.6,kept: same; flow setup is the rd_req_half feedthrough; sign-off setup 81.7 ps and hold 6.02 ps; 4062 hold cells; read-back within 2.9 ps after port buffers at 65 pins with distant loads
