@@ -1,16 +1,17 @@
 # Functional mode, in ps and fF
 
 # clk_core
-# Both periods are written as exact fractions of 10 ns, their common period.
-# Rounded, they share none, and the timer warned of that on every search of the
-# paths between them before their exceptions were applied.
-set core_period [expr {10000.0 / 11}]
+set core_period 909.09
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_fabric
-set fabric_period [expr {10000.0 / 6}]
+# clk_fabric runs at 6/11 of the rate of clk_core, and its period is written so,
+# which gives the clocks a common period of 11 clk_core cycles. Rounded on its
+# own (1666.7 ps) it shared none with clk_core, and the timer warned of that on
+# every search of the paths between them before their exceptions were applied.
+set fabric_period [expr {$core_period * 11 / 6}]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]

@@ -49,8 +49,12 @@ What changed
   measured.
 - The functional constraints pick each clock's reference register once (two picks in place of four), and the
   shift constraints likewise. Each pick takes 30 to 35 s at this size.
-- The two clock periods are written as exact fractions of their common period of 10 ns. Rounded to 909.09 and
-  1666.7 ps they had none, and the audit's log held over a thousand lines of ``No common period was found
-  between clocks clk_core and clk_fabric``, from the searches made before the exceptions were applied. With
-  the exceptions applied, the paths between the clocks are bounded by their ``set_max_delay`` and have no hold
-  check, so what is constrained does not change.
+- The period of ``clk_fabric`` is written as 11/6 of that of ``clk_core`` (1666.665 ps), so that the clocks
+  share a period of 11 ``clk_core`` cycles. Rounded on its own to 1666.7 ps it shared none, and the audit's
+  log held over a thousand lines of ``No common period was found between clocks clk_core and clk_fabric``,
+  from the searches made before the exceptions were applied. With the exceptions applied, the paths between
+  the clocks are bounded by their ``set_max_delay`` and have no hold check, so what is constrained does not
+  change. The period stays within the design's target of 1.6667 ns. A first try wrote both periods as
+  fractions of 10 ns, which put ``clk_core`` at 909.0909 ps, over the design's target of 0.90909 ns, and the
+  early sign-off run of CI failed its ``sdc`` check on that (``target/clk_core: 0.90909 ns (at most
+  0.90909)``).
