@@ -39,7 +39,11 @@ The ``clk_fabric`` picks behaved the same way. By the midpoints that sign-off ra
 within 0.03 ps of the mean at their own corner (sign-off's sink list of the release run, timing/func/SS and FF).
 The budgets, however, count from the late arrival at the reference pin for ``-max`` and from the early one for
 ``-min``, and registers with the same midpoint differ in their early-to-late spread by several picoseconds. So
-a different pick moved the budgets by up to 5.3 ps although every pick was "nearest the mean". Since OpenROAD's
+a different pick moved the budgets although every pick was "nearest the mean". In an OpenROAD session of each
+corner on the release's final DEF and SPEF, the layout's pick arrived at 360.12:423.79 ps (early:late) at SS and
+212.48:247.05 ps at FF, sign-off's SS pick at 365.06:418.91 ps and its FF pick at 214.52:245.02 ps. The
+layout's ``-max`` budgets thus started 4.9 ps later than sign-off's at SS, and its ``-min`` budgets 2.0 ps
+earlier at FF. Since OpenROAD's
 session on the flow's own SPEF picks exactly sign-off's registers, the helper and the corners made the
 difference, not the wires.
 
@@ -85,6 +89,20 @@ cell area, final stage                          14,533 um2          14,364 um2  
 (a) ``rd_req_half`` into ``rd_req_ready``, an input straight to an output. Sign-off reads that path at 132.5 ps
 (TT) and above its 81.7 ps worst at SS, since both ends count from the same reference pin and it credits the
 shared clock path, which the router's timer does not.
+
+The flow's own figures by stage (build/REV/layout/cts.log and eco.log; 1.0 from its release run, the trial
+from trial 2, which gave trial 1's figures). The ECO's hold before repair counts the extra port margin.
+
+==================================  ==============  ==============  ==============  ==============
+flow figure                         final, 1.0      final, trial    base, 1.0       base, trial
+==================================  ==============  ==============  ==============  ==============
+tree stage setup, SS                9.7 ps          28.3 ps         4.4 ps          18.0 ps
+tree stage hold, FF                 5.15 ps         4.62 ps         5.02 ps         5.03 ps
+tree stage hold cells               2,465           2,405           3,688           3,352
+ECO hold before repair              -19.5 ps        1.39 ps         -22.4 ps        0.70 ps
+ECO cells added                     386             74              299             56
+ECO setup after repair, SS          12.5 ps         44.9 ps         32.1 ps         24.8 ps (a)
+==================================  ==============  ==============  ==============  ==============
 
 Worst sign-off paths of trial 1, functional mode:
 
