@@ -103,9 +103,11 @@ showed each fix and where it stands.
        The layouts of 71e2c4a hold 3,095 and 4,890 hold cells, the flow's own hold slack at FF is 6.08 and
        6.11 ps, and local bank skew is 34.9 ps on the final and 34.6 ps on the base (final stage of
        ``make signoff``, runs/cell_origin.rst); sign-off read 2.8 ps of hold on the final at 3595090. The
-       released layouts (``make signoff`` at 4049892), whose ECO reads wires extracted as sign-off extracts
-       them, hold 3,159 and 4,957 hold cells, local bank skew is 36.2 and 39.4 ps, and sign-off hold is given
-       in runs/signoff_release.rst (runs/hold_extraction.rst)
+       layouts of 4049892 (release 1.0), whose ECO reads wires extracted as sign-off extracts them, hold 3,159
+       and 4,957 hold cells with local bank skew 36.2 and 39.4 ps (runs/hold_extraction.rst). The released
+       layouts of 5e03347 (release 1.0.1), whose budgets count from sign-off's own reference registers, hold
+       3,271 and 4,132 with local bank skew 25.5 and 30.0 ps, and sign-off hold is given in
+       runs/signoff_release_1_0_1.rst (runs/reference_registers.rst)
    * - R11
      - With 128 mask bits in every queue entry the final is 10 to 13% larger than the base, so no single
        depth gives both 48,000 and 52,000 cells.
@@ -205,10 +207,10 @@ showed each fix and where it stands.
      - The layout record gives the cells before and after by origin, against a target of under 3,000 a
        revision. Synthesis keeps every instantiated gate, and its summary counts them (630 in both revisions).
        No CI step checks that count.
-     - 3,095 hold cells in the final and 4,890 in the base on the layouts of 71e2c4a, and 3,159 and 4,957 on
-       the released layouts of 4049892, so the target is missed in both (runs/clock_gate_split.rst,
-       runs/cell_origin.rst, runs/hold_extraction.rst); 630 gates in both synthesis summaries of
-       ``make signoff`` at 71e2c4a and at 4049892
+     - 3,095 hold cells in the final and 4,890 in the base on the layouts of 71e2c4a, 3,159 and 4,957 on
+       those of 4049892, and 3,271 and 4,132 on the released layouts of 5e03347, so the target is missed in
+       both (runs/clock_gate_split.rst, runs/cell_origin.rst, runs/reference_registers.rst); 630 gates in
+       the synthesis summaries of ``make signoff`` at 71e2c4a, 4049892 and 5e03347
    * - T5
      - The queue's data and mask flops take no reset, but the plan listed only SRAM contents and held crossing
        data as never reset.

@@ -3,17 +3,19 @@ Intrados-TBS integration notes
 
 Intrados-TBS is delivered as a flat hard block, 302.832 x 189.270 um, one for each tensor core. Both revisions
 have the same outline, pins, macro placement and supply straps (the pin comparison in ``make signoff`` found no
-difference at 71e2c4a, at 3595090 and in the release run at 4049892), so a top can be floorplanned with either and switched later. The ports
+difference at 71e2c4a, at 3595090, at 4049892 and in the release run at 5e03347), so a top can be floorplanned
+with either and switched later. The ports
 and registers are specified in the interface document, and the design itself in the plan. These notes cover
 what the level above needs in order to place, connect, time and test the block.
 
-The released layouts are those that ``make signoff`` built from a clean checkout at commit 4049892, the
-release run of 1.0. Many figures here were measured on the layouts that the same command built at 71e2c4a, and
-runs on copies of them, each named where it is given. Both share the design, floorplan, placement and clock
-tree. The released layouts differ in the ECO, whose hold repair now reads wires extracted as sign-off extracts
-them (386 hold cells in the final and 299 in the base, against 322 and 232), which moves clock arrivals and
-port slacks by a few picoseconds (runs/hold_extraction.rst). The read-back of the released views is given
-below beside the earlier one.
+The released layouts are those that ``make signoff`` built from a clean checkout at commit 5e03347, the
+release run of 1.0.1 (runs/signoff_release_1_0_1.rst). Release 1.0 came from the same command at 4049892.
+Many figures here were measured on the layouts that the same command built at 71e2c4a, and runs on copies of
+them, each named where it is given. All share the design, outline, macros, pins and straps (the pin comparison
+of the routed finals of 1.0 and 1.0.1 found no difference). The layouts of 1.0.1 count the port budgets from
+sign-off's own reference registers and buffer every input at its pin (runs/reference_registers.rst), so their
+placement, clock tree, clock arrivals and port slacks differ from the earlier ones by a few picoseconds. The
+read-back of the released views is given below beside the earlier ones.
 
 Hand-off views
 --------------
@@ -318,15 +320,17 @@ layouts and views of 71e2c4a) every compared port of both revisions came within 
 self-test failed as it must. The record, with the port slacks of each interface and the earlier run on the
 views of 7c1467a, is runs/handoff_readback.rst.
 
-In the release run (``make signoff`` at 4049892) the final's views passed at SS and FF, with the largest
-differences 2.9 ps (setup) and 1.8 ps (hold) at SS and 2.4 and 1.6 ps at FF, over 2,357 ports. The base's
-passed at FF (6.2 and 5.3 ps) and missed at SS on two ports: ``fill_data[24]`` and ``fill_data[9]`` read 8.1
-and 8.4 ps less setup slack at the top than in the block, against the 8 ps tolerance, and the largest hold
-difference there was 6.8 ps, the top reading more slack. The layouts now extract their wires as sign-off does,
-which puts more of an input wire's capacitance at its far end, and the lumped load of the view departs
-further from it. The view is thus the pessimistic side for setup on those inputs and the optimistic side for
-hold. Until the views carry the port wires, a top should keep 7 ps of hold margin on the base's ``fill_*``
-inputs beyond what the view reports; the final's inputs need none beyond 2 ps.
+In the release run of 1.0.1 (``make signoff`` at 5e03347) every compared port of both revisions came within the
+tolerance. The largest differences were 2.6 ps (setup) and 1.2 ps (hold) at SS and 1.9 and 1.2 ps at FF over
+2,357 ports of the final, and 2.4 and 1.5 ps at SS and 2.1 and 1.5 ps at FF over 2,229 ports of the base. On
+the inputs the views read at most 0.9 ps more setup slack and 0.5 ps more hold slack than the block, so a top
+should keep 1 ps of margin on the inputs beyond what the views report. Release 1.0 had missed on the base at SS
+(``fill_data[24]`` and ``fill_data[9]``, 8.1 and 8.4 ps of setup, up to 6.8 ps optimistic for hold), because
+those inputs had no port buffer and ran 110 um of wire to a buffer that placement had put halfway to their
+registers, which the views give the port's driver as a lumped load. Every input now has a buffer at its pin
+(runs/handoff_readback.rst).
+
+The table below is from the views of 71e2c4a.
 
 .. list-table::
    :header-rows: 1

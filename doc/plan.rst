@@ -372,10 +372,9 @@ Idle power must stay within 15% of full load, so whole groups are gated near the
 Each bank's macro input and write-data registers hang on the same branch as its two macros' clocks, with a
 local skew target of about 15 ps. The macro's 50 ps hold otherwise meets the full 80 ps of skew between
 branches, which would need two or three delay cells on every macro input (see SRAM hold below). The released
-layouts miss that target. Their final stage measured 36.2 ps of bank local skew on the final and 39.4 ps on
-the base, and the hold repair pads the macro inputs for the rest. The whole ``clk_core`` tree stayed within
-the 80 ps, at 50.3 ps at SS on the final and 42.3 ps on the base (own skew check in ``make signoff`` at
-4049892; the layouts of 71e2c4a measured 34.9 and 34.6 ps of bank skew on the router's own extraction).
+layouts miss that target. Their final stage measured 25.5 ps of bank local skew on the final and 30.0 ps on
+the base, and the hold repair pads the macro inputs for the rest (``make signoff`` at 5e03347; 36.2 and 39.4 ps
+in release 1.0). The whole ``clk_core`` tree stayed within the 80 ps (own skew check in the same run).
 
 The slice gates are split by bit group because of scan. A slice's bits lie along its bank's channel in
 pin order, and bit i of all 18 entries sits together, since those flops share their write data and their
@@ -593,12 +592,12 @@ into four (see Clocks and gating), to remove the hold cells that the scan links 
 keeps the outline, macros and pins, and adds 432 gates, so the counts and utilizations below are those of the
 split RTL.
 
-The released layouts are those that ``make signoff`` built from a clean checkout at 4049892, the release run
-of 1.0 (runs/signoff_release.rst). Figures in this plan that name 71e2c4a come from the same command at that
-commit. Its layouts are the same design with the same floorplan, placement and clock tree; the released ones
-differ in the ECO, whose hold repair now reads wires extracted as sign-off extracts them and added 386 hold
-cells to the final and 299 to the base, where 71e2c4a added 322 and 232 (runs/hold_extraction.rst), and in the
-final stage's slew repair of two drivers.
+The released layouts are those that ``make signoff`` built from a clean checkout at 5e03347, the release run
+of 1.0.1 (runs/signoff_release_1_0_1.rst). Release 1.0 came from the same command at 4049892
+(runs/signoff_release.rst). The layouts of 1.0.1 count the port budgets from sign-off's own reference
+registers and buffer every input at its pin (runs/reference_registers.rst), so their placement, clock tree
+and repairs differ from 1.0's, while the RTL, outline, macros, pins and straps are the same. Figures in this
+plan that name 71e2c4a or 4049892 come from the same command at those commits.
 
 .. list-table::
    :header-rows: 1
@@ -671,8 +670,9 @@ on the branches again. On the layouts of release 1.0.1 no stem came near that fl
 
 The margins cost hold cells, most of them on the fill port inputs, where the 5% derates on about 250 ps of
 clock latency outweigh the port's buffer and wire at the fast corner, and in the base on the SRAM inputs that
-it writes straight from its registers (runs/clock_gate_split.rst, runs/cell_origin.rst). Their counts are in
-runs/reference_registers.rst, against a goal of fewer than 3,000 a revision.
+it writes straight from its registers (runs/clock_gate_split.rst, runs/cell_origin.rst). The released layouts
+hold 3,271 in the final and 4,132 in the base (runs/signoff_release_1_0_1.rst), against a goal of fewer than
+3,000 a revision.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

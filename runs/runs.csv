@@ -37,3 +37,5 @@ extract-1,3dca3e0,final,final,12.5,0,6.1,0,0,14532.8,kept: stages extract with O
 extract-1,3dca3e0,base,final,32.1,0,6.0,0,0,13180.2,kept: same; sign-off hold 6.06 ps and setup 30.4 ps; 4957 hold cells; bank local skew 39.4 ps
 refs-1,b6b7a33+,final,final,44.9,0,6.1,0,0,14363.9,kept: each corner's budget reference register picked as sign-off picks it; port hold margin 20 -> 1 ps; sign-off setup 45.7 ps and hold 6.11 ps (--only slack;electrical); 2718 hold cells; read-back within 3.0 ps
 refs-1,b6b7a33+,base,final,20.5,0,6.1,0,0,12847.6,kept: same; flow setup is the rd_req_half feedthrough; sign-off setup 81.7 ps and hold 6.02 ps; 4062 hold cells; read-back within 2.9 ps after port buffers at 65 pins with distant loads
+rel-1.0.1,5e03347,final,final,41.0,0,6.1,0,0,14465.9,release run: make signoff exit 0 (8 of 8 parts); SIGNOFF PASS with setup 44.1 ps and hold 6.09 ps; 3271 hold cells; read-back within 2.6 ps; 7887 s
+rel-1.0.1,5e03347,base,final,31.7,0,6.1,0,0,12963.0,release run: same; SIGNOFF PASS with setup 46.0 ps and hold 6.06 ps; 4132 hold cells; read-back within 2.4 ps

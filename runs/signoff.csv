@@ -9,19 +9,19 @@ tbs_base,bench_read_latency_cycles,5
 tbs_base,bench_workload_cycles,2839
 tbs_base,bench_workload_end_ns,2690.3
 tbs_base,bench_workload_start_ns,103.6
-tbs_base,cell_area_um2,13180.2
+tbs_base,cell_area_um2,12963
 tbs_base,core_area_um2,55209.8
 tbs_base,die_area_um2,57317
 tbs_base,excepted_endpoints,1124
 tbs_base,exceptions,12
-tbs_base,hold_slack_ns,0.006061
-tbs_base,max_delays_ns,14.394
+tbs_base,hold_slack_ns,0.006064
+tbs_base,max_delays_ns,14.3939
 tbs_base,period_ns,0.90909
-tbs_base,power_mw,176.425
-tbs_base,setup_slack_ns,0.030378
+tbs_base,power_mw,174.148
+tbs_base,setup_slack_ns,0.045995
 tbs_base,synth_cells,46034
 tbs_base,timed_endpoints,102364
-tbs_base,wire_length_um,1.12488e+06
+tbs_base,wire_length_um,1.07498e+06
 tbs_final,bench_cycles,2839
 tbs_final,bench_fill_gbps,140.8
 tbs_final,bench_idle_cycles,3000
@@ -32,16 +32,16 @@ tbs_final,bench_read_latency_cycles,5
 tbs_final,bench_workload_cycles,2839
 tbs_final,bench_workload_end_ns,2690.3
 tbs_final,bench_workload_start_ns,103.6
-tbs_final,cell_area_um2,14532.8
+tbs_final,cell_area_um2,14465.9
 tbs_final,core_area_um2,55209.8
 tbs_final,die_area_um2,57317
 tbs_final,excepted_endpoints,1124
 tbs_final,exceptions,12
-tbs_final,hold_slack_ns,0.006062
-tbs_final,max_delays_ns,14.394
+tbs_final,hold_slack_ns,0.006086
+tbs_final,max_delays_ns,14.3939
 tbs_final,period_ns,0.90909
-tbs_final,power_mw,176.935
-tbs_final,setup_slack_ns,0.007204
+tbs_final,power_mw,176.916
+tbs_final,setup_slack_ns,0.044071
 tbs_final,synth_cells,52582
 tbs_final,timed_endpoints,112748
-tbs_final,wire_length_um,1.16954e+06
+tbs_final,wire_length_um,1.17207e+06

@@ -21,6 +21,22 @@ base      shift  13:26:18  14:28:41  62.4
 
 A clean run of f8dff4b on another machine lost the base's functional audit to the time-out.
 
+In the release run of 1.0.1 (``make signoff`` at 5e03347, runs/signoff_release_1_0_1.rst) both revisions'
+sign-off runs shared the machine, with a CI run beside them for the first 33 minutes, and the audits took
+longer:
+
+========  =====  ========  ========  ========
+revision  mode   start     end       minutes
+========  =====  ========  ========  ========
+final     func   22:16:21  23:34:06  77.8
+final     shift  22:16:24  23:37:58  81.6
+base      func   22:39:17  23:41:01  61.7
+base      shift  22:39:18  23:38:46  59.5
+========  =====  ========  ========  ========
+
+Three of the four would have hit the default limit. Under the patience of 3 the longest used 45% of its
+180 minutes, and both runs signed off.
+
 Where the time goes
 -------------------
 

@@ -16,37 +16,40 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images.
 
 **Status:** Both revisions are signed off (SIGNOFF PASS) by one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4049892, the release run of 1.0 (runs/signoff_release.rst). In the same run the own
-checks passed on both revisions and the pin comparison found no difference; the read-back of the hand-off views
-passed on the final and missed its 8 ps tolerance on two ports of the base at SS (8.1 and 8.4 ps), so the
-command ended with two of its eight parts failed: that read-back and the base's summary, which reports it. The RTL was frozen at 1020017 with one later change, the
+clean checkout of commit 5e03347, the release run of 1.0.1 (runs/signoff_release_1_0_1.rst). The run passed all
+eight of its parts and exited 0 after 7,887 s: both sign-off runs, the own checks of both revisions, the read-
+back of both revisions' hand-off views (within 2.6 ps of the block) and both summaries, after the pin
+comparison had found no difference. Release 1.0 (commit 4049892, runs/signoff_release.rst) is the earlier
+release. Release 1.0.1 counts the port budgets from the reference registers that sign-off itself picks at each
+corner, which took the final's setup slack from 7.2 to 44.1 ps, and buffers every input at its pin, which
+brought the base's read-back within its tolerance. The RTL was frozen at 1020017 with one later change, the
 split of the queue's slice clock gates (f01c33f); queue depth 18, 40 scan chains, outline 302.832 x 189.270 um.
 Later commits change only documents, run records, the sign-off record that this run wrote and the project's own
-rows of signoff/pending. Open: the hold-cell goal, the plan's bank skew goal and the base's read-back tolerance
-(see the open items).
+rows of signoff/pending. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
 
 ## Targets and results
 
-Every figure in this table comes from that release run at 4049892, unless the last column names another run.
+Every figure in this table comes from that release run at 5e03347, unless the last column names another run.
 
 | target | limit | base | final | measured by |
 |---|---|---|---|---|
 | fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | sign-off bench |
 | read latency, uncontended | at most 6 cycles | 5 | 5 | sign-off bench |
 | fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | `make depths` (runs/queue_depths.rst) |
-| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack | +30.4 ps | +7.2 ps | sign-off slack |
+| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | sign-off slack |
 | hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | sign-off slack |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 42.3 SS, 36.8 TT, 33.5 FF ps | 50.3 SS, 30.2 TT, 26.8 FF ps | own check |
-| SLVT share of cells | at most 35% | 5.37% | 1.19% | own check |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | own check |
+| SLVT share of cells | at most 35% | 2.03% | 1.15% | own check |
 | gated flops | at least 90% | 99.46% | 99.51% | own check |
-| idle over workload standard-cell power | at most 15% | 3.12% SS, 1.72% TT | 2.55% SS, 1.53% TT | own check |
+| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | own check |
 | static IR drop | at most 3% per rail | met | met | sign-off ir |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | floorplan check |
 | utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | floorplan stage |
 | pins, macros and M8/M9 straps | equal in both revisions | equal | equal | `make pin-compare` on the routed DEFs |
 | routing and DRC | no violation | 0 router violations, sign-off drc passes | 0 router violations, sign-off drc passes | flow; sign-off |
 | cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | synthesis summary |
-| hold cells | goal under 3,000 | 4,957 (missed) | 3,159 (missed) | scripts/cell_origin.py (runs/hold_extraction.rst) |
+| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst) |
+| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | `make readback-REV` |
 
 The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
 are estimates.
@@ -55,29 +58,31 @@ are estimates.
 
 Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml and signoff/tbs_final.toml
 with the specification's locked limits. `make signoff` rebuilds both revisions to GDS with their hand-off
-views, compares their pins, macros and upper straps, runs the command on each in turn, runs the project's own
+views, compares their pins, macros and upper straps, runs the command on both at once, runs the project's own
 checks (scan shift through every chain, a four-state start, SLVT share, gated share, idle power ratio, clock
 skew, floorplan and pins), reads the views back with a one-instance top, and writes each revision's results
 beside its views (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has
 no check of its own. Misses stand in signoff/pending, and the recorded figures in runs/signoff.csv.
 
-| revision | `make signoff SIGNOFF_FLAGS=--record` at 4049892, clean checkout | result |
+| revision | `make signoff SIGNOFF_FLAGS=--record` at 5e03347, clean checkout | result |
 |---|---|---|
-| final | sign-off command, own checks, read-back, pin comparison | SIGNOFF PASS, 27 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,357 ports within 2.9 ps) |
-| base | the same | SIGNOFF PASS, 27 checks passed; own checks 7 of 7; read-back passed at FF, missed at SS on two ports (8.1 and 8.4 ps against 8 ps) |
+| final | sign-off command, own checks, read-back, pin comparison | SIGNOFF PASS, 28 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,357 ports within 2.6 ps) |
+| base | the same | SIGNOFF PASS, 28 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,229 ports within 2.4 ps) |
 
-The run and the worst path of each mode and corner are in runs/signoff_release.rst. Since the previous release
-run (3595090), the layout stages extract their wires with OpenROAD's extractor as sign-off does, which took
-sign-off hold from 2.8 to 6.1 ps on the final (runs/hold_extraction.rst).
+The run, the wall time of each part and the worst path of each mode and corner are in
+runs/signoff_release_1_0_1.rst. Since release 1.0 (4049892), the port budgets count from sign-off's own
+reference registers (runs/reference_registers.rst), every input has a buffer at its pin
+(runs/handoff_readback.rst), and both configurations allow the constraint audit three times the default time
+(runs/signoff_timeouts.rst).
 
 Recorded figures (runs/signoff.csv):
 
 | figure | base | final |
 |---|---|---|
-| setup slack over every mode and corner | +30.4 ps | +7.2 ps |
+| setup slack over every mode and corner | +46.0 ps | +44.1 ps |
 | hold slack over every mode and corner | +6.1 ps | +6.1 ps |
-| power in the workload, SRAMs at 5 mW each (estimate) | 176.4 mW | 176.9 mW |
-| cell area | 13,180 um2 | 14,533 um2 |
+| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW |
+| cell area | 12,963 um2 | 14,466 um2 |
 | cells at synthesis, as sign-off counts them | 46,034 | 52,582 |
 
 ## Known deviations and open items
@@ -93,21 +98,14 @@ Deviations from the requirements' estimates:
 
 Open items:
 
-- Hold cells: 3,159 in the final and 4,957 in the base, against a goal of under 3,000. The split of the queue's
-  slice gates took out about 4,200 and 2,600 of them. What remains is set by the fill ports' budget (a minimum
-  input delay of 0 at the mean clock arrival leaves about 30 ps to make up at the fast corner) and, in the base,
-  by the SRAM inputs, which it writes straight from its registers (about 1,900 cells). Three further attempts
-  did not reach the goal (runs/clock_gate_split.rst).
-- The final's setup slack, 7.2 ps at SS, is the thinnest figure of the release: the input
-  `tok_free_valid` into `u_fill_ctrl.fill_ready_q`, under a port budget whose reference register sign-off picks
-  5.3 ps later than the flow does (runs/hold_extraction.rst).
-- Bank local skew is 36.2 ps on the final and 39.4 ps on the base (final stage report of the release run), over
+- Hold cells: 3,271 in the final and 4,132 in the base, against a goal of under 3,000 and of fewer than release
+  1.0's 3,159 and 4,957. The base meets the second. The final's tree stage added 2,965 hold cells where a trial
+  of the same scripts, differing only in the last digits of the clock periods, added 2,471 and ended at 2,718 in
+  all (runs/reference_registers.rst), so the count moves by some hundreds with the clock tree. Most pad the
+  fill ports, whose minimum input delay of 0 at the mean clock arrival leaves about 25 to 30 ps to make up at
+  the fast corner, and in the base the SRAM inputs, which it writes straight from its registers.
+- Bank local skew is 25.5 ps on the final and 30.0 ps on the base (final stage report of the release run), over
   the 15 ps goal of the plan. Hold repair covers it.
-- Read-back of the base's views at SS: `fill_data[24]` and `fill_data[9]` come out 8.1 and 8.4 ps below the
-  block's own setup slack, against the 8 ps tolerance (hold 6.4 ps above). The view is the pessimistic side
-  for setup: it gives each input's driver the wire as a lumped load, and on the extraction that the layouts now
-  use the gap grew from 4.7 to 8.4 ps. Every other compared port of both revisions came within the tolerance
-  at SS and FF (runs/handoff_readback.rst).
 - The SRAM has a typical view only, so power, IR drop and the SRAM paths are estimates.
 - The hand-off timing views leave out the reset bounds, the crossings' exceptions and scan shift. A top applies
   the resets' bounds itself, as doc/integration.rst says.
@@ -133,6 +131,7 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make synth-base`, `make synth-final` | synthesis |
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
 | `make own-checks-REV` | the project's own sign-off scripts |
+| `make bench-faults` | the capture-mode reset check of the bench on patched copies of the RTL, each of which must fail it (run by hand, runs/mutants_coverage.rst) |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make pin-compare` | pins, macros and M8/M9 straps of the two routed revisions, item by item |
 | `make readback-REV` | the views read back by a one-instance top at SS and FF, port slacks against the block's own |
@@ -149,8 +148,8 @@ runs its steps in four lanes side by side within 15 cores: the lock check with t
 coverage; the same for the base; both revisions through placement with the stage checks, the floorplan and
 flow self-tests, the pin comparison of the placed revisions with its self-test, the equivalence of the placed
 final with the RTL and the final's early sign-off; and the bench runs at queue depths 8 and 32 with the base's
-early sign-off, which waits for the base's placement. A clean clone of 4049892 with an empty HOME passed
-`.ci/run` (15 passed, 0 failed) in 1,743 s, run at the lowest priority beside the release run's `make
+early sign-off, which waits for the base's placement. A clean clone of 5e03347, the release commit, with an empty HOME
+passed `.ci/run` (15 passed, 0 failed) in 1,992 s, run at the lowest priority beside the release run's `make
 signoff`, and a clean clone of b06183e alone, with nothing else running, in 1,786 s. The two bench lanes bound
 it: the sign-off command's Verilator build of the bench took 17.5 minutes to verilate, on one thread, and 9
 minutes to compile at three jobs, while every other lane had ended after about 11 minutes. CI therefore stays
