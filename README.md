@@ -13,7 +13,8 @@ read-modify-write.
 
 The picture shows the placed final revision: eight bank columns of two SRAMs each (half 0 above half 1), the
 bank logic and queue slices in the channels beside them, and the control and crossbars in the sparse middle
-region. Pictures of the routed revisions are in doc/images.
+region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
+1.0.1 (`make images-REV images-route-REV` on that run's build).
 
 **Status:** Both revisions are signed off (SIGNOFF PASS) by one `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of commit 5e03347, the release run of 1.0.1 (runs/signoff_release_1_0_1.rst). The run passed all
