@@ -319,6 +319,81 @@ base     FF      6.23 setup, 5.27 hold     2.45 setup, 1.83 hold     +1.1 to +1.
 The fill inputs' view now reads 0.9 to 1.4 ps more setup slack and 1.3 to 1.8 ps less hold slack than the
 block, so it is no longer optimistic for hold anywhere on them.
 
+In the release run of 1.0.1 (``make signoff SIGNOFF_FLAGS=--record`` at 5e03347, clean checkout,
+runs/signoff_release_1_0_1.rst) every compared port of both revisions came within the tolerance::
+
+    final  SS  largest difference: setup 2.62 ps, hold 1.18 ps, tolerance 8 ps   pass readback SS: 2357 ports within 8 ps
+    final  FF  largest difference: setup 1.89 ps, hold 1.15 ps, tolerance 8 ps   pass readback FF: 2357 ports within 8 ps
+    base   SS  largest difference: setup 2.40 ps, hold 1.46 ps, tolerance 8 ps   pass readback SS: 2229 ports within 8 ps
+    base   FF  largest difference: setup 2.08 ps, hold 1.54 ps, tolerance 8 ps   pass readback FF: 2229 ports within 8 ps
+
+The largest difference of each interface in the release runs of 1.0 and 1.0.1 (the ``diff`` columns of
+compare_SS.txt and compare_FF.txt), setup then hold:
+
+.. list-table:: Largest difference of top and credit-free block by interface, ps (setup / hold)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - interface
+     - final SS: 1.0, then 1.0.1
+     - final FF: 1.0, then 1.0.1
+     - base SS: 1.0, then 1.0.1
+     - base FF: 1.0, then 1.0.1
+   * - ``ahb_*`` input
+     - 0.4 / 0.7, 0.4 / 0.8
+     - 0.5 / 0.9, 0.6 / 1.0
+     - 1.1 / 1.5, 0.8 / 1.2
+     - 1.3 / 1.8, 0.9 / 1.4
+   * - ``ahb_*`` output
+     - 1.6 / 0.7, 1.8 / 0.8
+     - 1.3 / 0.7, 1.4 / 0.9
+     - 2.4 / 3.8, 2.2 / 1.2
+     - 2.5 / 1.6, 2.1 / 1.2
+   * - ``fill_*`` input
+     - 1.2 / 1.5, 0.9 / 1.2
+     - 1.2 / 1.6, 0.9 / 1.2
+     - 8.4 / 6.7, 0.9 / 1.0
+     - 6.2 / 5.3, 0.7 / 0.9
+   * - ``fill_*`` output
+     - 1.7 / 1.2, 1.9 / 0.6
+     - 2.2 / 1.2, 1.5 / 0.5
+     - 2.2 / 0.6, 2.1 / 0.6
+     - 1.6 / 0.6, 1.5 / 0.5
+   * - ``rd_*`` input
+     - 1.1 / 1.4, 0.7 / 0.9
+     - 1.2 / 1.5, 0.7 / 1.0
+     - 0.6 / 0.9, 0.5 / 0.9
+     - 0.7 / 1.0, 0.6 / 0.9
+   * - ``rd_*`` output
+     - 2.3 / 1.2, 2.6 / 0.9
+     - 2.2 / 1.2, 1.9 / 0.8
+     - 2.4 / 0.7, 2.4 / 0.7
+     - 1.7 / 0.7, 1.6 / 0.6
+   * - ``scan_*`` input
+     - 2.1 / 1.8, 0.9 / 1.2
+     - 2.3 / 1.6, 0.8 / 1.1
+     - 5.4 / 4.2, 1.1 / 1.5
+     - 4.2 / 2.9, 1.1 / 1.5
+   * - ``scan_*`` output
+     - 2.9 / 1.2, 2.5 / 0.9
+     - 2.4 / 1.2, 1.8 / 0.8
+     - 2.3 / 1.4, 2.2 / 0.7
+     - 2.4 / 1.5, 2.0 / 1.1
+   * - ``tok_*`` input
+     - 0.8 / 1.1, 0.6 / 1.0
+     - 0.9 / 1.3, 0.6 / 1.0
+     - 0.5 / 0.8, 0.5 / 0.8
+     - 0.6 / 0.8, 0.5 / 0.8
+   * - ``tok_*`` output
+     - 2.1 / 1.2, 2.0 / 0.9
+     - 2.3 / 1.2, 1.8 / 0.7
+     - 2.2 / 0.7, 2.1 / 0.3
+     - 1.6 / 0.6, 1.2 / 0.6
+
+On the inputs of 1.0.1 the views read at most 0.9 ps more setup slack and 0.5 ps more hold slack than the
+block, where 1.0's base read up to 6.8 ps more hold slack on ``fill_data[9]``. doc/integration.rst now asks a top
+for 1 ps of margin on the inputs, in place of 7 ps on the base's fill inputs.
+
 Failures seen
 -------------
 
