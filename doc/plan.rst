@@ -660,9 +660,9 @@ session of its own (flow/references.tcl), and the constraints count the -max bud
 pick and the -min budgets from the fast corner's. On the routed layouts these are the registers that sign-off
 picks. Inputs that reach registers get 1 ps of hold margin beyond the 6 ps in the ECO, for what the two timers
 still read differently at the ports. Release 1.0 counted from one register for both corners and gave those
-inputs 20 ps, since sign-off's slow-corner pick lay 5.3 ps later than the flow's. Inputs with a path straight
-to an output port get none, since both ends of that path refer to the same register and the margin would only
-cost setup (``rd_req_half`` into ``rd_req_ready``).
+inputs 20 ps, since the two picks' clock arrivals lay up to 4.9 ps apart (runs/reference_registers.rst).
+Inputs with a path straight to an output port get none, since both ends of that path refer to the same
+register and the margin would only cost setup (``rd_req_half`` into ``rd_req_ready``).
 
 Hold repair may size a port's input buffer into a delay cell, which delays every branch behind the port. The
 ECO gives such a stem its plain buffer back where a branch has less than 30 ps of setup slack, and repairs hold
