@@ -45,7 +45,7 @@ check-gated-selftest:
 .PHONY: $(foreach check,slvt gated,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest))
 
 # All own checks of a revision
-# Every check runs even after a miss. A miss sets its row in signoff/pending,
+# Every check runs even after a miss. A miss sets its row in tb/pending,
 # a pass clears it, and the target fails if any check failed.
 OWN_CHECKS := scan_shift:check-scan x_check:check-x slvt_share:check-slvt gated_share:check-gated \
               idle_ratio:check-idle floorplan:check-floorplan clock_skew:check-skew

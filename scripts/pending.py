@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Set or clear one row of signoff/pending from the log of an own check."""
+"""Set or clear one row of tb/pending from the log of an own check."""
 
 import argparse
 import fcntl
@@ -11,7 +11,7 @@ def main():
     parser.add_argument('key', help='row key, with no colon')
     parser.add_argument('log', nargs='?', help='log of the failed check; without it the row is removed')
     parser.add_argument('--note', default='', help='added after the misses, such as the netlist and commit')
-    parser.add_argument('--file', default='signoff/pending')
+    parser.add_argument('--file', default='tb/pending')
     args = parser.parse_args()
     if ':' in args.key:
         parser.error('own rows take keys without a colon')

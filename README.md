@@ -26,7 +26,7 @@ corner, which took the final's setup slack from 7.2 to 44.1 ps, and buffers ever
 brought the base's read-back within its tolerance. The RTL was frozen at 1020017 with one later change, the
 split of the queue's slice clock gates (f01c33f); queue depth 18, 40 scan chains, outline 302.832 x 189.270 um.
 Later commits change only documents, run records, the sign-off record that this run wrote and the project's own
-rows of signoff/pending. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
+rows of tb/pending. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ views, compares their pins, macros and upper straps, runs the command on both at
 checks (scan shift through every chain, a four-state start, SLVT share, gated share, idle power ratio, clock
 skew, floorplan and pins), reads the views back with a one-instance top, and writes each revision's results
 beside its views (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has
-no check of its own. Misses stand in signoff/pending, and the recorded figures in runs/signoff.csv.
+no check of its own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv.
 
 | revision | `make signoff SIGNOFF_FLAGS=--record` at 5e03347, clean checkout | result |
 |---|---|---|
