@@ -10,6 +10,8 @@ of ``clk_core`` unless a rule names ``clk_fabric``. "Cycle n" is the cycle that 
 input is sampled at the edge that ends its cycle.
 
 Both revisions have exactly the same ports. The base revision has no masked fills and ignores ``fill_mask``.
+The final revision with ECO 1 adds one register, FILL_STALL_COUNT, and a new ID; ports, pins, clocks, resets
+and modes are those of the final revision.
 
 Ports
 -----
@@ -280,7 +282,7 @@ write to COUNTER_CTRL.
    * - 0x000
      - ID
      - RO
-     - 0x5442_5301
+     - 0x5442_5301 (base and final); 0x5442_5302 (final with ECO 1)
    * - 0x004
      - CONFIG
      - RO
@@ -312,11 +314,16 @@ write to COUNTER_CTRL.
    * - 0x01C
      - COUNTER_CTRL
      - RW
-     - [0] count enable, reset value 1; [1] write 1 to clear the three counters, reads 0
+     - [0] count enable, reset value 1; [1] write 1 to clear the counters (three, or four with ECO 1), reads 0
+   * - 0x020
+     - FILL_STALL_COUNT
+     - RO
+     - final with ECO 1 only: ``clk_core`` cycles with ``fill_valid`` high and ``fill_ready`` low, 32 bits,
+       wrapping
 
 ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high) are given to:
 
-* offsets 0x020 and above,
+* offsets 0x020 and above (0x024 and above in the final with ECO 1),
 * a size other than a word, or an address that is not word aligned,
 * STATUS, the counters and COUNTER_CTRL while the core side is in reset, as seen from the fabric clock,
 * a COUNTER_CTRL write that is waiting when a core reset is seen,
@@ -339,6 +346,12 @@ at most 12 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. Until then STATUS
 COUNTER_CTRL answer ERROR.
 
 An event that happens within one ``clk_core`` cycle of the core side applying a clear may be counted or not.
+
+FILL_STALL_COUNT (final with ECO 1) behaves exactly as STALL_COUNT does: it counts while COUNTER_CTRL[0] is
+set, is cleared with the other counters, returns to 0 with a core reset, comes in the same copy with the same
+age bound, and answers ERROR while the core side counts as in reset. A stall cycle is counted from the values
+of ``fill_valid`` and ``fill_ready`` at the edge that ends it; a cycle in which the core side is in reset is
+not counted, since ``fill_ready`` is then low and the counter is held at 0.
 
 The core side counts as in reset, for the AHB, from at most 3 ``clk_fabric`` edges after ``rst_core_n`` falls
 until the first copy sent after the core side's release has arrived, which is at most 24 ``clk_fabric`` cycles
@@ -371,3 +384,7 @@ Where requests meet
      - no crossing is replayed or duplicated; a waiting COUNTER_CTRL write ends with ERROR
    * - returns of the two halves in the opposite order to their offers
      - allowed; phases are still offered in fill order, so a later phase is not offered before an earlier one
+   * - a fill stall cycle in the cycle that the core side applies a clear (final with ECO 1)
+     - may be counted or not, as for the other counters; every later stall cycle is counted
+   * - a read of FILL_STALL_COUNT while the core side counts as in reset (final with ECO 1)
+     - ERROR, as for the other counters; in the window around the reset either response may come
