@@ -1,12 +1,13 @@
 # Own checks that run Poppy: make check-scan-REV, check-x-REV, check-idle-REV and
 # their self-tests (the rest of the own checks are in mk/checks.mk)
 
-CHECK_REVISIONS := base final
+CHECK_REVISIONS := base final final_eco1
 SELFTEST_REV ?= final
 CHECK_SIM_THREADS := 4
 check_sim = poppy sim --threads 1 --build-threads $(CHECK_SIM_THREADS) --seed 1
 netlist_sim_files = build/$(1)/checks/cells.v $(2) sim/fakeram_256x128.sv
-rtl_sim_files = $$(grep -v '^\#' rtl/files_$(1).f) $(SIM_MODELS)
+rtl_sim_files = $$(grep -v '^\#' $(call rev_source,$(1))rtl/files_$(call rev_rtl,$(1)).f | sed 's\#^\#$(call rev_source,$(1))\#') \
+  $(SIM_MODELS)
 
 # Item lines and the verdict of a bench that prints "N passed, N failed"
 define sim_verdict
@@ -85,7 +86,8 @@ x-selftest-run:
 POWER_CORNERS := SS TT
 power_layout = $(patsubst %.v,%.def,$(1))
 power_spef = $(if $(filter final.v,$(notdir $(1))),$(wildcard $(patsubst %.v,%.spef,$(1))))
-power_bench = rtl/tbs_pkg.sv rtl/$(1)/tbs_rev_pkg.sv $(SIM_BENCH) tb/activity_dump.sv
+power_bench = $(addprefix $(call rev_source,$(1)),rtl/tbs_pkg.sv rtl/$(call rev_rtl,$(1))/tbs_rev_pkg.sv $(SIM_BENCH) \
+  tb/activity_dump.sv)
 
 $(addprefix check-idle-,$(CHECK_REVISIONS)): check-idle-%: build/%/checks/cells.v
 	@dir=$(call check_dir,$*)/idle; rm -rf $$dir/*.rpt $$dir/*.saif; mkdir -p $$dir; \
@@ -94,7 +96,7 @@ $(addprefix check-idle-,$(CHECK_REVISIONS)): check-idle-%: build/%/checks/cells.
 	if [ -n "$$spef" ]; then cp $$spef $$dir/layout.spef || exit 1; fi; \
 	echo "netlist $$netlist, parasitics $${spef:-estimated from placement}"; \
 	for run in workload idle; do \
-	  args=$$(grep -m1 "^+test=$$run " $(SIM_RUNS)); \
+	  args=$$(grep -m1 "^+test=$$run " $(call rev_source,$*)$(SIM_RUNS)); \
 	  status=0; $(check_sim) -nospecify --cache $$dir/cache --top tbs_tb \
 	    $(call netlist_sim_files,$*,$$dir/netlist.v) $(call power_bench,$*) \
 	    $$args +period_ns=$(SIM_PERIOD_NS) +activity_vcd=$$dir/$$run.vcd > $$dir/$$run.log 2>&1 || status=$$?; \

@@ -1,6 +1,6 @@
 # Layout by revision with laypnr: make floorplan-REV, pdn-REV, place-REV, images-REV,
 # cts-REV, route-REV, eco-REV, final-REV, check-floorplan-REV, check-floorplan-selftest
-# (REV is base or final)
+# (REV is base or final); the final with ECO 1: make eco1-final_eco1, final-final_eco1
 
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -13,7 +13,7 @@ IMAGE_WIDTH ?= 900
 layout_dir = build/$(1)/layout
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_NETLIST=build/$(1)/synth/synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  LAYOUT_NETLIST=build/$(1)/synth/synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(filter final_eco1,$(1)),$(eco1_env))
 
 # Inputs of each stage, besides the previous stage's database
 layout_common := flow/config.tcl flow/common.tcl $(wildcard constraints/*.sdc)
@@ -74,6 +74,38 @@ $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval $(call layout_stage,$(rev),route,5_route))\
   $(eval $(call layout_stage,$(rev),eco,6_eco))\
   $(eval $(call layout_stage,$(rev),final,final)))
+
+# The final with ECO 1
+# The ECO stage (flow/eco1.tcl) works on the final's routed database; the
+# released ECO repair and final stages then run on its result from its routed
+# stage, with the released cells kept as they are.
+ECO1_LAYOUT := build/final_eco1/layout
+# Its routed database takes the routed stage's name, and the later stages take
+# flow/eco1_hooks.tcl as their hook file, which sources the router's own.
+ECO1_LAYOUT := build/final_eco1/layout
+eco1_env = ECO_START=build/final/layout/final.odb ECO_CELLS=$(ECO1_LAYOUT)/eco1_cells.tcl \
+  ECO_CHAINS=build/final/layout/scan_chains.txt KEEP_CELLS=$(ECO1_LAYOUT)/eco1_released.txt \
+  ECO1_ROUTER_HOOKS=$(LAYOUT_HOOKS) LAYOUT_HOOKS=flow/eco1_hooks.tcl
+eco1_inputs := $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco1.tcl flow/extract.tcl flow/references.tcl \
+  build/final/layout/final.odb build/final/layout/scan_chains.txt $(ECO1_LAYOUT)/eco1_cells.tcl
+eco1_eco_inputs := $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco1_hooks.tcl flow/eco.tcl flow/extract.tcl \
+  $(ECO1_LAYOUT)/5_route.odb $(ECO1_LAYOUT)/5_route_references.tcl
+eco1_final_inputs := $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco1_hooks.tcl flow/final.tcl \
+  flow/extract.tcl flow/references.tcl $(ECO1_LAYOUT)/6_eco.odb $(ECO1_LAYOUT)/5_route_references.tcl
+$(eval $(call layout_stamp,final_eco1,eco1,$(eco1_inputs)))
+$(eval $(call layout_stamp,final_eco1,eco,$(eco1_eco_inputs)))
+$(eval $(call layout_stamp,final_eco1,final,$(eco1_final_inputs)))
+$(eval $(call layout_stage,final_eco1,eco1,5_route))
+$(eval $(call layout_stage,final_eco1,eco,6_eco))
+$(eval $(call layout_stage,final_eco1,final,final))
+$(ECO1_LAYOUT)/5_route_references.tcl $(ECO1_LAYOUT)/eco1_released.txt $(ECO1_LAYOUT)/scan_chains.txt: \
+  $(ECO1_LAYOUT)/5_route.odb ; @test -f $@
+$(foreach view,def spef v,$(eval $(ECO1_LAYOUT)/final.$(view): $(ECO1_LAYOUT)/final.odb ; @test -f $$@))
+$(ECO1_LAYOUT)/final_references.tcl: $(ECO1_LAYOUT)/final.odb ; @test -f $@
+eco1-final_eco1: $(ECO1_LAYOUT)/5_route.odb
+eco-final_eco1: $(ECO1_LAYOUT)/6_eco.odb
+final-final_eco1: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.gds
+.PHONY: eco1-final_eco1 eco-final_eco1 final-final_eco1
 
 build/final/layout/outline.tcl: build/final/layout/1_floorplan.odb
 	@test -f $@
@@ -217,9 +249,10 @@ $(foreach rev,$(LAYOUT_REVISIONS),$(foreach view,def spef v,\
   $(eval build/$(rev)/layout/final.$(view): build/$(rev)/layout/final.odb ; @test -f $$@)))
 $(foreach rev,$(LAYOUT_REVISIONS),$(foreach stage,4_cts 5_route final,\
   $(eval build/$(rev)/layout/$(stage)_references.tcl: build/$(rev)/layout/$(stage).odb ; @test -f $$@)))
-.PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(LAYOUT_REVISIONS),$(call handoff_views,$(rev)))
-$(foreach rev,$(LAYOUT_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
-.PHONY: $(addprefix handoff-,$(LAYOUT_REVISIONS))
+.PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(HANDOFF_REVISIONS),$(call handoff_views,$(rev)))
+HANDOFF_REVISIONS := $(LAYOUT_REVISIONS) final_eco1
+$(foreach rev,$(HANDOFF_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
+.PHONY: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Read-back of the hand-off views: make readback-REV, readback-selftest
 # A one-instance top reads the abstract and one timing view a corner with the
@@ -262,7 +295,7 @@ $(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_rule,$(corner))))
 readback_compare = python3 scripts/compare_port_slacks.py --corner $(2) --tolerance $(READBACK_TOLERANCE_PS) \
   --block $(3)/block_$(2).txt --block-no-crpr $(3)/block_$(2)_no_crpr.txt --top $(4)/top_$(2).txt \
   --check-setup $(4)/reports/top_$(2)_check_setup.rpt --bounded $(readback_bounded)
-$(addprefix readback-,$(LAYOUT_REVISIONS)): readback-%: \
+$(addprefix readback-,$(HANDOFF_REVISIONS)): readback-%: \
   $(foreach corner,$(READBACK_CORNERS),build/%/handoff/readback/top_$(corner).txt)
 	@failed=0; \
 	for corner in $(READBACK_CORNERS); do \
@@ -285,4 +318,4 @@ readback-selftest: build/$(SELFTEST_REV)/handoff/readback/top_SS.txt build/$(SEL
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL readback SS' $(readback_selftest_dir)/compare_SS.txt; then \
 	  echo "the read-back passed the fast view in a slow session"; exit 1; fi; \
 	echo "the read-back failed the fast view in a slow session, as it must"
-.PHONY: $(addprefix readback-,$(LAYOUT_REVISIONS)) readback-selftest
+.PHONY: $(addprefix readback-,$(HANDOFF_REVISIONS)) readback-selftest

@@ -26,3 +26,20 @@ build/%/synth.v: build/%/inputs.sha256
 	  || { tail -20 $(@D)/synth.log; exit 1; }; \
 	echo "runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/summary.txt; \
 	cat $(@D)/summary.txt
+
+# The final with ECO 1: the released script on the patched copies, run in the
+# copies' folder so that it reads their file list and constraints
+ECO1_SYNTH_SRC := build/final_eco1/src
+build/final_eco1/synth/inputs.sha256: FORCE $(ECO1_SYNTH_SRC)/patch.log
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum tools/synth.tcl $(ECO1_SYNTH_SRC)/constraints/*.sdc $(ECO1_SYNTH_SRC)/rtl/files_final.f \
+	  $$(grep -v '^#' $(ECO1_SYNTH_SRC)/rtl/files_final.f | sed 's#^#$(ECO1_SYNTH_SRC)/#'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/final_eco1/synth/synth.v: build/final_eco1/synth/inputs.sha256
+	@start=$$(date +%s); echo "synthesis of final with ECO 1 into $(@D)"; \
+	cd $(ECO1_SYNTH_SRC) && gatesyn $(CURDIR)/tools/synth.tcl final ../synth > ../synth/synth.log 2>&1 \
+	  || { tail -20 ../synth/synth.log; exit 1; }; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" >> ../synth/summary.txt; cat ../synth/summary.txt
+synth-final_eco1: build/final_eco1/synth/synth.v
+.PHONY: synth-final_eco1
