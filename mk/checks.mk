@@ -71,39 +71,42 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
-# Sign-off: both revisions rebuilt to GDS with their hand-off views, the sign-off command on both at once,
-# and beside those runs the own checks and the read-back of the views. Every part runs even after a miss,
-# its wall time goes to build/signoff_parts.txt, and a summary of each revision's results goes beside its
-# views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# The pin comparison is a prerequisite instead, so a change of pins, macros or
+# Sign-off: the base, the final and the final with ECO 1 (on the final's routed database) rebuilt to GDS
+# with their hand-off views, the sign-off command on all three at once, and beside those runs the own checks
+# and the read-back of the views. Every part runs even after a miss, its wall time goes to
+# build/signoff_parts.txt, and a summary of each revision's results goes beside its views.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The pin comparisons are prerequisites instead, so a change of pins, macros or
 # upper straps between the revisions stops sign-off before it starts.
 SIGNOFF_FLAGS ?=
-# Each run's longest session is single-threaded (about an hour), so the two
+# Each run's longest session is single-threaded (over an hour), so the three
 # runs share the machine rather than queue one behind the other.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
+SIGNOFF_REVISIONS := final base final_eco1
 
 # A part's command, its log, status and wall time
 signoff_part = t0=$$(date +%s); $(2) > $(3) 2>&1; echo $$? > $(3).status; \
   echo "$(1) $$(( $$(date +%s) - t0 )) s" >> build/signoff_parts.txt
 
 .PHONY: signoff
-signoff: final-final final-base handoff-final handoff-base pin-compare
+signoff: final-final final-base final-final_eco1 handoff-final handoff-base handoff-final_eco1 \
+  pin-compare pin-compare-eco1
 	@failed=0; \
-	for rev in final base; do mkdir -p build/$$rev/checks; done; \
+	for rev in $(SIGNOFF_REVISIONS); do mkdir -p build/$$rev/checks; done; \
 	rm -f build/signoff_parts.txt; \
-	( for rev in final base; do \
+	( for rev in $(SIGNOFF_REVISIONS); do \
 	    $(call signoff_part,own-checks-$$rev,$(MAKE) --no-print-directory own-checks-$$rev,build/$$rev/checks/own_checks.log); \
 	    $(call signoff_part,readback-$$rev,$(MAKE) --no-print-directory readback-$$rev,build/$$rev/handoff/readback.log); \
 	  done ) & \
-	for rev in final base; do \
+	for rev in $(SIGNOFF_REVISIONS); do \
 	  ( $(call signoff_part,signoff-$$rev,signoff run signoff/tbs_$$rev.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/$$rev/checks/signoff.log) ) & \
 	done; \
 	wait; \
-	for rev in final base; do \
+	for rev in $(SIGNOFF_REVISIONS); do \
 	  cat build/$$rev/checks/signoff.log; \
 	  [ "$$(cat build/$$rev/checks/signoff.log.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	for rev in final base; do \
+	for rev in $(SIGNOFF_REVISIONS); do \
 	  cat build/$$rev/checks/own_checks.log; \
 	  [ "$$(cat build/$$rev/checks/own_checks.log.status)" = 0 ] || failed=$$((failed + 1)); \
 	  [ "$$(cat build/$$rev/handoff/readback.log.status)" = 0 ] && echo "pass readback-$$rev" \
@@ -115,5 +118,5 @@ signoff: final-final final-base handoff-final handoff-base pin-compare
 	  cat build/$$rev/handoff/signoff_summary.txt; \
 	done; \
 	echo "wall time of each part:"; sed 's/^/  /' build/signoff_parts.txt; \
-	echo "signoff: $$failed of 8 parts failed"; \
+	echo "signoff: $$failed of $$(( 4 * $(words $(SIGNOFF_REVISIONS)) )) parts failed"; \
 	[ $$failed -eq 0 ]

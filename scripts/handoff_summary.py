@@ -59,9 +59,10 @@ def main():
                 print(f"  {line}")
     print()
 
-    # Pin comparison
+    # Pin comparison: the final's against the base, or the final with ECO 1's against the base
+    pin_report = "build/handoff/pin_compare_eco1.rpt" if revision == "final_eco1" else "build/handoff/pin_compare.rpt"
     try:
-        lines = pathlib.Path("build/handoff/pin_compare.rpt").read_text().splitlines()
+        lines = pathlib.Path(pin_report).read_text().splitlines()
         verdicts = [line for line in lines if line.startswith("verdict: ")]
         print(f"pin comparison: {verdicts[-1] if verdicts else 'no verdict'}")
         if not verdicts or not verdicts[-1].startswith("verdict: PASS"):
