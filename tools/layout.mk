@@ -319,3 +319,14 @@ readback-selftest: build/$(SELFTEST_REV)/handoff/readback/top_SS.txt build/$(SEL
 	  echo "the read-back passed the fast view in a slow session"; exit 1; fi; \
 	echo "the read-back failed the fast view in a slow session, as it must"
 .PHONY: $(addprefix readback-,$(HANDOFF_REVISIONS)) readback-selftest
+
+# Slacks of the snapshot, copy and new registers' inputs as the flow reads them
+# on a finished layout (flow/eco1_endpoints.tcl): make eco1-endpoints-REV
+$(foreach rev,final final_eco1,build/$(rev)/layout/eco1_endpoints.txt): build/%/layout/eco1_endpoints.txt: \
+  build/%/layout/final.odb build/%/layout/final_references.tcl flow/eco1_endpoints.tcl
+	REV=$* LAYOUT_DIR=$(abspath build/$*/layout) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  ENDPOINTS_OUT=$@ $(LAYPNR) -exit flow/eco1_endpoints.tcl > build/$*/layout/eco1_endpoints.log 2>&1 \
+	  || { tail -20 build/$*/layout/eco1_endpoints.log; exit 1; }
+	@tail -1 build/$*/layout/eco1_endpoints.log
+eco1-endpoints-final eco1-endpoints-final_eco1: eco1-endpoints-%: build/%/layout/eco1_endpoints.txt
+.PHONY: eco1-endpoints-final eco1-endpoints-final_eco1
