@@ -37,7 +37,7 @@ doc/images/congestion_route_%.png: doc/images/layout_route_%.png
 
 .PHONY: gds-base gds-final images-route-base images-route-final
 gds-base gds-final: gds-%: build/%/layout/final.gds
-images-route-base images-route-final: images-route-%: doc/images/layout_route_%.png doc/images/congestion_route_%.png
+images-route-base images-route-final images-route-final_eco1: images-route-%: doc/images/layout_route_%.png doc/images/congestion_route_%.png
 
 # Outline, pins, macros and M8/M9 straps of the two routed revisions: make pin-compare
 # The base is built in the final revision's outline, so any difference fails.
@@ -80,3 +80,14 @@ pin-compare-selftest: $(PIN_COMPARE_FINAL) scripts/pin_compare.py
 
 .PHONY: pin-compare pin-compare-selftest
 pin-compare: build/handoff/pin_compare.rpt
+
+# The control region of the final with ECO 1, its added cells highlighted
+doc/images/eco1_control_region.png: build/final_eco1/layout/final.odb flow/images_eco1.tcl
+	@mkdir -p build/final_eco1/layout/images
+	LAYOUT_DIR=build/final_eco1/layout IMAGE_DIR=build/final_eco1/layout/images IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/images_eco1.tcl \
+	  > build/final_eco1/layout/images_eco1.log 2>&1 || { tail -20 build/final_eco1/layout/images_eco1.log; exit 1; }
+	cp build/final_eco1/layout/images/eco1_control_region.png $@
+	klayout -zz -rd image=$@ -rd width=$(ROUTE_IMAGE_WIDTH) -r scripts/shrink_png.py
+images-eco1: doc/images/eco1_control_region.png
+.PHONY: images-eco1
