@@ -45,6 +45,16 @@ set eco1(unavailable_flop) {u_cdc.core_unavailable*}
 set eco1(new_id) 0x54425302
 set eco1(released_id) 0x54425301
 set eco1(max_displacement) {60 20}
+# First places of new registers beside their released counterparts: the same
+# bit of the stall counter and of its held and copied words (bit - 32), and the
+# neighbouring event flop and index bit. A regexp on the new name, the released
+# name with %d for the bit, and the bit's offset.
+set eco1(anchors) [list \
+  {^u_cdc\.fill_stall_count\[(\d+)\]} {u_cdc.g_counter[2].value[%d]$_SDFF_PP0_} 0 \
+  {^u_cdc\.snap_held\[(\d+)\]} {u_cdc.snap_held[%d]$_DFF_P_} -32 \
+  {^u_cdc\.snap_copy\[(\d+)\]} {u_cdc.snap_copy[%d]$_DFF_P_} -32 \
+  {^u_cdc\.fill_stall_event()} {u_cdc.stall_event$_SDFF_PP0_} 0 \
+  {^u_ahb_regs\.data_phase_index\[(3)\]} {u_ahb_regs.data_phase_index[%d]$_DFFE_PP_} -1]
 # Setup margin of the new logic on placement estimates
 set eco1(setup_margin) 40
 # The count's flops start its carry chain with a fanout of three or four, and
@@ -305,9 +315,34 @@ proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc place_at {inst point} {
+  lassign $point x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set placed [dict create]
+set anchored [dict create]
+foreach inst $eco1_new {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern template offset} $eco1(anchors) {
+    if {[regexp $pattern $name -> bit]} {
+      if {$bit eq ""} {
+        set bit 0
+      }
+      set other [find_named [format $template [expr {$bit + $offset}]]]
+      place_at $inst [cell_centre $other]
+      dict set placed [$inst getName] 1
+      dict set anchored [$inst getName] 1
+    }
+  }
+}
+puts "eco1: [dict size $anchored] new registers placed first beside their released counterparts"
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $eco1_new {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -351,8 +386,7 @@ foreach inst $eco1_new {
 #   leaf buffers, on the net that feeds them, with the leaf buffers' master;
 #   the nearest released register behind the gate names the net;
 # - the new gate takes the clock pin net of its sibling gate, and its registers
-#   hang on two new buffers with the masters of the sibling's trunk and leaf
-#   buffers.
+#   hang on new buffers as deep as the sibling's and with their masters.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -373,11 +407,6 @@ proc centre_of {insts} {
   return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
 }
 
-proc place_at {inst point} {
-  lassign $point x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 
 proc sibling_of {register} {
   foreach {name other} $::eco1(clock_siblings) {
@@ -470,32 +499,44 @@ dict for {key registers} $clock_groups {
       if {$trunk_buffer eq ""} {
         error "eco1: no buffer below [$sibling getName]"
       }
+      # The sibling's registers hang on its trunk buffer, or on leaf buffers below it
       set leaf_buffer ""
       foreach iterm [[pin_net $trunk_buffer Y] getITerms] {
         if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
           set leaf_buffer [$iterm getInst]
         }
       }
-      if {$leaf_buffer eq ""} {
-        set leaf_buffer $trunk_buffer
-      }
       set gclk_net [dict get $net_of $source]
       $gclk_net setSigType CLOCK
       set tag [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-      set mid [new_net eco1_clk_${tag}_0]
-      set out [new_net eco1_clk_${tag}_1]
-      $mid setSigType CLOCK
+      set out [new_net eco1_clk_${tag}_0]
       $out setSigType CLOCK
-      set b0 [new_cell [[$trunk_buffer getMaster] getName] eco1_clkbuf_${tag}_0 [list A $gclk_net Y $mid]]
-      set b1 [new_cell [[$leaf_buffer getMaster] getName] eco1_clkbuf_${tag}_1 [list A $mid Y $out]]
-      incr clock_buffers 2
+      set b0 [new_cell [[$trunk_buffer getMaster] getName] eco1_clkbuf_${tag}_0 [list A $gclk_net Y $out]]
+      set buffers [list $b0]
+      incr clock_buffers
+      if {$leaf_buffer ne ""} {
+        set mid $out
+        set out [new_net eco1_clk_${tag}_1]
+        $out setSigType CLOCK
+        set b1 [new_cell [[$leaf_buffer getMaster] getName] eco1_clkbuf_${tag}_1 [list A $mid Y $out]]
+        lappend buffers $b1
+        incr clock_buffers
+      }
       foreach inst $registers {
         [$inst findITerm CLK] connect $out
       }
-      place_at $b1 [centre_of $registers]
-      place_at $b0 [centre_of [list $gate $b1]]
-      puts "eco1: [llength $registers] registers behind [$gate getName] on [$b0 getName] and [$b1 getName]\
-        ([[$trunk_buffer getMaster] getName], [[$leaf_buffer getMaster] getName]); gate clocked from [$clock_net getName]"
+      # The gate sits beside its sibling on the same leaf net, its first buffer
+      # beside it and the last at the middle of its registers, so that their
+      # clock comes as late as the sibling's registers' does.
+      place_at $gate [cell_centre $sibling]
+      place_at $b0 [cell_centre $sibling]
+      place_at [lindex $buffers end] [centre_of $registers]
+      set masters {}
+      foreach buffer $buffers {
+        lappend masters [[$buffer getMaster] getName]
+      }
+      puts "eco1: [llength $registers] registers behind [$gate getName] on [llength $buffers] buffers ([join $masters {, }]),\
+        as below [$sibling getName]; gate clocked from [$clock_net getName]"
     }
   }
 }
@@ -574,7 +615,7 @@ foreach chain $chains {
   set header [lreplace [lindex $chain 0] 5 5 [llength $flops]]
   puts $handle [join $header " "]
   foreach name $flops {
-    puts $handle $name
+    puts $handle "  $name"
   }
   set longest [expr {max($longest, [llength $flops])}]
 }
@@ -648,8 +689,11 @@ set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin $eco1(setup_margin)
 set_dont_use $dont_use_cells
+# The repair may also take out buffers that the copied logic held, so the new
+# cells are listed again from the database.
+set eco1_new {}
 foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]] && [lsearch -exact $eco1_new $inst] < 0} {
+  if {![dict exists $released [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
     lappend eco1_new $inst
   }
 }
@@ -691,7 +735,14 @@ foreach inst $eco1_new {
     }
   }
 }
-dict for {name net} $touched {
+foreach name [dict keys $touched] {
+  # by name, since repair may have taken out a net that the ECO had touched
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  dict set touched $name $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -53,9 +53,12 @@ rev_source = $(if $(filter final_eco1,$(1)),$(ECO1_SRC)/)
 rev_rtl = $(if $(filter final_eco1,$(1)),final,$(1))
 $(foreach check,scan x idle,check-$(check)-final_eco1): $(ECO1_SRC)/patch.log
 
-# Floorplan and chain targets of the routed ECO layout, against the final's placement
+# Floorplan and chain targets of the routed ECO layout. The ECO keeps the
+# final's placement, whose start gives the utilization, and its pins and
+# macros must be the final's.
 check-floorplan-final_eco1: $(ECO1_DIR)/layout/final.odb build/final/layout/3_place.odb
-	python3 scripts/check_floorplan.py --rev final $(ECO1_DIR)/layout/final.def
+	python3 scripts/check_floorplan.py --rev final --routed --placement build/final/layout/3_place.def \
+	  --reference build/final/layout/3_place.def $(ECO1_DIR)/layout/final.def
 
 # Outline, pins, macros and M8/M9 straps of the base against the final with ECO 1
 build/handoff/pin_compare_eco1.rpt: $(ECO1_DIR)/layout/final.def build/base/layout/final.def scripts/pin_compare.py

@@ -170,7 +170,10 @@ class Checker:
         cx0, cy0, cx1, cy1 = self.core()
         cell_area = 0.0
         missing = set()
-        for master, location in self.design.components.values():
+        # The target is the start of placement's; a routed layout that kept its
+        # placement names that start with --placement.
+        placed = Design(self.args.placement) if self.args.placement else self.design
+        for master, location in placed.components.values():
             if master == self.macro_master or re.match(r"(TAPCELL|FILLER|DECAP)", master):
                 continue
             if master not in self.sizes:
@@ -187,9 +190,10 @@ class Checker:
         utilization = 100.0 * cell_area / free
         low, high = (float(v) for v in self.settings["check(util_band,%s)" % self.args.rev].split())
         self.report("utilization", not missing and low <= utilization <= high,
-                    "%.2f%% (band %.0f to %.0f%%): cells %.1f um2 over %.1f um2 of core less macros and halos%s"
+                    "%.2f%% (band %.0f to %.0f%%): cells %.1f um2 over %.1f um2 of core less macros and halos%s%s"
                     % (utilization, low, high, cell_area, free,
-                       ", unknown masters " + " ".join(sorted(missing)) if missing else ""))
+                       ", unknown masters " + " ".join(sorted(missing)) if missing else "",
+                       ", at the start of placement in " + self.args.placement if self.args.placement else ""))
 
     def check_keepouts(self):
         halos = []
@@ -340,6 +344,9 @@ class Checker:
         def master(inst):
             return self.design.components.get(inst, ("", None))[0]
 
+        # Routing repair also drives long scan wires with inverter pairs.
+        repeaters = r"(BUF|HB|INV)" if self.args.routed else r"(BUF|HB)"
+
         def next_stops(net, out_port, depth=0):
             terms = loads.get(net, [])
             stops = [inst for inst, pin in terms if pin == "SI" and master(inst).startswith("SDFH")]
@@ -347,7 +354,7 @@ class Checker:
                 stops.append("PIN")
             if depth < 6:
                 for inst, pin in terms:
-                    if pin == "A" and re.match(r"(BUF|HB)", master(inst)) and (inst, "Y") in net_of_pin:
+                    if pin == "A" and re.match(repeaters, master(inst)) and (inst, "Y") in net_of_pin:
                         stops += next_stops(net_of_pin[(inst, "Y")], out_port, depth + 1)
             return stops
 
@@ -392,7 +399,9 @@ class Checker:
         low, high = self.settings["signal_layers"].split("-")
         allowed = {"M%d" % n for n in range(int(low[1:]), int(high[1:]) + 1)}
         pin_layers = {layer for layer, _ in self.design.pins.values()}
-        outside = (pin_layers | self.design.routed_layers) - allowed
+        # Cell pins lie on M1, where the router reaches them on a routed layout.
+        routed = self.design.routed_layers - ({"M1"} if self.args.routed else set())
+        outside = (pin_layers | routed) - allowed
         self.report("signal layers", self.settings["signal_layers"] == "M2-M7" and not outside,
                     "settings %s, pins on %s, routed on %s%s"
                     % (self.settings["signal_layers"], " ".join(sorted(pin_layers)),
@@ -407,6 +416,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(REPO, "flow", "config.tcl"))
     parser.add_argument("--chains", help="scan chain list; default scan_chains.txt beside the DEF")
     parser.add_argument("--reference", help="placed DEF of the revision whose pins and macros must be matched")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: its wires reach the cells on M1")
+    parser.add_argument("--placement", help="placed DEF that gives the utilization at the start of placement")
     args = parser.parse_args()
     checker = Checker(args)
     for check in (checker.check_aspect, checker.check_outline, checker.check_utilization, checker.check_keepouts,
