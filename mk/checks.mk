@@ -80,8 +80,10 @@ own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest ch
 # upper straps between the revisions stops sign-off before it starts.
 SIGNOFF_FLAGS ?=
 # Each run's longest session is single-threaded (over an hour), so the three
-# runs share the machine rather than queue one behind the other.
-SIGNOFF_JOBS ?= 4
+# runs share the machine rather than queue one behind the other. One run of the
+# ECO level at five jobs beside a layout took 27 GB at its peak, so three runs
+# take three jobs each within the machine's 47 GB.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_REVISIONS := final base final_eco1
 
 # A part's command, its log, status and wall time
