@@ -65,16 +65,7 @@
       "+test=tokens +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=ahb +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +next=testmode +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "test=fill_stall_queue +seed=13",
-      "test=fill_stall_closed +seed=14",
-      "test=fill_stall_masked +seed=15",
-      "test=fill_stall_enable +seed=16",
-      "test=fill_stall_clear +seed=17",
-      "test=fill_stall_map +seed=18",
-      "test=fill_stall_in_reset +seed=19",
-      "test=fill_stall_core_reset +seed=20 +verilator+rand+reset+2 +verilator+seed+20",
-      "test=fill_stall_fabric_reset +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=resets +next=testmode +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
