@@ -124,6 +124,13 @@ max = 0
 figure = "cells_added"
 max = 700
 
+# Nets rerouted: the first trial of the ECO stage rerouted 884 nets (the frozen
+# check on that layout), against about 74,000 in a full reroute; twice that
+# leaves room for the repairs.
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
 # Setup and hold in every mode and corner, as in release 1.0.1
 [[goal]]
 figure = "setup_slack_ns"
