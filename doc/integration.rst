@@ -51,6 +51,19 @@ otherwise be counted into every arc. The SRAM has a typical view only, which eve
 derate, so arcs through the macros are estimates at the slow and fast corners. How a top times the block
 with these views, and what they leave out, is described under "Timing at the top" below.
 
+The final with ECO 1
+~~~~~~~~~~~~~~~~~~~~
+
+The final drop hands off the final with ECO 1 (FILL_STALL_COUNT at 0x020, ID 0x5442_5302), built by ``make
+final-final_eco1`` on the final's released routed database and signed off at its own level
+(signoff/tbs_final_eco1.toml). ``make handoff-final_eco1`` writes the same views into
+build/final_eco1/handoff, in the same sessions, and ``make readback-final_eco1`` reads them back. The ECO keeps
+the ports, pins, pin order, outline and the place of every released cell, so a top floorplanned with the final
+takes it unchanged: the pin comparison of the base against it finds no difference. Inside, the clock trees of
+the snapshot and copy gates and of ``clk_core`` gain one buffer or gate each, and the ECO's repairs add cells on
+released nets, so the views' arcs differ from the released final's by a few picoseconds; a top re-times with
+the new views. The read-back figures are given under "Read-back" below and in runs/eco1.rst.
+
 Placement and supplies
 ----------------------
 

@@ -687,6 +687,76 @@ both ways) and a read latency of 5 cycles with the RTL built at depths 8 and 32 
 The lead then falls to 2 beats, and the final's hand-over runs fall to 139.8 GB/s and fail
 (``make depths-final DEPTHS=3`` at the same commit).
 
+ECO 1: fill stall counter
+-------------------------
+
+The base is at first samples, so the fill stall counter (FILL_STALL_COUNT at 0x020, ID 0x5442_5302 in the
+Intrados-TBS interface) comes to the final drop only, as a functional ECO on the final's released routed
+database. The base and the final keep their RTL, bench, constraints, flow scripts and sign-off configurations,
+and ``make signoff`` still builds and signs them off as released. The ECO is a third build, the final with
+ECO 1, whose hand-off views are the final drop's.
+
+Sources
+~~~~~~~
+
+eco/eco1/ holds the change as patches that make applies to copies of the released RTL, model, bench and run
+list under build/final_eco1/src (``make eco1-src``). In tbs_cdc a fourth counter stands apart from the three
+others, with its own event flop and clock gate, fed by ``fill_valid && !fill_ready`` from the top. The held
+and copied snapshot words grow by 32 bits at the top end, so bits 0 to 128 keep their indices, and the AHB
+register index takes ``ahb_haddr[5:2]``. Every released register keeps its name and bit index, which the
+equivalence and frozen checks need, since they match registers by name. The patched RTL is synthesized with
+the released script, and that netlist is the ECO's reference for equivalence.
+
+Building the ECO
+~~~~~~~~~~~~~~~~
+
+``make final-final_eco1`` rebuilds the final as released and then runs three stages on a copy of its routed
+database:
+
+- The ECO stage (flow/eco1.tcl). scripts/eco_cones.py compares the two synthesized netlists and lists the
+  registers that only the patched one holds (98 flops and one clock gate), with every cell ahead of them back
+  to a released register, a macro or a port. The stage copies those cells into the database and finds each
+  boundary net by query: the released register's output, or a port's net behind its input buffer. Three
+  functions change by new gates alone. Each ``ahb_hrdata`` bit gets an AND-OR gate between the released read
+  mux and its output buffer, which selects the new copy word when the new index bit is set, and the ID's two
+  low bits are mended at the same place. The released decode reads ``ahb_haddr[5]`` only in its check of
+  offsets 0x020 and above, so its one load takes a gated copy that is low for a valid access at 0x020; the
+  released decode then answers that offset as it does the ID's, and the new index bit tells them apart.
+  Every released cell still drives a load.
+- The new counter's gate hangs on the leaf net of its sibling gate on the ``clk_core`` tree, beside it, with
+  as many buffers below it as the sibling has (one, of the sibling's master). The new held and copy flops hang
+  on a new buffer beside
+  the leaf buffers below the snapshot and copy gates, on the net that feeds those leaf buffers, so each
+  released clock net gains one input pin and the new flops sit at the same depth as their released
+  neighbours. The event flop and the index bit share the clock net of their released siblings.
+- The new flops are scan flops, each stitched into the chain of its clock ahead of the nearest flop of that
+  chain, so the chain count stays 40; the longest chain has 685 flops, under the 800 limit.
+- Fillers give way for the new cells: they are removed, the released cells are locked, and legalization puts
+  the new cells into free sites. Each new register starts beside its released counterpart (the same bit of
+  the stall counter, of its held word and of its copy), and the logic ahead of it at the middle of what it
+  connects. The counter's carry chain keeps synthesis's sizes and missed setup by 110 ps once routed in a
+  trial, so the stage repairs setup on placement estimates first, with every released cell and net marked
+  dont_touch and the new scan flops free to be sized (they start at the x3 size). That repair once moved two
+  released cells by a site; the stage puts any such cell back and lets legalization move the new cells
+  instead. The changed nets are rerouted incrementally and the database is filled again.
+- The routed result takes the routed stage's name, and the released ECO repair (flow/eco.tcl) and final
+  stage (flow/final.tcl) then run on it unchanged: every endpoint of every mode and corner is timed again on
+  extracted wires, and hold and setup are repaired over the whole database with the release's extraction and
+  margins (6 ps, and 7 ps from inputs into registers). flow/eco1_hooks.tcl, given to those stages as their
+  hook file, keeps the released cells as they are: repair neither sizes nor removes them, a released port
+  buffer keeps its master, and legalization moves only added cells, failing if a released one moved. The
+  repairs are routed and extracted again, and the views are written as the final stage writes them.
+
+What the frozen check keeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level's sign-off compares its layout with the released final's DEF and keeps the ports, the
+placement of every released cell, the pins, their order and the outline. It cannot keep the netlist or the
+logic, since the function changes, nor the clock tree, which gains a gate, buffers and sinks, nor the base
+layers, since new cells go into them: this is not a metal-only change. The fill cells that gave way are
+renamed where a gap changed; the placement check does not count them, so its except list is empty. Its own
+goals bound the cells added, moved and removed, and hold setup and hold to release 1.0.1's 20 ps and 5 ps.
+
 What the protocol models found
 ------------------------------
 
