@@ -18,10 +18,12 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# New cells and the box around them
+# New cells, and the box around most of them: a few hold and repair cells lie
+# far off, so the box spans the 5th to 95th percentile of the cells' places
 set block [ord::get_db_block]
 set added {}
-set box {}
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $released $name] || [string match FILLER_* $name]} {
@@ -29,22 +31,23 @@ foreach inst [$block getInsts] {
   }
   lappend added $name
   set b [$inst getBBox]
-  if {$box eq ""} {
-    set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  } else {
-    set box [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-               [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]
-  }
+  lappend xs [expr {([$b xMin] + [$b xMax]) / 2}]
+  lappend ys [expr {([$b yMin] + [$b yMax]) / 2}]
 }
 if {[llength $added] == 0} {
   error "images_eco1: no added cell found"
 }
+proc percentile {values fraction} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {10 * $dbu}]
-lassign $box x0 y0 x1 y1
-set region [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
-              [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
-puts "images_eco1: [llength $added] added cells within [format {%.1f %.1f %.1f %.1f} {*}$region] um"
+set margin [expr {15 * $dbu}]
+set region [list [expr {([percentile $xs 0.05] - $margin) / double($dbu)}] \
+              [expr {([percentile $ys 0.05] - $margin) / double($dbu)}] \
+              [expr {([percentile $xs 0.95] + $margin) / double($dbu)}] \
+              [expr {([percentile $ys 0.95] + $margin) / double($dbu)}]]
+puts "images_eco1: [llength $added] added cells, most within [format {%.1f %.1f %.1f %.1f} {*}$region] um"
 set resolution [expr {([lindex $region 2] - [lindex $region 0]) / $::env(IMAGE_WIDTH)}]
 
 set pictures {
