@@ -222,3 +222,58 @@ showed each fix and where it stands.
      - blocks (style only)
      - The comment is back to four sentences.
      - rtl/tbs_fill_queue.sv
+
+ECO 1 (fill stall counter on the final)
+---------------------------------------
+
+The plan's section on ECO 1 was reviewed in one pass, from the requirements, the plan and the released
+interface and plan documents only, across ordinary operation, limits, mode changes and the budgets. The plan
+was fixed for each finding. Figures come from the release run of 1.1 (runs/eco1.rst) unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The released final is routed and filled, so every free site near the control region holds a filler.
+       Placing 500 to 700 ECO cells there removes released cells, which breaks "no released cell moved or
+       removed" and may fail the frozen placement check.
+     - blocks
+     - Fillers give way where new cells go, and the database is filled again; the target is "no released
+       functional cell moved or removed", and only fillers may go in the frozen check's except list, with
+       that reason.
+     - The ECO level's frozen check in the release run of 1.1 kept ports, placement, pins, pin order and
+       outline with an empty except list, since the fill cells that gave way are not counted; cells_moved
+       and cells_removed were 0 (goals met), and the DEFs' components show 351 cells added, none removed or
+       resized (runs/eco1.rst)
+   * - E2
+     - 32 new held flops on the snapshot gate's net and 32 copy flops on the copy gate's net slow those
+       clocks, so the released held flops' short input paths, padded to about 6 ps of hold, drop under 5 ps,
+       and a repair of changed paths only never sees them. Released nets that gain a load (``fill_valid``,
+       ``fill_ready``, ``ahb_haddr[5]``, the counter controls) lose setup the same way.
+     - blocks
+     - The new held and copy flops hang on a new buffer below each gate, beside its leaf buffers; every
+       endpoint of every mode and corner is timed again after the ECO, and the repair covers the whole
+       database with added cells only.
+     - The ECO level's sign-off setup and hold in every mode and corner (release run of 1.1). The worst
+       path into the released held bits kept its hold (28.6 ps before, 29.1 ps after, at FF) and setup
+       (485.2 and 485.6 ps at SS); into the released copy bits setup went from 1470.0 to 1459.2 ps at SS, and
+       between the clocks no hold is timed (runs/eco1.rst)
+   * - E3
+     - Repair ran before incremental routing and nothing repaired hold after it. The router's own extraction
+       had read hold 6.7 ps better than sign-off in the release, so ECO endpoints padded to 6 ps before
+       routing can read under 5 ps in sign-off (most likely ``fill_valid`` into the new event flop).
+     - blocks
+     - After incremental routing, the release flow's routed hold and setup repair runs on the ECO database
+       with the release's extraction and margins (6 ps, 7 ps from inputs into registers), and its repairs
+       are routed and extracted again.
+     - The ECO level's sign-off hold, goal at least 5 ps (release run of 1.1). On the new ends the flow's hold
+       and sign-off's agreed: 28.2 ps into the new event flop in both, 22.6 ps
+       into the new held bits in both, 15.1 ps in the flow and 23.2 ps in sign-off into the new index bit
+       (runs/eco1.rst)

@@ -28,6 +28,9 @@ GROUPS = [
 ]
 RELEASED = GROUPS[0:1] + GROUPS[2:3]
 NEW = GROUPS[1:2] + GROUPS[3:]
+# The copy flops take the held word across the clocks, which the constraints
+# bound by a maximum delay with hold false, so sign-off times no hold into them.
+NO_HOLD = {'copy, released bits 0-128', 'copy, new bits 129-160'}
 
 
 def group_of(endpoint, groups):
@@ -82,6 +85,9 @@ def main():
             mode, corner, kind = key
             old = worst(before.get(key, []), GROUPS, label)
             new = worst(after[key], GROUPS, label)
+            if old is None and new is None and kind == 'hold' and label in NO_HOLD:
+                print(f'  {label:28s} {mode:5s} {corner} {kind:5s} no hold check (between the clocks only a maximum delay is timed)')
+                continue
             if old is None or new is None:
                 print(f'FAIL {label} {mode} {corner} {kind}: no endpoint found')
                 problems += 1
@@ -107,6 +113,10 @@ def main():
             entry = worst(entries, NEW, label)
             if entry is not None:
                 signoff_holds[(mode, corner)] = entry[0]
+        if flow_holds and not signoff_holds and label in NO_HOLD:
+            print(f'  {label:28s} {len(flow_holds):3d} ends, flow {min(flow_holds):7.1f}; sign-off: no hold check '
+                  '(between the clocks only a maximum delay is timed)')
+            continue
         if not flow_holds or not signoff_holds:
             print(f'FAIL {label}: no endpoint in the flow or in sign-off')
             problems += 1
