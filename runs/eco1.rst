@@ -4,7 +4,10 @@ ECO 1 on the final: fill stall counter
 ECO 1 adds FILL_STALL_COUNT at 0x020 and the ID 0x5442_5302 to the final, as a functional ECO on the final's
 released routed database (the plan, section ECO 1). This record gives the trials that shaped the ECO stage,
 the figures that the sign-off command printed for it, and the paths into the snapshot and copy flops before
-and after.
+and after. The release run of 1.1 was stopped before its sign-off runs ended (runs/signoff_release_1_1.rst):
+on the ECO level, lock, design, size, placement, structure, grid, frozen (5 of 5 kept, an empty except list),
+lvs, equiv (6 of 6, against the patched RTL's fresh synthesis), rtl (6 of 6), crossings, macros, parasitics,
+electrical, slack, corners and routing had passed, and no check had failed.
 
 The released database
 ---------------------
@@ -120,8 +123,9 @@ counters, ``workload`` checks FILL_STALL_COUNT exactly (7 stall cycles), and ``m
 the reads in reset, both resets alone). The workload still gives 140.81 GB/s each way and a read latency of 5
 cycles. The new bench fails on the released RTL, on the ID and on 0x020.
 
-Mutants on the patched RTL (``signoff run --only lock,design,bench,mutants`` before the release, then the
-release run): 30 of 30 caught with one set aside by rule, and 19 of 20 in control logic. Two mutants landed
+Mutants on the patched RTL (``signoff run --only lock,design,bench,mutants`` at the patches of e86a93b, before
+the release run; CI's mutants check of 29ef3f3 passed too, and the release run's had not ended when it was
+stopped): 30 of 30 caught with one set aside by rule, and 19 of 20 in control logic. Two mutants landed
 in the counter (its clear condition stuck at 1, one increment bit stuck at 0) and one in the refuse decode,
 all caught. The survivor is the half-1 SRAM clock gate held open, the survivor of the release records. A
 second draw of 30 (another seed, scratch configuration) caught 27; its survivors lie in unchanged logic: the
@@ -163,3 +167,47 @@ with ECO 1 with trial 7's scripts, and the result equalled trial 7's, figure for
   traced in the routed netlist.
 - Pins, macros and M8/M9 straps of the base against the final with ECO 1: no difference. Read-back of the
   hand-off views: 2,357 ports within 2.80 ps at SS and 2.06 ps at FF.
+
+Paths into the snapshot and copy flops, before and after
+--------------------------------------------------------
+
+From sign-off's endpoint slacks of the release run of 1.1 (timing/MODE/CORNER/sta.tsv of the final's and
+the ECO level's runs; the final there is release 1.0.1's layout) and the flow's slacks on the ECO layout
+(``make eco1-endpoints-final_eco1``), by ``python3 scripts/eco1_endpoints.py``; the functional mode is shown,
+and scan shift gave the same hold figures::
+
+    Worst paths into the released snapshot and copy bits, sign-off, ps
+      held, released bits 0-128    func  FF hold  before     28.6 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+                                                  after      29.1 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+      held, released bits 0-128    func  FF setup before    694.3 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+                                                  after     694.6 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+      held, released bits 0-128    func  SS hold  before     70.4 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+                                                  after      71.6 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+      held, released bits 0-128    func  SS setup before    485.2 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+                                                  after     485.6 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+      held, released bits 0-128    func  TT hold  before     45.0 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+                                                  after      45.7 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN
+      held, released bits 0-128    func  TT setup before    618.8 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+                                                  after     619.1 from u_fill_ctrl.beats_q[4]$_SDFF_PP0_/QN
+      copy, released bits 0-128    func  FF hold  no hold check (between the clocks only a maximum delay is timed)
+      copy, released bits 0-128    func  FF setup before   1578.3 from u_cdc.snap_held[104]$_DFF_P_/QN
+                                                  after    1572.9 from u_cdc.snap_held[109]$_DFF_P_/QN
+      copy, released bits 0-128    func  SS hold  no hold check (between the clocks only a maximum delay is timed)
+      copy, released bits 0-128    func  SS setup before   1470.0 from u_cdc.snap_held[104]$_DFF_P_/QN
+                                                  after    1459.2 from u_cdc.snap_held[109]$_DFF_P_/QN
+      copy, released bits 0-128    func  TT hold  no hold check (between the clocks only a maximum delay is timed)
+      copy, released bits 0-128    func  TT setup before   1540.7 from u_cdc.snap_held[104]$_DFF_P_/QN
+                                                  after    1533.4 from u_cdc.snap_held[109]$_DFF_P_/QN
+    
+    New endpoints: the flow's hold (both corners) and sign-off's (worst of its corners), ps
+      held, new bits 129-160        32 ends, flow    22.6; sign-off func FF 22.6, func SS 41.7, func TT 29.8, shift FF 22.6, shift SS 41.7, shift TT 29.8
+      copy, new bits 129-160        32 ends, flow     inf; sign-off: no hold check (between the clocks only a maximum delay is timed)
+      fill stall count              32 ends, flow    43.2; sign-off func FF 43.3, func SS 93.3, func TT 63.0, shift FF 43.3, shift SS 93.3, shift TT 63.0
+      fill stall event               1 ends, flow    28.2; sign-off func FF 28.2, func SS 67.6, func TT 44.3, shift FF 28.2, shift SS 67.6, shift TT 44.3
+      fill stall gate enable         1 ends, flow   129.6; sign-off func FF 129.6, func SS 280.1, func TT 184.9, shift FF 129.6, shift SS 280.1, shift TT 184.9
+      data phase index bit 3         1 ends, flow    15.1; sign-off func FF 23.2, func SS 61.5, func TT 34.2, shift FF 23.2, shift SS 61.5, shift TT 34.2
+
+The released held bits kept their hold (28.6 ps before, 29.1 ps after, at FF) and setup; the released copy
+bits lost 10.8 ps of their 1,470 ps of setup at SS. On the new ends the flow's hold and sign-off's agree
+within 0.1 ps, except the new index bit (15.1 ps in the flow, 23.2 ps in sign-off), where the flow counts
+both corners' worst.

@@ -39,3 +39,7 @@ refs-1,b6b7a33+,final,final,44.9,0,6.1,0,0,14363.9,kept: each corner's budget re
 refs-1,b6b7a33+,base,final,20.5,0,6.1,0,0,12847.6,kept: same; flow setup is the rd_req_half feedthrough; sign-off setup 81.7 ps and hold 6.02 ps; 4062 hold cells; read-back within 2.9 ps after port buffers at 65 pins with distant loads
 rel-1.0.1,5e03347,final,final,41.0,0,6.1,0,0,14465.9,release run: make signoff exit 0 (8 of 8 parts); SIGNOFF PASS with setup 44.1 ps and hold 6.09 ps; 3271 hold cells; read-back within 2.6 ps; 7887 s
 rel-1.0.1,5e03347,base,final,31.7,0,6.1,0,0,12963.0,release run: same; SIGNOFF PASS with setup 46.0 ps and hold 6.06 ps; 4132 hold cells; read-back within 2.4 ps
+eco1-t2,969b99a,final_eco1,final,-0.4,-0.4,6.1,0,0,,ECO trial 2: new logic at synthesis sizes; released repair left the count's carry chain 0.35 ps short; frozen 5 of 5 with 371 cells added and 884 nets rerouted
+eco1-t5,969b99a+,final_eco1,final,43.5,0,6.1,0,0,,ECO trial 5: setup repair of the new logic before routing; skew own check failed (166.9 ps at SS; two buffers below the new gate)
+eco1-t7,08a85a9,final_eco1,final,40.4,0,6.1,0,0,,ECO trial 7: registers beside their counterparts; 351 cells added; skew 37.7 ps at SS; floorplan passed
+rel-1.1,4e981ab,final_eco1,final,40.4,0,6.1,0,0,,release run of 1.1 stopped before its sign-off runs ended; sign-off slack passed (setup 43.8 ps and hold 6.09 ps); own checks 7 of 7; read-back within 2.8 ps

@@ -7,7 +7,8 @@ Each half holds 256 rows of 1024 bits in eight 256x128 single-port SRAMs with a 
 and a word-column read each touch every bank once. A 32-bit AHB-Lite slave on its own clock gives status,
 counters and error bits. The block is built in ASAP7 at 1.1 GHz, flat, in two revisions with the same ports,
 outline, macro placement and pins: `base`, and `final`, which adds byte-masked fills done as
-read-modify-write.
+read-modify-write. The final drop is the final with ECO 1, which adds a fill stall counter
+(FILL_STALL_COUNT at 0x020, ID 0x5442_5302) as a functional ECO on the final's released routed database.
 
 ![Placed final revision](doc/images/layout_place_final.png)
 
@@ -16,75 +17,89 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
 1.0.1 (`make images-REV images-route-REV` on that run's build).
 
-**Status:** Both revisions are signed off (SIGNOFF PASS) by one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 5e03347, the release run of 1.0.1 (runs/signoff_release_1_0_1.rst). The run passed all
-eight of its parts and exited 0 after 7,887 s: both sign-off runs, the own checks of both revisions, the read-
-back of both revisions' hand-off views (within 2.6 ps of the block) and both summaries, after the pin
-comparison had found no difference. Release 1.0 (commit 4049892, runs/signoff_release.rst) is the earlier
-release. Release 1.0.1 counts the port budgets from the reference registers that sign-off itself picks at each
-corner, which took the final's setup slack from 7.2 to 44.1 ps, and buffers every input at its pin, which
-brought the base's read-back within its tolerance. The RTL was frozen at 1020017 with one later change, the
-split of the queue's slice clock gates (f01c33f); queue depth 18, 40 scan chains, outline 302.832 x 189.270 um.
-Later commits change only documents, run records, the sign-off record that this run wrote and the project's own
-rows of tb/pending. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
+**Status:** Release 1.1 is commit 4e981ab. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of it
+built the base, the final and the final with ECO 1 (on the final's routed database, which the released scripts
+rebuilt equal to release 1.0.1's), their views, pin comparisons, own checks (7 of 7 on each) and read-backs,
+all passed, and started the three sign-off runs. Those were stopped before their end, so **release 1.1 is not
+signed off**: every sign-off check that had ended passed on all three levels (on the ECO level lock, design,
+placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack,
+corners and routing), and the DRC deck, the mutants, the constraint audits, the goals and the record had not
+ended (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off is to be the final with ECO 1
+(build/final_eco1/handoff) once it is signed off; until then the signed-off final is release 1.0.1's. The base
+and the final stay as released at 1.0.1 (5e03347), whose RTL, bench, constraints, flow scripts and sign-off
+configurations 1.1 leaves unchanged.
+Release 1.0.1 (runs/signoff_release_1_0_1.rst) and 1.0 (4049892, runs/signoff_release.rst) are the earlier
+releases. The RTL was frozen at 1020017 with one later change, the split of the queue's slice clock gates
+(f01c33f); ECO 1 is a patch to copies of it (eco/eco1/). Queue depth 18, 40 scan chains, outline 302.832 x
+189.270 um. Later commits change only documents, run records, the sign-off record that this run wrote and the
+project's own rows of tb/pending. Open: the sign-off of 1.1, the hold-cell goal, the plan's bank skew goal and the CI time (see
+the open items).
 
 ## Targets and results
 
-Every figure in this table comes from that release run at 5e03347, unless the last column names another run.
+Every figure in this table comes from the release run of 1.1 at 4e981ab, unless the last column names another
+run; that run was stopped before its sign-off runs ended, so "sign-off" figures of the ECO level come from the
+checks that had ended there, and the base's and the final's equal release 1.0.1's, whose layouts they rebuilt
+DEF for DEF.
 
-| target | limit | base | final | measured by |
-|---|---|---|---|---|
-| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | sign-off bench |
-| read latency, uncontended | at most 6 cycles | 5 | 5 | sign-off bench |
-| fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | `make depths` (runs/queue_depths.rst) |
-| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | sign-off slack |
-| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | sign-off slack |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | own check |
-| SLVT share of cells | at most 35% | 2.03% | 1.15% | own check |
-| gated flops | at least 90% | 99.46% | 99.51% | own check |
-| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | own check |
-| static IR drop | at most 3% per rail | met | met | sign-off ir |
-| outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | floorplan check |
-| utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | floorplan stage |
-| pins, macros and M8/M9 straps | equal in both revisions | equal | equal | `make pin-compare` on the routed DEFs |
-| routing and DRC | no violation | 0 router violations, sign-off drc passes | 0 router violations, sign-off drc passes | flow; sign-off |
-| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | synthesis summary |
-| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst) |
-| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | `make readback-REV` |
+| target | limit | base | final | final with ECO 1 | measured by |
+|---|---|---|---|---|---|
+| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 (CI's bench) | sign-off bench |
+| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 (CI's bench) | sign-off bench |
+| fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | not run | `make depths` (runs/queue_depths.rst) |
+| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | +43.8 ps | sign-off slack |
+| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | +6.1 ps | sign-off slack |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | 37.7 SS, 28.7 TT, 25.4 FF ps | own check |
+| SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | own check |
+| gated flops | at least 90% | 99.46% | 99.51% | 99.50% | own check |
+| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | own check |
+| static IR drop | at most 3% per rail | met | met | not run to its end | sign-off ir |
+| outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | floorplan check |
+| utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | floorplan stage |
+| pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1` on the routed DEFs |
+| routing and DRC | no violation | 0 router violations, sign-off drc passes (1.0.1) | same | 0 router violations, sign-off routing passes, drc not run to its end | flow; sign-off |
+| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | synthesis summary |
+| ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | sign-off frozen; the DEFs' components |
+| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 by the DEFs' components (371 and 884 in sign-off's frozen figures of trial 2); the release run's goals did not run | sign-off frozen; runs/eco1.rst |
+| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst |
+| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | `make readback-REV` |
 
 The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
 are estimates.
 
 ## Sign-off
 
-Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml and signoff/tbs_final.toml
-with the specification's locked limits. `make signoff` rebuilds both revisions to GDS with their hand-off
-views, compares their pins, macros and upper straps, runs the command on both at once, runs the project's own
-checks (scan shift through every chain, a four-state start, SLVT share, gated share, idle power ratio, clock
-skew, floorplan and pins), reads the views back with a one-instance top, and writes each revision's results
-beside its views (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has
-no check of its own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv.
+Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml, signoff/tbs_final.toml and
+signoff/tbs_final_eco1.toml with the specification's locked limits. `make signoff` rebuilds the base and the
+final to GDS, builds the final with ECO 1 on the final's routed database, writes the hand-off views of all
+three, compares the pins, macros and upper straps of the base with the final and with the final with ECO 1,
+runs the command on all three at once, runs the project's own checks (scan shift through every chain, a
+four-state start, SLVT share, gated share, idle power ratio, clock skew, floorplan and pins), reads the views
+back with a one-instance top, and writes each level's results beside its views
+(build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has no check of its
+own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. The ECO level's configuration
+adds a frozen table against the released final (ports, placement, pins, pin order and outline kept) and goals on
+the cells moved, removed and added, the nets rerouted, and setup and hold.
 
-| revision | `make signoff SIGNOFF_FLAGS=--record` at 5e03347, clean checkout | result |
+| level | `make signoff SIGNOFF_FLAGS=--record` at 4e981ab, clean checkout | result |
 |---|---|---|
-| final | sign-off command, own checks, read-back, pin comparison | SIGNOFF PASS, 28 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,357 ports within 2.6 ps) |
-| base | the same | SIGNOFF PASS, 28 checks passed; own checks 7 of 7; read-back passed at SS and FF (2,229 ports within 2.4 ps) |
+| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | stopped: 17 checks passed and none failed (lock, design, placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack, corners, routing, size), the rest not ended; own checks 7 of 7; read-back 2,357 ports within 2.8 ps; no pin difference |
+| final | the same | stopped: every check that had ended passed; own checks 7 of 7; read-back passed |
+| base | the same | stopped: every check that had ended passed; own checks 7 of 7; read-back passed |
 
 The run, the wall time of each part and the worst path of each mode and corner are in
-runs/signoff_release_1_0_1.rst. Since release 1.0 (4049892), the port budgets count from sign-off's own
-reference registers (runs/reference_registers.rst), every input has a buffer at its pin
-(runs/handoff_readback.rst), and both configurations allow the constraint audit three times the default time
-(runs/signoff_timeouts.rst).
+runs/signoff_release_1_1.rst, and the ECO's trials, figures and paths in runs/eco1.rst.
 
-Recorded figures (runs/signoff.csv):
+Recorded figures (runs/signoff.csv, written by release 1.0.1's run; the run of 1.1 did not end, so it wrote no
+figures, and the ECO level's column gives its figures from the checks that had ended):
 
-| figure | base | final |
-|---|---|---|
-| setup slack over every mode and corner | +46.0 ps | +44.1 ps |
-| hold slack over every mode and corner | +6.1 ps | +6.1 ps |
-| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW |
-| cell area | 12,963 um2 | 14,466 um2 |
-| cells at synthesis, as sign-off counts them | 46,034 | 52,582 |
+| figure | base | final | final with ECO 1 |
+|---|---|---|---|
+| setup slack over every mode and corner | +46.0 ps | +44.1 ps | +43.8 ps |
+| hold slack over every mode and corner | +6.1 ps | +6.1 ps | +6.1 ps |
+| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW | not run to its end |
+| cell area | 12,963 um2 | 14,466 um2 | not recorded |
+| cells at synthesis, as sign-off counts them | 46,034 | 52,582 | 52,875 |
 
 ## Known deviations and open items
 
@@ -99,6 +114,16 @@ Deviations from the requirements' estimates:
 
 Open items:
 
+- Release 1.1 is not signed off. Its `make signoff` at 4e981ab was stopped while the three sign-off runs were in
+  their constraint audits, mutants and DRC; at three jobs a level the audits of the two modes run one after the
+  other, and the whole run needs about five hours. Every check that had ended passed
+  (runs/signoff_release_1_1.rst).
+- CI took 3,255 s in a clean clone of 29ef3f3 beside the release run of 1.1, over the 45-minute goal, and was
+  not timed alone. The ECO level's bench lane bounds it (see Building).
+- The final with ECO 1 holds 3,275 hold cells, the released final's 3,271 and 4 from the ECO's repair, and its
+  bank local skew is 24.7 ps, so it shares the final's two open items below.
+- The ECO level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
+  their held and copied bits would survive; other weaknesses of the bench are listed in runs/eco1.rst.
 - Hold cells: 3,271 in the final and 4,132 in the base, against a goal of under 3,000 and of fewer than release
   1.0's 3,159 and 4,957. The base meets the second. The final's tree stage added 2,965 hold cells where a trial
   of the same scripts, differing only in the last digits of the clock periods, added 2,471 and ended at 2,718 in
@@ -135,8 +160,11 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make bench-faults` | the capture-mode reset check of the bench on patched copies of the RTL, each of which must fail it (run by hand, runs/mutants_coverage.rst) |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make pin-compare` | pins, macros and M8/M9 straps of the two routed revisions, item by item |
+| `make eco1-src`, `make sim-final_eco1` | the ECO 1 patches (eco/eco1/) applied to copies of the RTL, model, bench and run list under build/final_eco1/src, and the 21 runs of the patched list |
+| `make final-final_eco1` | the final with ECO 1: the final rebuilt as released, then the ECO stage on its routed database and the released ECO repair and final stages (doc/plan.rst, section ECO 1) |
+| `make pin-compare-eco1`, `make images-eco1`, `make eco1-endpoints-REV` | the base against the final with ECO 1; a picture of the control region with the added cells highlighted; the flow's slacks into the snapshot, copy and new registers |
 | `make readback-REV` | the views read back by a one-instance top at SS and FF, port slacks against the block's own |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on both revisions, the own checks and the read-back (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on the base, the final and the final with ECO 1, the own checks and the read-back (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the Murphi models of the ownership protocol (outside CI; needs rumur) |
 | `make ci` | what CI runs |
 
@@ -145,17 +173,22 @@ The test command, which CI calls through `.ci/run`, is:
     make ci
 
 .ci/run first checks that the tools are installed (`make check-tools` for the team's own). `make ci` then
-runs its steps in four lanes side by side within 15 cores: the lock check with the final's bench, mutants and
-coverage; the same for the base; both revisions through placement with the stage checks, the floorplan and
+runs its steps in five lanes side by side: the lock check with the final's bench, mutants and coverage; the
+same for the base; the ECO 1 patches applied to the released sources and the ECO level's bench, mutants and
+coverage on the patched copies; both revisions through placement with the stage checks, the floorplan and
 flow self-tests, the pin comparison of the placed revisions with its self-test, the equivalence of the placed
 final with the RTL and the final's early sign-off; and the bench runs at queue depths 8 and 32 with the base's
-early sign-off, which waits for the base's placement. A clean clone of 5e03347, the release commit, with an empty HOME
-passed `.ci/run` (15 passed, 0 failed) in 1,992 s, run at the lowest priority beside the release run's `make
-signoff`, and a clean clone of b06183e alone, with nothing else running, in 1,786 s. The two bench lanes bound
-it: the sign-off command's Verilator build of the bench took 17.5 minutes to verilate, on one thread, and 9
-minutes to compile at three jobs, while every other lane had ended after about 11 minutes. CI therefore stays
-near 30 minutes, not 20; more jobs would shorten only the compile. The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's
-synthesis while the layout lane did, and failed (9909ae8 moved it into the layout lane).
+early sign-off, which waits for the base's placement, then the synthesis of the patched copies and the ECO
+level's early sign-off on that netlist.
+
+A clean clone of 29ef3f3 with an empty HOME passed `.ci/run` (19 passed, 0 failed) in 3,255 s, run at the
+lowest priority beside the release run's `make signoff`. That is over the 45-minute goal, and CI was not timed
+alone. The bench lanes bound it: the final's and the base's took 2,300 and 2,279 s there, and the ECO level's
+3,255 s, since its patched bench verilates into a larger model (the main C++ file 7.2 MB against 6.3 MB) and
+the sign-off command builds it on one thread before compiling at three jobs. A clean clone of 5e03347, release
+1.0.1, had passed in 1,992 s beside that release run and a clone of b06183e in 1,786 s alone, with four lanes.
+The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's synthesis while the
+layout lane did, and failed (9909ae8 moved it into the layout lane).
 
 ## Documents
 
