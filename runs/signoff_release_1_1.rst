@@ -7,7 +7,7 @@ repository beside the locked limits, an empty build folder (a link to a new fold
 built the final with ECO 1 on the final's routed database, wrote the hand-off views of all three, compared
 the pins, and started the three sign-off runs side by side with the own checks and the read-back.
 
-The run was stopped at STOP_TIME, before the three sign-off runs had ended, so **1.1 is not signed off**: no
+The run was stopped at 08:47, after 3 hours 2 minutes, before the three sign-off runs had ended, so **1.1 is not signed off**: no
 level has a verdict, runs/signoff.csv was not renewed, and the figures below are those of the parts that had
 finished. Each sign-off run had three jobs (``SIGNOFF_JOBS``), so the constraint audits of the two modes ran
 one after the other; the functional audit at SS alone had run 61 minutes on the final when the run was
@@ -38,7 +38,9 @@ base              7 of 7 passed                            within 8 ps at SS and
 
 Sign-off checks that had ended, all passed (N/A: not applicable, with the command's reason)::
 
-CHECK_LINES
+    tbs_final: 22 passed (lock, placement, size, design, structure, grid, crossings, lvs, equiv, macros, parasitics, electrical, slack, corners, rtl, routing, coverage, power, bench, ir, gatesim, drc); not applicable: rebuilt, frozen, antenna; failed: none
+    tbs_base: 23 passed (lock, placement, size, design, structure, grid, crossings, equiv, lvs, rtl, macros, power, parasitics, electrical, slack, corners, ir, routing, coverage, bench, gatesim, drc, mutants); not applicable: rebuilt, frozen, antenna; failed: none
+    tbs_final_eco1: 19 passed (lock, placement, size, structure, grid, design, frozen, lvs, equiv, crossings, rtl, macros, parasitics, electrical, slack, corners, routing, bench, power); not applicable: rebuilt, antenna; failed: none
 
 Sign-off's own worst slacks, from its endpoint reports of the finished timing sessions (timing/MODE/CORNER/
 sta.tsv; the slack check had passed on all three):
@@ -51,9 +53,10 @@ final             44.1 ps, func SS             6.09 ps, func FF
 base              46.0 ps, func SS             6.06 ps, func FF
 ================  ===========================  ============================
 
-The final's and the base's figures equal release 1.0.1's. Not run to their end: the DRC deck, the mutants,
-the four audits (clocks, sdc, constrained, exceptions), the goals and the record on every level, and on the
-ECO level also the bench, coverage, power, IR drop and netlist simulation. The ECO level's bench, mutants and
+The final's and the base's figures equal release 1.0.1's. Not run to their end: the four audits (clocks, sdc, constrained, exceptions)
+and the goals on every level, the mutants on the final and the ECO level, and on the ECO level also the DRC
+deck, coverage, IR drop and the netlist simulation (gatesim). The record check does not apply to a run with
+``--record``, which was to write the figures at its end. The ECO level's bench, mutants and
 coverage passed in CI (below), and its mutants in a run of ``--only lock,design,bench,mutants`` before the
 release (runs/eco1.rst).
 

@@ -21,10 +21,9 @@ region. Pictures of the routed revisions are in doc/images. All come from the la
 built the base, the final and the final with ECO 1 (on the final's routed database, which the released scripts
 rebuilt equal to release 1.0.1's), their views, pin comparisons, own checks (7 of 7 on each) and read-backs,
 all passed, and started the three sign-off runs. Those were stopped before their end, so **release 1.1 is not
-signed off**: every sign-off check that had ended passed on all three levels (on the ECO level lock, design,
-placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack,
-corners and routing), and the DRC deck, the mutants, the constraint audits, the goals and the record had not
-ended (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off is to be the final with ECO 1
+signed off**: every sign-off check that had ended passed on all three levels (19 on the ECO level, among them frozen, equiv, rtl,
+crossings, slack, routing and bench; 22 on the final and 23 on the base), and the constraint audits, the
+goals and, on the ECO level, the mutants, DRC and IR drop had not ended (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off is to be the final with ECO 1
 (build/final_eco1/handoff) once it is signed off; until then the signed-off final is release 1.0.1's. The base
 and the final stay as released at 1.0.1 (5e03347), whose RTL, bench, constraints, flow scripts and sign-off
 configurations 1.1 leaves unchanged.
@@ -83,9 +82,9 @@ the cells moved, removed and added, the nets rerouted, and setup and hold.
 
 | level | `make signoff SIGNOFF_FLAGS=--record` at 4e981ab, clean checkout | result |
 |---|---|---|
-| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | stopped: 17 checks passed and none failed (lock, design, placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack, corners, routing, size), the rest not ended; own checks 7 of 7; read-back 2,357 ports within 2.8 ps; no pin difference |
-| final | the same | stopped: every check that had ended passed; own checks 7 of 7; read-back passed |
-| base | the same | stopped: every check that had ended passed; own checks 7 of 7; read-back passed |
+| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | stopped: 19 checks passed and none failed (lock, design, size, placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack, corners, routing, bench, power), the rest not ended; own checks 7 of 7; read-back 2,357 ports within 2.8 ps; no pin difference |
+| final | the same | stopped: 22 checks passed and none failed, the audits, mutants and goals not ended; own checks 7 of 7; read-back passed |
+| base | the same | stopped: 23 checks passed and none failed, the audits and goals not ended; own checks 7 of 7; read-back passed |
 
 The run, the wall time of each part and the worst path of each mode and corner are in
 runs/signoff_release_1_1.rst, and the ECO's trials, figures and paths in runs/eco1.rst.
