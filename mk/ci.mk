@@ -2,23 +2,43 @@
 
 .PHONY: ci ci-signoff ci-layout
 
-# Five lanes run side by side on 15 cores: one bench run a revision at three
-# threads each (the final with ECO 1 on its patched copies), the layouts and
-# their checks at eight, and the depth runs with the base's early sign-off,
-# which waits for the base's placement, then the early sign-off of the final
-# with ECO 1 on its synthesized netlist. Steps that read a layout stay in the
-# layout lane, so no two makes build one target.
+# Eleven lanes run side by side on 15 cores. Each level's bench, coverage and
+# mutants are three sign-off runs at two threads, one lane each (the final with
+# ECO 1 on its patched copies, whose runs wait for the patch step): a run
+# builds its Verilator models one at a time, each a C++ build of about 16
+# minutes that one large file bounds, and the three checks build three models,
+# so one run of all three took some 50 minutes where three runs take about 20
+# (runs/ci_time.rst). The layouts and their checks run at eight threads, and the
+# depth runs with the base's early sign-off, which waits for the base's
+# placement, then the early sign-off of the final with ECO 1 on its synthesized
+# netlist. Steps that read a layout stay in the layout lane, so no two makes
+# build one target.
 CI_JOBS := 3
+CI_BENCH_JOBS := 2
+comma := ,
+ci_bench = signoff run signoff/tbs_$(1).toml --only $(2) -j $(CI_BENCH_JOBS) --out build/ci/$(3)_$(1)
 
 ci:
 	scripts/ci_steps.sh \
 	  "lock signoff lock" \
-	  "bench_final signoff run signoff/tbs_final.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_final" \
+	  "bench_final $(call ci_bench,final,lock$(comma)design$(comma)bench,bench)" \
 	  -- \
-	  "bench_base signoff run signoff/tbs_base.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_base" \
+	  "coverage_final $(call ci_bench,final,coverage,coverage)" \
+	  -- \
+	  "mutants_final $(call ci_bench,final,mutants,mutants)" \
+	  -- \
+	  "bench_base $(call ci_bench,base,lock$(comma)design$(comma)bench,bench)" \
+	  -- \
+	  "coverage_base $(call ci_bench,base,coverage,coverage)" \
+	  -- \
+	  "mutants_base $(call ci_bench,base,mutants,mutants)" \
 	  -- \
 	  "eco1_sources make eco1-src" \
-	  "bench_eco1 signoff run signoff/tbs_final_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/ci/signoff_eco1" \
+	  "bench_eco1 $(call ci_bench,final_eco1,lock$(comma)design$(comma)bench,bench)" \
+	  -- \
+	  "coverage_eco1 scripts/ci_after.sh eco1_sources $(call ci_bench,final_eco1,coverage,coverage)" \
+	  -- \
+	  "mutants_eco1 scripts/ci_after.sh eco1_sources $(call ci_bench,final_eco1,mutants,mutants)" \
 	  -- \
 	  "place_final make place-final" \
 	  "place_base make place-base" \

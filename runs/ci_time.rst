@@ -1,0 +1,46 @@
+CI time: the bench lanes
+========================
+
+CI has a goal of 45 minutes. With the ECO level's lane added for release 1.1, a clean clone of 29ef3f3 passed
+``.ci/run`` in 3,255 s, run at the lowest priority beside the release run, and the landing of 96d897b passed in
+2,951 s. Each revision's bench lane was one sign-off run of ``--only lock,design,bench,mutants,coverage`` at
+three threads, and the ECO level's lane was the longest: 3,255 s, against 2,300 s for the final's and 2,279 s
+for the base's in the same CI run.
+
+Where the time goes
+-------------------
+
+The sign-off command builds a Verilator model for each of the three checks: the bench itself, the bench with
+line and branch coverage, and the bench with the mutants compiled in. Verilating takes 12 to 17 s (its own
+report in bench/build.log). The C++ build that follows takes about 15 minutes on an idle core, and one file,
+the bench's own class (Vbench_tbs_tb__0.cpp: 7.3 MB in the ECO level's patched bench, 6.3 MB in the
+released one), is most of it. The command runs ``make -j N`` for each build with N the run's thread count,
+and starts the next build only when one ends, so the three builds of one run follow each other.
+
+The file times of the runs show it:
+
+=================================================  ==========================  =====================
+run (ECO level, 96d897b sources, beside the        builds, start to end        run's wall time
+release run of 1.1 at the lowest priority)
+=================================================  ==========================  =====================
+``--only lock,design,bench,coverage -j 3``         coverage 09:43:10-09:58:24, 1,866 s
+                                                   bench 09:58:24-10:13:26
+``--only mutants -j 3``                            mutated bench               1,186 s
+                                                   09:43:20-09:58:16
+``--only lock,design,bench -j 2``                  bench, one build            1,040 s
+``--only coverage -j 2``                           coverage, one build         1,094 s
+=================================================  ==========================  =====================
+
+In the CI run of 29ef3f3 the ECO level's mutated bench waited for the bench's build and was built from 06:08:34
+to 06:24:55, after it, so its lane took about 16 minutes longer than the other two, whose mutated benches
+happened to start first.
+
+Change
+------
+
+Each level's bench, coverage and mutants are now three sign-off runs at two threads, in lanes of their own
+(mk/ci.mk), so the nine builds run side by side; the ECO level's coverage and mutants wait for the patch step,
+as its bench does. Each check still runs whole, with the same configuration; only the grouping into runs
+changed. The three runs of the ECO level above, each alone beside the release run, took 1,040 to 1,186 s.
+
+Not yet measured: a whole CI run with the eleven lanes. Its time is recorded in the README once it has run.

@@ -172,22 +172,21 @@ The test command, which CI calls through `.ci/run`, is:
     make ci
 
 .ci/run first checks that the tools are installed (`make check-tools` for the team's own). `make ci` then
-runs its steps in five lanes side by side: the lock check with the final's bench, mutants and coverage; the
-same for the base; the ECO 1 patches applied to the released sources and the ECO level's bench, mutants and
-coverage on the patched copies; both revisions through placement with the stage checks, the floorplan and
-flow self-tests, the pin comparison of the placed revisions with its self-test, the equivalence of the placed
-final with the RTL and the final's early sign-off; and the bench runs at queue depths 8 and 32 with the base's
-early sign-off, which waits for the base's placement, then the synthesis of the patched copies and the ECO
-level's early sign-off on that netlist.
+runs its steps in eleven lanes side by side: for each of the final, the base and the final with ECO 1 (on the
+patched copies, once the patch step has applied the ECO 1 patches to the released sources), the sign-off
+command's bench with the lock check, its coverage, and its mutants, each a run of its own; both revisions
+through placement with the stage checks, the floorplan and flow self-tests, the pin comparison of the placed
+revisions with its self-test, the equivalence of the placed final with the RTL and the final's early
+sign-off; and the bench runs at queue depths 8 and 32 with the base's early sign-off, which waits for the
+base's placement, then the synthesis of the patched copies and the ECO level's early sign-off on that netlist.
 
-A clean clone of 29ef3f3 with an empty HOME passed `.ci/run` (19 passed, 0 failed) in 3,255 s, run at the
-lowest priority beside the release run's `make signoff`. That is over the 45-minute goal, and CI was not timed
-alone. The bench lanes bound it: the final's and the base's took 2,300 and 2,279 s there, and the ECO level's
-3,255 s, since its patched bench verilates into a larger model (the main C++ file 7.2 MB against 6.3 MB) and
-the sign-off command builds it on one thread before compiling at three jobs. A clean clone of 5e03347, release
-1.0.1, had passed in 1,992 s beside that release run and a clone of b06183e in 1,786 s alone, with four lanes.
-The lanes were first seen to race: a self-test in a lane of its own rebuilt the final's synthesis while the
-layout lane did, and failed (9909ae8 moved it into the layout lane).
+The bench, coverage and mutants were one run a level until 96d897b, whose landing passed CI in 2,951 s, over the
+45-minute goal; a clean clone of 29ef3f3 had passed in 3,255 s beside the release run. One run builds its three
+Verilator models one after the other, about 15 minutes of C++ each, so the three now run apart
+(runs/ci_time.rst): the ECO level's three took 1,040 to 1,186 s each beside the release run of 1.1. A whole CI
+run with the eleven lanes has not been timed yet. The lanes were first seen to race: a self-test in a lane of
+its own rebuilt the final's synthesis while the layout lane did, and failed (9909ae8 moved it into the layout
+lane).
 
 ## Documents
 
