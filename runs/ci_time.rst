@@ -41,6 +41,25 @@ Change
 Each level's bench, coverage and mutants are now three sign-off runs at two threads, in lanes of their own
 (mk/ci.mk), so the nine builds run side by side; the ECO level's coverage and mutants wait for the patch step,
 as its bench does. Each check still runs whole, with the same configuration; only the grouping into runs
-changed. The three runs of the ECO level above, each alone beside the release run, took 1,040 to 1,186 s.
+changed. The three runs of the ECO level above took 1,040 to 1,186 s each beside the release run.
 
-Not yet measured: a whole CI run with the eleven lanes. Its time is recorded in the README once it has run.
+Result
+------
+
+A clean clone of a600512 with an empty HOME passed ``.ci/run`` with the eleven lanes: 25 steps passed and 0
+failed in 1,320 s (22 minutes), against 2,951 s at the landing of 96d897b. It shared the machine with the last
+hour of the release run of 1.1, whose three sign-off runs were then each in one single-threaded audit session;
+the machine's memory in use peaked at 42.8 GB of 47 while both ran. The steps' times, in seconds:
+
+======================  =======  ======================  =======  ======================  =======
+step                    s        step                    s        step                    s
+======================  =======  ======================  =======  ======================  =======
+bench_final             686      bench_base              702      bench_eco1              975
+coverage_final          703      coverage_base           706      coverage_eco1           1,002
+mutants_final           1,020    mutants_base            989      mutants_eco1            1,319
+place_final             76       place_base              58       equiv_final             23
+early_final             755      early_base              807      early_eco1              219
+======================  =======  ======================  =======  ======================  =======
+
+The ECO level's mutants bound it: they wait for the patch step and build a larger model. The other steps
+(lock, the floorplan, flow and pin checks, the depth runs, the patched synthesis) took 0 to 12 s each.

@@ -117,8 +117,6 @@ Open items:
   their constraint audits, mutants and DRC; at three jobs a level the audits of the two modes run one after the
   other, and the whole run needs about five hours. Every check that had ended passed
   (runs/signoff_release_1_1.rst).
-- CI took 3,255 s in a clean clone of 29ef3f3 beside the release run of 1.1, over the 45-minute goal, and was
-  not timed alone. The ECO level's bench lane bounds it (see Building).
 - The final with ECO 1 holds 3,275 hold cells, the released final's 3,271 and 4 from the ECO's repair, and its
   bank local skew is 24.7 ps, so it shares the final's two open items below.
 - The ECO level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
@@ -180,11 +178,11 @@ revisions with its self-test, the equivalence of the placed final with the RTL a
 sign-off; and the bench runs at queue depths 8 and 32 with the base's early sign-off, which waits for the
 base's placement, then the synthesis of the patched copies and the ECO level's early sign-off on that netlist.
 
-The bench, coverage and mutants were one run a level until 96d897b, whose landing passed CI in 2,951 s, over the
-45-minute goal; a clean clone of 29ef3f3 had passed in 3,255 s beside the release run. One run builds its three
-Verilator models one after the other, about 15 minutes of C++ each, so the three now run apart
-(runs/ci_time.rst): the ECO level's three took 1,040 to 1,186 s each beside the release run of 1.1. A whole CI
-run with the eleven lanes has not been timed yet. The lanes were first seen to race: a self-test in a lane of
+A clean clone of a600512 with an empty HOME passed `.ci/run` (25 passed, 0 failed) in 1,320 s, beside the
+last hour of the release run of 1.1, whose three sign-off runs were then in single-threaded audits; the ECO
+level's mutants bound it (runs/ci_time.rst). Until 96d897b the bench, coverage and mutants were one run a
+level, and its landing passed CI in 2,951 s, over the 45-minute goal: one run builds its three Verilator models
+one after the other, about 15 minutes of C++ each. The lanes were first seen to race: a self-test in a lane of
 its own rebuilt the final's synthesis while the layout lane did, and failed (9909ae8 moved it into the layout
 lane).
 
