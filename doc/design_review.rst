@@ -228,8 +228,8 @@ ECO 1 (fill stall counter on the final)
 
 The plan's section on ECO 1 was reviewed in one pass, from the requirements, the plan and the released
 interface and plan documents only, across ordinary operation, limits, mode changes and the budgets. The plan
-was fixed for each finding. Figures come from the release run of 1.1 (runs/eco1.rst), which was stopped
-before its sign-off runs ended, unless a row names another run.
+was fixed for each finding. Figures come from the release run of 1.1 at 96d897b (runs/signoff_release_1_1.rst,
+runs/eco1.rst), which signed the ECO level off, unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +249,9 @@ before its sign-off runs ended, unless a row names another run.
        functional cell moved or removed", and only fillers may go in the frozen check's except list, with
        that reason.
      - The ECO level's frozen check in the release run of 1.1 kept ports, placement, pins, pin order and
-       outline with an empty except list, since the fill cells that gave way are not counted. The run was stopped
-       before its goals check; the DEFs' components show 351 cells added and none moved, removed or resized,
-       and trial 2's frozen figures were cells_moved 0 and cells_removed 0 (runs/eco1.rst)
+       outline with an empty except list, since the fill cells that gave way are not counted, and its goals
+       passed with cells_moved 0, cells_removed 0, cells_resized 0, cells_added 351 (at most 700) and
+       nets_rerouted 729 (at most 2,000) (runs/signoff_release_1_1.rst)
    * - E2
      - 32 new held flops on the snapshot gate's net and 32 copy flops on the copy gate's net slow those
        clocks, so the released held flops' short input paths, padded to about 6 ps of hold, drop under 5 ps,

@@ -329,7 +329,7 @@ that driver takes 15.5 to 21.5 ps on ``clk_core`` at SS in the same run. The FF 
 missed by up to 427 ps (``make readback-selftest``).
 
 The views of the final with ECO 1 read back with every one of its 2,357 ports within 2.80 ps at SS and
-2.06 ps at FF (``make readback-final_eco1`` in the release run of 1.1, at 4e981ab).
+2.06 ps at FF (``make readback-final_eco1`` in the release run of 1.1, at 96d897b).
 
 At commit 88ba9e0 (``make readback-final readback-base``, then ``make readback-selftest``, on copies of the
 layouts and views of 71e2c4a) every compared port of both revisions came within the tolerance, and the

@@ -4,10 +4,13 @@ ECO 1 on the final: fill stall counter
 ECO 1 adds FILL_STALL_COUNT at 0x020 and the ID 0x5442_5302 to the final, as a functional ECO on the final's
 released routed database (the plan, section ECO 1). This record gives the trials that shaped the ECO stage,
 the figures that the sign-off command printed for it, and the paths into the snapshot and copy flops before
-and after. The release run of 1.1 was stopped before its sign-off runs ended (runs/signoff_release_1_1.rst):
-on the ECO level, lock, design, size, placement, structure, grid, frozen (5 of 5 kept, an empty except list),
-lvs, equiv (6 of 6, against the patched RTL's fresh synthesis), rtl (6 of 6), crossings, macros, parasitics,
-electrical, slack, corners and routing had passed, and no check had failed.
+and after. The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 96d897b,
+runs/signoff_release_1_1.rst) signed the ECO level off: SIGNOFF PASS, 29 checks, among them frozen (5 of 5
+kept, an empty except list), goals (10 of 10: cells_added 351, cells_removed 0, cells_moved 0, nets_rerouted
+729, setup 43.8 ps, hold 6.09 ps), equiv (6 of 6, against the patched RTL's fresh synthesis), rtl (6 of 6),
+mutants, crossings, slack, routing, DRC and IR drop. An earlier start of the same command at 4e981ab, which
+differs only in documents, was stopped in its audits; the ECO's layout came out the same in both (final.def
+SHA-256 2b5e1eea...).
 
 The released database
 ---------------------
@@ -124,8 +127,10 @@ the reads in reset, both resets alone). The workload still gives 140.81 GB/s eac
 cycles. The new bench fails on the released RTL, on the ID and on 0x020.
 
 Mutants on the patched RTL (``signoff run --only lock,design,bench,mutants`` at the patches of e86a93b, before
-the release run; CI's mutants check of 29ef3f3 passed too, and the release run's had not ended when it was
-stopped): 30 of 30 caught with one set aside by rule, and 19 of 20 in control logic. Two mutants landed
+the release run): 30 of 30 caught with one set aside by rule, and 19 of 20 in control logic. The release run
+of 1.1 at 96d897b, like CI's mutants check, caught 30 of 30 and 19 of 20 with the same survivor; it noted 17
+mutants set aside by rule and redrawn (each changes only a RAM's idle pins, unused reads or order of words, or
+scan mode). Two mutants landed
 in the counter (its clear condition stuck at 1, one increment bit stuck at 0) and one in the refuse decode,
 all caught. The survivor is the half-1 SRAM clock gate held open, the survivor of the release records. A
 second draw of 30 (another seed, scratch configuration) caught 27; its survivors lie in unchanged logic: the
@@ -146,8 +151,9 @@ Weaknesses, found by reasoning or by probes and not mended:
 The release run's ECO
 ---------------------
 
-The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 4e981ab) built the final
-with ECO 1 with trial 7's scripts, and the result equalled trial 7's, figure for figure:
+The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 96d897b) built the final
+with ECO 1 with trial 7's scripts, and the result equalled trial 7's, figure for figure (the stopped run at
+4e981ab gave the same final.def):
 
 - ECO stage: 269 cells from the listing (98 flops, one clock gate, 170 cells of logic), 73 gates made by the
   stage (64 for the read data and one for their select, five for the ID, three for the range decode), three
@@ -171,10 +177,11 @@ with ECO 1 with trial 7's scripts, and the result equalled trial 7's, figure for
 Paths into the snapshot and copy flops, before and after
 --------------------------------------------------------
 
-From sign-off's endpoint slacks of the release run of 1.1 (timing/MODE/CORNER/sta.tsv of the final's and
-the ECO level's runs; the final there is release 1.0.1's layout) and the flow's slacks on the ECO layout
-(``make eco1-endpoints-final_eco1``), by ``python3 scripts/eco1_endpoints.py``; the functional mode is shown,
-and scan shift gave the same hold figures::
+From sign-off's endpoint slacks of the release run of 1.1 at 96d897b, which equal those of the stopped run at
+4e981ab (timing/MODE/CORNER/sta.tsv of the final's and the ECO level's runs; the final there is release
+1.0.1's layout), and the flow's slacks on the ECO layout (``make eco1-endpoints-final_eco1`` on the build of
+the run at 4e981ab, whose ECO final.def equals that of 96d897b), by ``python3 scripts/eco1_endpoints.py``; the
+functional mode is shown, and scan shift gave the same hold figures::
 
     Worst paths into the released snapshot and copy bits, sign-off, ps
       held, released bits 0-128    func  FF hold  before     28.6 from u_cdc.g_counter[0].value[19]$_SDFF_PP0_/QN

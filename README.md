@@ -17,34 +17,31 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
 1.0.1 (`make images-REV images-route-REV` on that run's build).
 
-**Status:** Release 1.1 is commit 4e981ab. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of it
-built the base, the final and the final with ECO 1 (on the final's routed database, which the released scripts
-rebuilt equal to release 1.0.1's), their views, pin comparisons, own checks (7 of 7 on each) and read-backs,
-all passed, and started the three sign-off runs. Those were stopped before their end, so **release 1.1 is not
-signed off**: every sign-off check that had ended passed on all three levels (19 on the ECO level, among them frozen, equiv, rtl,
-crossings, slack, routing and bench; 22 on the final and 23 on the base), and the constraint audits, the
-goals and, on the ECO level, the mutants, DRC and IR drop had not ended (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off is to be the final with ECO 1
-(build/final_eco1/handoff) once it is signed off; until then the signed-off final is release 1.0.1's. The base
-and the final stay as released at 1.0.1 (5e03347), whose RTL, bench, constraints, flow scripts and sign-off
-configurations 1.1 leaves unchanged.
+**Status:** Release 1.1 is commit 96d897b, and it is signed off. One `make signoff SIGNOFF_FLAGS=--record` from
+a clean checkout of it, with an empty build folder, built the base, the final and the final with ECO 1 (on the
+final's routed database, which the released scripts rebuilt equal to release 1.0.1's), their views, pin
+comparisons, own checks (7 of 7 on each) and read-backs, and ran the three sign-off runs: SIGNOFF PASS for
+tbs_base (28 checks), tbs_final (28) and tbs_final_eco1 (29, frozen and goals among them), `signoff: 0 of 12
+parts failed`, exit 0 after 15,303 s (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off
+is the final with ECO 1 (build/final_eco1/handoff). The base and the final stay as released at 1.0.1
+(5e03347), whose RTL, bench, constraints, flow scripts and sign-off configurations 1.1 leaves unchanged; the
+base is the revision at first samples.
 Release 1.0.1 (runs/signoff_release_1_0_1.rst) and 1.0 (4049892, runs/signoff_release.rst) are the earlier
 releases. The RTL was frozen at 1020017 with one later change, the split of the queue's slice clock gates
 (f01c33f); ECO 1 is a patch to copies of it (eco/eco1/). Queue depth 18, 40 scan chains, outline 302.832 x
-189.270 um. Later commits change only documents, run records, the sign-off record that this run wrote and the
-project's own rows of tb/pending. Open: the sign-off of 1.1, the hold-cell goal, the plan's bank skew goal and the CI time (see
-the open items).
+189.270 um. Later commits change only documents, run records, the sign-off record that this run wrote, the
+project's own rows of tb/pending, and CI's grouping of its bench, coverage and mutant runs (mk/ci.mk), which
+the build does not read. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
 
 ## Targets and results
 
-Every figure in this table comes from the release run of 1.1 at 4e981ab, unless the last column names another
-run; that run was stopped before its sign-off runs ended, so "sign-off" figures of the ECO level come from the
-checks that had ended there, and the base's and the final's equal release 1.0.1's, whose layouts they rebuilt
-DEF for DEF.
+Every figure in this table comes from the release run of 1.1 at 96d897b, unless the last column names another
+run. The base's and the final's equal release 1.0.1's, whose layouts that run rebuilt DEF for DEF.
 
 | target | limit | base | final | final with ECO 1 | measured by |
 |---|---|---|---|---|---|
-| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 (CI's bench) | sign-off bench |
-| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 (CI's bench) | sign-off bench |
+| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 | sign-off bench |
+| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 | sign-off bench |
 | fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | not run | `make depths` (runs/queue_depths.rst) |
 | setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | +43.8 ps | sign-off slack |
 | hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | +6.1 ps | sign-off slack |
@@ -52,14 +49,14 @@ DEF for DEF.
 | SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | own check |
 | gated flops | at least 90% | 99.46% | 99.51% | 99.50% | own check |
 | idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | own check |
-| static IR drop | at most 3% per rail | met | met | not run to its end | sign-off ir |
+| static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | sign-off ir |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | floorplan check |
 | utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | floorplan stage |
 | pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1` on the routed DEFs |
-| routing and DRC | no violation | 0 router violations, sign-off drc passes (1.0.1) | same | 0 router violations, sign-off routing passes, drc not run to its end | flow; sign-off |
+| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | flow; sign-off |
 | cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | synthesis summary |
-| ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | sign-off frozen; the DEFs' components |
-| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 by the DEFs' components (371 and 884 in sign-off's frozen figures of trial 2); the release run's goals did not run | sign-off frozen; runs/eco1.rst |
+| ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | sign-off frozen and goals |
+| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 and 729; goals passed | sign-off frozen and goals |
 | hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst |
 | read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | `make readback-REV` |
 
@@ -80,24 +77,24 @@ own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. T
 adds a frozen table against the released final (ports, placement, pins, pin order and outline kept) and goals on
 the cells moved, removed and added, the nets rerouted, and setup and hold.
 
-| level | `make signoff SIGNOFF_FLAGS=--record` at 4e981ab, clean checkout | result |
+| level | `make signoff SIGNOFF_FLAGS=--record` at 96d897b, clean checkout | result |
 |---|---|---|
-| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | stopped: 19 checks passed and none failed (lock, design, size, placement, structure, grid, frozen, lvs, equiv, rtl, crossings, macros, parasitics, electrical, slack, corners, routing, bench, power), the rest not ended; own checks 7 of 7; read-back 2,357 ports within 2.8 ps; no pin difference |
-| final | the same | stopped: 22 checks passed and none failed, the audits, mutants and goals not ended; own checks 7 of 7; read-back passed |
-| base | the same | stopped: 23 checks passed and none failed, the audits and goals not ended; own checks 7 of 7; read-back passed |
+| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | SIGNOFF PASS, 29 checks (frozen 5 of 5 kept, goals 10 of 10); own checks 7 of 7; read-back 2,357 ports within 2.80 ps; no pin difference |
+| final | the same, pin comparison with the base | SIGNOFF PASS, 28 checks; own checks 7 of 7; read-back within 2.62 ps; no pin difference |
+| base | the same | SIGNOFF PASS, 28 checks; own checks 7 of 7; read-back within 2.40 ps |
 
 The run, the wall time of each part and the worst path of each mode and corner are in
 runs/signoff_release_1_1.rst, and the ECO's trials, figures and paths in runs/eco1.rst.
 
-Recorded figures (runs/signoff.csv, written by release 1.0.1's run; the run of 1.1 did not end, so it wrote no
-figures, and the ECO level's column gives its figures from the checks that had ended):
+Recorded figures (runs/signoff.csv, written by the release run of 1.1; the base's and the final's rows are
+those of release 1.0.1, which it wrote again unchanged):
 
 | figure | base | final | final with ECO 1 |
 |---|---|---|---|
 | setup slack over every mode and corner | +46.0 ps | +44.1 ps | +43.8 ps |
 | hold slack over every mode and corner | +6.1 ps | +6.1 ps | +6.1 ps |
-| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW | not run to its end |
-| cell area | 12,963 um2 | 14,466 um2 | not recorded |
+| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW | 176.9 mW |
+| cell area | 12,963 um2 | 14,466 um2 | 14,522 um2 |
 | cells at synthesis, as sign-off counts them | 46,034 | 52,582 | 52,875 |
 
 ## Known deviations and open items
@@ -113,10 +110,6 @@ Deviations from the requirements' estimates:
 
 Open items:
 
-- Release 1.1 is not signed off. Its `make signoff` at 4e981ab was stopped while the three sign-off runs were in
-  their constraint audits, mutants and DRC; at three jobs a level the audits of the two modes run one after the
-  other, and the whole run needs about five hours. Every check that had ended passed
-  (runs/signoff_release_1_1.rst).
 - The final with ECO 1 holds 3,275 hold cells, the released final's 3,271 and 4 from the ECO's repair, and its
   bank local skew is 24.7 ps, so it shares the final's two open items below.
 - The ECO level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
