@@ -174,6 +174,19 @@ with ECO 1 with trial 7's scripts, and the result equalled trial 7's, figure for
 - Pins, macros and M8/M9 straps of the base against the final with ECO 1: no difference. Read-back of the
   hand-off views: 2,357 ports within 2.80 ps at SS and 2.06 ps at FF.
 
+The control region
+------------------
+
+.. image:: ../doc/images/eco1_control_region.png
+   :alt: The channel beside bank 0 in the final with ECO 1, the added cells in green
+
+The channel beside bank 0, where the snapshot and copy logic sits, in the final with ECO 1 of the release
+run's layout (``make images-eco1``, flow/images_eco1.tcl, on the build of the run at 4e981ab, whose ECO
+final.def equals that of 96d897b). The added cells are green and the released cells outlined; SRAM macros
+lie either side of the channel. The picture's box spans most of the 351 added cells, which gather where the
+released counters and snapshot words sit, since the stage places each new register beside its released
+counterpart first (trial 7).
+
 Paths into the snapshot and copy flops, before and after
 --------------------------------------------------------
 
