@@ -19,17 +19,25 @@ and starts the next build only when one ends, so the three builds of one run fol
 
 The file times of the runs show it:
 
-=================================================  ==========================  =====================
-run (ECO level, 96d897b sources, beside the        builds, start to end        run's wall time
-release run of 1.1 at the lowest priority)
-=================================================  ==========================  =====================
-``--only lock,design,bench,coverage -j 3``         coverage 09:43:10-09:58:24, 1,866 s
-                                                   bench 09:58:24-10:13:26
-``--only mutants -j 3``                            mutated bench               1,186 s
-                                                   09:43:20-09:58:16
-``--only lock,design,bench -j 2``                  bench, one build            1,040 s
-``--only coverage -j 2``                           coverage, one build         1,094 s
-=================================================  ==========================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - run (ECO level, 96d897b sources, beside the release run of 1.1 at the lowest priority)
+     - builds, start to end
+     - run's wall time
+   * - ``--only lock,design,bench,coverage -j 3``
+     - coverage 09:43:10 to 09:58:24, then bench 09:58:24 to 10:13:26
+     - 1,866 s
+   * - ``--only mutants -j 3``
+     - mutated bench 09:43:20 to 09:58:16
+     - 1,186 s
+   * - ``--only lock,design,bench -j 2``
+     - bench, one build
+     - 1,040 s
+   * - ``--only coverage -j 2``
+     - coverage, one build
+     - 1,094 s
 
 In the CI run of 29ef3f3 the ECO level's mutated bench waited for the bench's build and was built from 06:08:34
 to 06:24:55, after it, so its lane took about 16 minutes longer than the other two, whose mutated benches
