@@ -11,7 +11,10 @@ input is sampled at the edge that ends its cycle.
 
 Both revisions have exactly the same ports. The base revision has no masked fills and ignores ``fill_mask``.
 The final revision with ECO 1 adds one register, FILL_STALL_COUNT, and a new ID; ports, pins, clocks, resets
-and modes are those of the final revision.
+and modes are those of the final revision. The final with ECO 2 is the final with ECO 1 with one more change,
+in the AHB-Lite slave alone: a write to a read-only register is refused with an ERROR response and recorded in
+ERROR[2], and the ID is new. Every rule given for the final with ECO 1 holds for the final with ECO 2 as well,
+unless a rule for ECO 2 replaces it.
 
 Ports
 -----
@@ -282,7 +285,7 @@ write to COUNTER_CTRL.
    * - 0x000
      - ID
      - RO
-     - 0x5442_5301 (base and final); 0x5442_5302 (final with ECO 1)
+     - 0x5442_5301 (base and final), 0x5442_5302 (final with ECO 1), 0x5442_5303 (final with ECO 2)
    * - 0x004
      - CONFIG
      - RO
@@ -297,8 +300,9 @@ write to COUNTER_CTRL.
    * - 0x00C
      - ERROR
      - RW1C
-     - [0] a return of half 0 was ignored, [1] the same for half 1; writing 1 clears a bit; if a bit is set and
-       cleared in the same cycle it stays set
+     - [0] a return of half 0 was ignored, [1] the same for half 1, [2] final with ECO 2 only: a write to a
+       read-only register was refused; other bits 0; writing 1 clears a bit; if a bit is set and cleared in the
+       same cycle it stays set
    * - 0x010
      - FILL_COUNT
      - RO
@@ -318,8 +322,8 @@ write to COUNTER_CTRL.
    * - 0x020
      - FILL_STALL_COUNT
      - RO
-     - final with ECO 1 only: ``clk_core`` cycles with ``fill_valid`` high and ``fill_ready`` low, 32 bits,
-       wrapping
+     - final with ECO 1 and with ECO 2: ``clk_core`` cycles with ``fill_valid`` high and ``fill_ready`` low,
+       32 bits, wrapping
 
 ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high) are given to:
 
@@ -327,6 +331,8 @@ ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high
 * a size other than a word, or an address that is not word aligned,
 * STATUS, the counters and COUNTER_CTRL while the core side is in reset, as seen from the fabric clock,
 * a COUNTER_CTRL write that is waiting when a core reset is seen,
+* in the final with ECO 2, a write to a read-only register (ID, CONFIG, STATUS, FILL_COUNT, READ_COUNT,
+  STALL_COUNT and FILL_STALL_COUNT),
 * a selected transfer whose address phase was taken while the fabric side was in reset. Its data phase is held
   with ``ahb_hreadyout`` low until the release and then ends with ERROR.
 
@@ -334,7 +340,27 @@ The slave relies on ``ahb_hready`` being driven by the interconnect, high whenev
 as AHB-Lite requires. Its record of a transfer taken during reset is not reset itself, so a bus that tied
 ``ahb_hready`` to this slave's own ``ahb_hreadyout`` could see one ERROR response after the first release.
 
-Writes to read-only registers are ignored and get OKAY. IDLE and BUSY transfers get OKAY with no wait state.
+A transfer that is refused for several of these reasons gets one ERROR response. In the base, the final and
+the final with ECO 1, writes to read-only registers are ignored and get OKAY. IDLE and BUSY transfers get OKAY
+with no wait state in every revision.
+
+In the final with ECO 2 a write to a read-only register gets the ERROR response and sets ERROR[2]. It changes
+no other register, counter or state. A write counts as one to a read-only register when ``ahb_haddr[11:6]`` is 0
+and ``ahb_haddr[5:2]`` is 0, 1, 2, 4, 5, 6 or 8. ``ahb_haddr[1:0]`` and ``ahb_hsize`` play no part in this, so a
+byte write to 0x001 is refused for its size, as before, and also sets ERROR[2]. A write refused for another
+reason as well (its size, its alignment, or a core-side register while the core side counts as in reset) sets
+ERROR[2] all the same. Writes to ERROR, COUNTER_CTRL and offsets 0x024 and above never set it, and neither do
+reads.
+
+ERROR[2] is set at the ``clk_fabric`` edge that takes the write, which ends the write's address phase, so a
+read of ERROR taken after the write's ERROR response returns it. It is cleared by a 1 in ``ahb_hwdata[2]`` in
+the data phase of an accepted word write to ERROR, at the edge that ends that data phase, exactly as ERROR[1:0]
+are. A set and a clear at the same edge leave it set. The fabric reset clears it and the core reset keeps it.
+A write taken while the fabric side is in reset never sets ERROR[2], because a reset never sets an ERROR bit.
+The fabric side is in reset, for this rule and for the ERROR response of a transfer taken during the reset, at
+every ``clk_fabric`` edge while ``rst_fabric_n`` is low and at the first two edges after it rises (with
+``test_mode`` high, only while ``rst_fabric_n`` is low). In the other revisions ``ahb_hwdata[2]`` is ignored
+and ERROR[2] reads 0.
 
 STATUS and the counters are copies that the core side sends continuously. A read returns a copy taken at most
 16 ``clk_core`` cycles plus 6 ``clk_fabric`` cycles before the read's address phase. A write to COUNTER_CTRL
@@ -388,3 +414,23 @@ Where requests meet
      - may be counted or not, as for the other counters; every later stall cycle is counted
    * - a read of FILL_STALL_COUNT while the core side counts as in reset (final with ECO 1)
      - ERROR, as for the other counters; in the window around the reset either response may come
+   * - a write to ERROR with ``ahb_hwdata[2]`` = 1, followed at once by a write to a read-only register (final
+       with ECO 2)
+     - the ERROR write's data phase and the read-only write's address phase end at the same edge, so the clear
+       and the set meet there and ERROR[2] stays 1; the read-only write gets ERROR
+   * - a write to a read-only register, followed at once by a write to ERROR with ``ahb_hwdata[2]`` = 1 (final
+       with ECO 2)
+     - the first write sets ERROR[2] when it is taken; the ERROR write is taken at the edge that ends the
+       two-cycle ERROR response and clears ERROR[2] at the end of its own data phase, so the bit reads 0 after
+       it, unless the transfer taken at that last edge is itself a write to a read-only register
+   * - a write to a read-only register that is refused for another reason as well (final with ECO 2), for
+       example a byte write to 0x001, a word write to 0x00A, or a write to STATUS while the core side counts
+       as in reset
+     - one two-cycle ERROR response, and ERROR[2] is set; a write refused in the same way at ERROR (0x00D) or
+       at 0x024 and above does not set it
+   * - a write to a read-only register taken while the fabric side is in reset (final with ECO 2)
+     - ERROR[2] is not set; the data phase is held with ``ahb_hreadyout`` low until the release and then
+       ends with ERROR, as for every transfer taken during the reset; ERROR[2] reads 0 after the release
+   * - ERROR[2] set, then a core reset alone (final with ECO 2)
+     - ERROR[2] is kept; ERROR can be read during the core reset and returns it, and a write to ERROR
+       clears it as usual

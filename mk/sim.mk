@@ -1,6 +1,6 @@
 # Top-level testbench: make sim-base, sim-final (the simulator's four-state runs are in tools/)
 
-.PHONY: sim-base sim-final sim-final_eco1
+.PHONY: sim-base sim-final sim-final_eco1 sim-final_eco2
 
 SIM_THREADS := 4
 SIM_PERIOD_NS := 0.909
@@ -28,7 +28,7 @@ build/%/sim/obj/Vtbs_tb: build/%/sim/files.f $(SIM_BENCH) $(wildcard rtl/*.sv rt
 	  --top-module tbs_tb -f $< --Mdir $(@D) --build-jobs $(SIM_THREADS) -o Vtbs_tb > build/$*/sim/build.log 2>&1 \
 	  || { grep -A4 '%Error' build/$*/sim/build.log | head -40; exit 1; }
 
-sim-base sim-final sim-final_eco1: sim-%: build/%/sim/obj/Vtbs_tb
+sim-base sim-final sim-final_eco1 sim-final_eco2: sim-%: build/%/sim/obj/Vtbs_tb
 	@mkdir -p build/$*/sim/logs
 	@start=$$(date +%s.%N); failed=0; \
 	while read -r args; do \
