@@ -43,3 +43,19 @@ build/final_eco1/synth/synth.v: build/final_eco1/synth/inputs.sha256
 	echo "runtime_s $$(( $$(date +%s) - start ))" >> ../synth/summary.txt; cat ../synth/summary.txt
 synth-final_eco1: build/final_eco1/synth/synth.v
 .PHONY: synth-final_eco1
+
+# The final with ECO 2, in the same way from its own patched copies
+ECO2_SYNTH_SRC := build/final_eco2/src
+build/final_eco2/synth/inputs.sha256: FORCE $(ECO2_SYNTH_SRC)/patch.log
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum tools/synth.tcl $(ECO2_SYNTH_SRC)/constraints/*.sdc $(ECO2_SYNTH_SRC)/rtl/files_final.f \
+	  $$(grep -v '^#' $(ECO2_SYNTH_SRC)/rtl/files_final.f | sed 's#^#$(ECO2_SYNTH_SRC)/#'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/final_eco2/synth/synth.v: build/final_eco2/synth/inputs.sha256
+	@start=$$(date +%s); echo "synthesis of final with ECO 2 into $(@D)"; \
+	cd $(ECO2_SYNTH_SRC) && gatesyn $(CURDIR)/tools/synth.tcl final ../synth > ../synth/synth.log 2>&1 \
+	  || { tail -20 ../synth/synth.log; exit 1; }; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" >> ../synth/summary.txt; cat ../synth/summary.txt
+synth-final_eco2: build/final_eco2/synth/synth.v
+.PHONY: synth-final_eco2
