@@ -1,6 +1,11 @@
 # Final views: database, DEF and netlist, then timing on extracted wires
 source [file join [file dirname [info script]] backend.tcl]
-read_routed_stage 6_eco
+# The final revision starts from its spare stage
+set final_start 6_eco
+if {[info exists ::env(FINAL_START)]} {
+  set final_start $::env(FINAL_START)
+}
+read_routed_stage $final_start
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 set start [clock seconds]
@@ -16,8 +21,8 @@ set_propagated_clock [all_clocks]
 # final). Such drivers are mended here on extracted wires, against a target a
 # little under the limit for sign-off's own extraction, and their nets routed
 # again. The stage's reports then hold the same target.
-if {[file exists $layout_dir/6_eco.spef]} {
-  read_extracted $layout_dir/6_eco.spef
+if {[file exists $layout_dir/$final_start.spef]} {
+  read_extracted $layout_dir/$final_start.spef
 } else {
   read_extracted $layout_dir/5_route.spef
 }
