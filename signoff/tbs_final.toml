@@ -95,3 +95,27 @@ to_ns = "workload_end_ns"
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[*]"]
 reason = "SEQ and NONSEQ transfers are handled alike, and the registers hold at most two bits of a written word"
+
+# Spare cells against the final before the spare stage
+# The stage adds the spare clusters, connects the spare flops' clocks to
+# released leaf nets and routes only those nets and the tie nets again.
+[frozen]
+start = "build/final/layout/6_eco.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops are new sinks of released leaf nets; no released clock cell, net or sink changes"
+
+# No released cell moves or goes, and only the spare cells come in
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 689
+max = 689
+
