@@ -1,5 +1,5 @@
 # Layout by revision with laypnr: make floorplan-REV, pdn-REV, place-REV, images-REV,
-# cts-REV, route-REV, eco-REV, final-REV, check-floorplan-REV, check-floorplan-selftest
+# cts-REV, route-REV, eco-REV, spares-final, final-REV, check-floorplan-REV, check-floorplan-selftest
 # (REV is base or final); the final with ECO 1: make eco1-final_eco1, final-final_eco1
 
 .PHONY: FORCE
@@ -12,8 +12,11 @@ IMAGE_WIDTH ?= 900
 
 layout_dir = build/$(1)/layout
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+# The final's final stage starts from its spare stage, the other levels' from the routed repair.
+final_start = $(if $(filter final,$(1)),6_spares,6_eco)
 layout_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_NETLIST=build/$(1)/synth/synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(filter final_eco1,$(1)),$(eco1_env))
+  LAYOUT_NETLIST=build/$(1)/synth/synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) FINAL_START=$(call final_start,$(1)) \
+  $(if $(filter final_eco1,$(1)),$(eco1_env)) $(if $(filter final_eco2,$(1)),$(eco2_env))
 
 # Inputs of each stage, besides the previous stage's database
 layout_common := flow/config.tcl flow/common.tcl $(wildcard constraints/*.sdc)
@@ -28,8 +31,10 @@ route_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/route.tcl 
   build/$(1)/layout/4_cts.odb build/$(1)/layout/4_cts_references.tcl
 eco_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/extract.tcl \
   build/$(1)/layout/5_route.odb build/$(1)/layout/5_route_references.tcl
+spares_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/spares.tcl flow/extract.tcl \
+  build/$(1)/layout/6_eco.odb build/$(1)/layout/5_route_references.tcl build/$(1)/layout/regions.tcl
 final_inputs = $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/final.tcl flow/extract.tcl flow/references.tcl \
-  build/$(1)/layout/6_eco.odb build/$(1)/layout/5_route_references.tcl
+  build/$(1)/layout/$(call final_start,$(1)).odb build/$(1)/layout/5_route_references.tcl
 
 # Input stamps
 # A stamp is rewritten only when the hash of a stage's inputs changes, so a
@@ -75,6 +80,12 @@ $(foreach rev,$(LAYOUT_REVISIONS),\
   $(eval $(call layout_stage,$(rev),eco,6_eco))\
   $(eval $(call layout_stage,$(rev),final,final)))
 
+# Spare cells in the final alone; the base stays as released
+$(eval $(call layout_stamp,final,spares,$(call spares_inputs,final)))
+$(eval $(call layout_stage,final,spares,6_spares))
+spares-final: build/final/layout/6_spares.odb
+.PHONY: spares-final
+
 # The final with ECO 1
 # The ECO stage (flow/eco1.tcl) works on the final's routed database; the
 # released ECO repair and final stages then run on its result from its routed
@@ -106,6 +117,18 @@ eco1-final_eco1: $(ECO1_LAYOUT)/5_route.odb
 eco-final_eco1: $(ECO1_LAYOUT)/6_eco.odb
 final-final_eco1: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.gds
 .PHONY: eco1-final_eco1 eco-final_eco1 final-final_eco1
+
+# The final with ECO 2, in metal alone on the final with ECO 1's database: make eco2
+ECO2_LAYOUT := build/final_eco2/layout
+eco2_env = ECO_START=$(ECO1_LAYOUT)/final.odb ECO_CONE=$(ECO2_LAYOUT)/eco2_cone.tcl ECO_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt
+eco2_inputs := $(layout_common) flow/backend.tcl $(LAYOUT_HOOKS) flow/eco2.tcl flow/extract.tcl flow/references.tcl \
+  $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/scan_chains.txt $(ECO2_LAYOUT)/eco2_cone.tcl
+$(eval $(call layout_stamp,final_eco2,eco2,$(eco2_inputs)))
+$(eval $(call layout_stage,final_eco2,eco2,final))
+$(foreach view,def spef v,$(eval $(ECO2_LAYOUT)/final.$(view): $(ECO2_LAYOUT)/final.odb ; @test -f $$@))
+$(ECO2_LAYOUT)/final_references.tcl $(ECO2_LAYOUT)/scan_chains.txt: $(ECO2_LAYOUT)/final.odb ; @test -f $@
+final-final_eco2: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final.gds
+.PHONY: final-final_eco2
 
 build/final/layout/outline.tcl: build/final/layout/1_floorplan.odb
 	@test -f $@

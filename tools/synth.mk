@@ -59,3 +59,17 @@ build/final_eco2/synth/synth.v: build/final_eco2/synth/inputs.sha256
 	echo "runtime_s $$(( $$(date +%s) - start ))" >> ../synth/summary.txt; cat ../synth/summary.txt
 synth-final_eco2: build/final_eco2/synth/synth.v
 .PHONY: synth-final_eco2
+
+# The changed module of ECO 2 mapped to the spare cells' masters, for the
+# metal-only layout change
+build/final_eco2/spares_synth/inputs.sha256: FORCE $(ECO2_SYNTH_SRC)/patch.log
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum tools/synth_spares.tcl $(ECO2_SYNTH_SRC)/rtl/files_final.f \
+	  $$(grep -v '^#' $(ECO2_SYNTH_SRC)/rtl/files_final.f | sed 's#^#$(ECO2_SYNTH_SRC)/#'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/final_eco2/spares_synth/synth.v: build/final_eco2/spares_synth/inputs.sha256
+	@echo "synthesis of $(ECO2_MODULE) onto the spare masters into $(@D)"
+	@gatesyn tools/synth_spares.tcl $(ECO2_SYNTH_SRC) $(ECO2_MODULE) $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
