@@ -39,3 +39,20 @@ build/final_eco2/sim/files.f: $(ECO2_SRC)/patch.log $(SIM_MODELS)
 
 sim-final_eco2: SIM_RUNS := $(ECO2_SRC)/tb/runs.txt
 build/final_eco2/sim/obj/Vtbs_tb: $(ECO2_SRC)/patch.log
+
+# Metal-only layout change on the final with ECO 1: make eco2
+# The new register and the logic ahead of it come from a synthesis of the
+# changed module with only the spare masters free.
+ECO2_MODULE := tbs_ahb_regs
+ECO2_REGISTER := read_only_error
+ECO2_SPARE_MASTERS := INVx2,BUFx2,NAND2xp5,NOR2xp33,AOI22xp5,OAI22xp5,XOR2xp5
+$(ECO2_DIR)/layout/eco2_cone.tcl: $(ECO2_DIR)/spares_synth/synth.v scripts/eco2_cone.py scripts/eco_cones.py \
+  scripts/verilog_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco2_cone.py $< $(ECO2_REGISTER) --masters $(ECO2_SPARE_MASTERS) --out $@.new
+	@mv $@.new $@
+
+.PHONY: eco2 eco2-cone
+eco2-cone: $(ECO2_DIR)/layout/eco2_cone.tcl
+eco2: final-final_eco2
+	@$(MAKE) --no-print-directory mask-list
