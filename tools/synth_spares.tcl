@@ -37,6 +37,7 @@ foreach line [split [read $list_file] \n] {
 close $list_file
 read_rtl -top $module {*}$files
 
+set_reset_inputs {fabric_rst_n}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
