@@ -91,3 +91,22 @@ doc/images/eco1_control_region.png: build/final_eco1/layout/final.odb flow/image
 	klayout -zz -rd image=$@ -rd width=$(ROUTE_IMAGE_WIDTH) -r scripts/shrink_png.py
 images-eco1: doc/images/eco1_control_region.png
 .PHONY: images-eco1
+
+# Pictures of the final's spare clusters and of the region that ECO 2 changed
+doc/images/spares_final.png: build/final/layout/final.odb flow/images_spares.tcl
+	@mkdir -p build/final/layout/images
+	LAYOUT_DIR=build/final/layout IMAGE_DIR=build/final/layout/images IMAGE_WIDTH=$(IMAGE_WIDTH) VIEW=spares \
+	  IMAGE_NAME=spares_final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/images_spares.tcl \
+	  > build/final/layout/images_spares.log 2>&1 || { tail -20 build/final/layout/images_spares.log; exit 1; }
+	cp build/final/layout/images/spares_final.png $@
+	klayout -zz -rd image=$@ -rd width=$(IMAGE_WIDTH) -r scripts/shrink_png.py
+
+doc/images/eco2_changed_region.png: build/final_eco2/layout/final.odb flow/images_spares.tcl
+	@mkdir -p build/final_eco2/layout/images
+	LAYOUT_DIR=build/final_eco2/layout IMAGE_DIR=build/final_eco2/layout/images IMAGE_WIDTH=$(IMAGE_WIDTH) VIEW=eco2 \
+	  IMAGE_NAME=eco2_changed_region.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/images_spares.tcl \
+	  > build/final_eco2/layout/images_spares.log 2>&1 || { tail -20 build/final_eco2/layout/images_spares.log; exit 1; }
+	cp build/final_eco2/layout/images/eco2_changed_region.png $@
+
+images-spares: doc/images/spares_final.png doc/images/eco2_changed_region.png
+.PHONY: images-spares
