@@ -42,11 +42,54 @@ check-gated-selftest:
 	  echo "check_gated passed a netlist without clock gating"; exit 1; fi
 	@echo "check_gated failed the ungated copy, as it must"
 
-.PHONY: $(foreach check,slvt gated,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest))
+# Self-test of the chain rules: a copy of the chain list without the tenth flop
+# of chain 0 must fail both chain checks, while the list itself, which leaves
+# out the unused spare flops, passes. A copy of the netlist whose first spare
+# flop takes scan_en at D, outside the chains, must fail too.
+chains_selftest_dir = $(call check_dir,$(SELFTEST_REV))/selftest/chains
+chains_selftest_layout = $(if $(wildcard build/$(SELFTEST_REV)/layout/final.def),--routed \
+  --placement build/$(SELFTEST_REV)/layout/3_place.def build/$(SELFTEST_REV)/layout/final.def,\
+  build/$(SELFTEST_REV)/layout/3_place.def)
+check-chains-selftest:
+	@dir=$(chains_selftest_dir); mkdir -p $$dir; \
+	python3 scripts/scan_chains.py build/$(SELFTEST_REV)/layout/scan_chains.txt $(SELFTEST_NETLIST) \
+	  --lengths $$dir/lengths.txt --drop-flop $$dir/scan_chains.txt > $$dir/kept.log; status=$$?; \
+	cut -c1-160 $$dir/kept.log; \
+	if [ $$status -ne 0 ]; then echo "scan_chains failed the chain list itself"; exit 1; fi; \
+	if python3 scripts/scan_chains.py $$dir/scan_chains.txt $(SELFTEST_NETLIST) --lengths $$dir/dropped_lengths.txt \
+	    > $$dir/dropped.log; then \
+	  echo "scan_chains passed the chain list with a flop left out"; exit 1; fi; \
+	cat $$dir/dropped.log; \
+	if ! grep -q '^FAIL scan report: scan flop .* is in no chain$$' $$dir/dropped.log; then \
+	  echo "scan_chains failed the chain list with a flop left out for another reason"; exit 1; fi; \
+	if python3 scripts/check_floorplan.py --rev $(SELFTEST_REV) --chains $$dir/scan_chains.txt \
+	    $(chains_selftest_layout) > $$dir/floorplan.log; then \
+	  echo "check_floorplan passed the chain list with a flop left out"; exit 1; fi; \
+	grep '^FAIL' $$dir/floorplan.log | cut -c1-300; \
+	echo "both chain checks failed the chain list with a flop left out, as they must"; \
+	perl -0pe 's/(\bSDFH\w+\s+spare_\w+\s+\([^;]*?\.D\()[^)]*\)/$${1}scan_en)/' $(SELFTEST_NETLIST) > $$dir/spare_used.v; \
+	if cmp -s $(SELFTEST_NETLIST) $$dir/spare_used.v; then echo "no spare flop in $(SELFTEST_NETLIST)"; exit 1; fi; \
+	if python3 scripts/scan_chains.py build/$(SELFTEST_REV)/layout/scan_chains.txt $$dir/spare_used.v \
+	    --lengths $$dir/spare_lengths.txt > $$dir/spare_used.log; then \
+	  echo "scan_chains passed a spare flop in use outside the chains"; exit 1; fi; \
+	cat $$dir/spare_used.log; \
+	if ! grep -q '^FAIL scan report: spare flop .* is in no chain but has D in use$$' $$dir/spare_used.log; then \
+	  echo "scan_chains failed the used spare flop for another reason"; exit 1; fi; \
+	echo "scan_chains failed the spare flop in use outside the chains, as it must"
+
+.PHONY: $(foreach check,slvt gated,$(addprefix check-$(check)-,$(CHECK_REVISIONS) selftest)) check-chains-selftest
+
+# Floorplan and scan targets of the final's routed layout, which alone holds
+# the spare cells. The utilization is the start of placement's.
+check-floorplan-routed-final: build/final/layout/final.odb build/final/layout/3_place.odb
+	python3 scripts/check_floorplan.py --rev final --routed --placement build/final/layout/3_place.def \
+	  build/final/layout/final.def
+.PHONY: check-floorplan-routed-final
 
 # All own checks of a revision
 # Every check runs even after a miss. A miss sets its row in tb/pending,
-# a pass clears it, and the target fails if any check failed.
+# a pass clears it, and the target fails if any check failed. The final's
+# floorplan check reads the routed layout, and its log keeps the usual name.
 OWN_CHECKS := scan_shift:check-scan x_check:check-x slvt_share:check-slvt gated_share:check-gated \
               idle_ratio:check-idle floorplan:check-floorplan clock_skew:check-skew
 
@@ -56,6 +99,7 @@ $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	note="$(notdir $(call check_netlist,$*)) at $$(git rev-parse --short HEAD)"; \
 	for entry in $(OWN_CHECKS); do \
 	  key=tbs_$*-$${entry%%:*}; target=$${entry#*:}-$*; log=$(call check_dir,$*)/logs/$$target.log; \
+	  [ $$target = check-floorplan-final ] && target=check-floorplan-routed-final; \
 	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
 	    echo "pass $$target"; python3 scripts/pending.py $$key; \
 	  else \
@@ -66,8 +110,8 @@ $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-own-checks-selftest: check-scan-selftest check-x-selftest check-slvt-selftest check-gated-selftest check-idle-selftest \
-  check-skew-selftest
+own-checks-selftest: check-scan-selftest check-chains-selftest check-x-selftest check-slvt-selftest check-gated-selftest \
+  check-idle-selftest check-skew-selftest
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 

@@ -2,6 +2,7 @@
 """Holds a placed DEF of intrados_tbs to the floorplan and scan targets of the layout settings."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -11,6 +12,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HORIZONTAL = {"M2", "M4", "M6", "M8"}
 VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
 FLIPPED_X = {"FN", "S"}
+SPARE = "spare_*"
 
 
 def read_settings(path):
@@ -323,13 +325,19 @@ class Checker:
             offenders.append("longest chain %d over %d" % (longest, limit))
         listed = [flop for chain in chains for flop in chain["flops"]]
         scan_flops = {name for name, (master, _) in self.design.components.items() if master.startswith("SDFH")}
-        if len(listed) != len(set(listed)) or set(listed) != scan_flops:
-            offenders.append("chains hold %d flops (%d distinct), the design %d scan flops"
-                             % (len(listed), len(set(listed)), len(scan_flops)))
+        # Spare flops count as chain flops once they are in a chain; until then
+        # they are left out.
+        spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE)}
+        unused = spares - set(listed)
+        if len(listed) != len(set(listed)) or set(listed) != scan_flops - unused:
+            offenders.append("chains hold %d flops (%d distinct), the design %d scan flops and %d unused spare flops"
+                             % (len(listed), len(set(listed)), len(scan_flops - unused), len(unused)))
         offenders += self.trace_chains(chains)
         self.report("scan chains", not offenders,
-                    "%d chains of %d to %d flops (limit %d), %d flops, traced in the netlist%s"
+                    "%d chains of %d to %d flops (limit %d), %d flops, traced in the netlist, "
+                    "%d spare flops (%s) of which %d in chains%s"
                     % (len(chains), min((len(c["flops"]) for c in chains), default=0), longest, limit, len(listed),
+                       len(spares), SPARE, len(spares) - len(unused),
                        ": " + "; ".join(offenders[:3]) if offenders else ""))
 
     def trace_chains(self, chains):

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -12,6 +13,7 @@ FLOP = re.compile(r'^(DFF\w*|SDF\w*|ASYNC_DFF\w*)_ASAP7_75t_\w+$')
 GATE = re.compile(r'^ICG\w*_ASAP7_75t_\w+$')
 REPEATER = re.compile(r'^(BUF\w*|INV\w*|HB\d\w*|CKINVDC\w*)_ASAP7_75t_\w+$')
 OUTPUT_PINS = {'Y', 'GCLK', 'Q', 'QN', 'H', 'L', 'CON', 'SN'}
+SPARE = 'spare_*'
 
 
 def main():
@@ -48,16 +50,20 @@ def main():
 
     flops_by_source = collections.Counter()
     kinds = collections.Counter()
+    spare_kinds = collections.Counter()
     inverted_flops = 0
     for name, (cell, pins) in netlist.instances.items():
         if not FLOP.match(cell):
             continue
+        spare = fnmatch.fnmatchcase(name, SPARE)
         if 'CLK' not in pins:
             kinds['undriven'] += 1
+            spare_kinds['undriven'] += spare
             flops_by_source[('undriven', f'{name} has no clock pin')] += 1
             continue
         kind, where, inverted = source(pins['CLK'])
         kinds[kind] += 1
+        spare_kinds[kind] += spare
         inverted_flops += inverted
         flops_by_source[(kind, where)] += 1
 
@@ -74,6 +80,10 @@ def main():
         print(f'  gated:   {count:6d} flops behind {where}')
     if inverted_flops:
         print(f'  {inverted_flops} flops see an inverted clock')
+    spares = sum(spare_kinds.values())
+    print(f'  spare flops ({SPARE}): {spares}, counted with the rest, {spare_kinds["gate"]} of them gated'
+          + ''.join(f', {count} clocked from {kind}' for kind, count in sorted(spare_kinds.items())
+                    if kind != 'gate' and count))
 
     passed = failed = 0
     traced = kinds['gate'] + kinds['port']

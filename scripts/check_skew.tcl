@@ -2,6 +2,7 @@
 # layout, at one corner and mode (SKEW_CORNER, SKEW_SDC), with its parasitics.
 # The spread is the physical one, so the OCV derates are taken off first.
 source flow/common.tcl
+set_thread_count 4
 
 set corner $::env(SKEW_CORNER)
 set limit_ps $::env(SKEW_LIMIT_PS)
@@ -24,6 +25,7 @@ unset_timing_derate
 set latest ""
 set earliest ""
 set count 0
+set spares 0
 foreach pin [get_pins -hierarchical */*] {
   if {![get_property $pin is_register_clock]} {
     continue
@@ -37,6 +39,9 @@ foreach pin [get_pins -hierarchical */*] {
     error "no clock arrival at [get_full_name $pin]"
   }
   incr count
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spares
+  }
   if {$latest eq "" || $arrival > [lindex $latest 0]} {
     set latest [list $arrival [get_full_name $pin]]
   }
@@ -48,8 +53,8 @@ if {$count == 0} {
   error "no clk_core clock pins found"
 }
 set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts [format "skew %s %s: %d pins, earliest %.1f ps at %s, latest %.1f ps at %s, spread %.1f ps (limit %.1f)" \
-        $corner [file rootname [file tail $sdc_file]] $count [lindex $earliest 0] [lindex $earliest 1] \
+puts [format "skew %s %s: %d pins (%d of spare flops), earliest %.1f ps at %s, latest %.1f ps at %s, spread %.1f ps (limit %.1f)" \
+        $corner [file rootname [file tail $sdc_file]] $count $spares [lindex $earliest 0] [lindex $earliest 1] \
         [lindex $latest 0] [lindex $latest 1] $spread $limit_ps]
 if {$spread > $limit_ps} {
   puts "FAIL skew $corner"

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -10,6 +11,7 @@ from verilog_netlist import Netlist
 
 CELL = re.compile(r'^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$')
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)(_|$)')
+SPARE = 'spare_*'
 
 
 def main():
@@ -21,9 +23,10 @@ def main():
 
     netlist = Netlist(args.netlist)
     by_vt = collections.Counter()
+    spares = collections.Counter()
     skipped = collections.Counter()
     unknown = collections.Counter()
-    for _, cell in netlist.cells():
+    for name, cell in netlist.cells():
         match = CELL.match(cell)
         if re.fullmatch(args.macros, cell):
             skipped['macro'] += 1
@@ -31,6 +34,7 @@ def main():
             skipped['fill, tap or decap'] += 1
         elif match:
             by_vt[match.group(2)] += 1
+            spares[match.group(2)] += fnmatch.fnmatchcase(name, SPARE)
         else:
             unknown[cell] += 1
 
@@ -42,6 +46,8 @@ def main():
     for vt in ('R', 'L', 'SL', 'SRAM'):
         if by_vt[vt]:
             print(f'  {vt:4s} {by_vt[vt]:7d} {100.0 * by_vt[vt] / total:6.2f}%')
+    print(f'  spare cells ({SPARE}): {sum(spares.values())}, counted with the rest'
+          + ''.join(f', {vt} {count}' for vt, count in spares.items() if count))
 
     if netlist.unparsed or unknown:
         failed += 1

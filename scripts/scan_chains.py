@@ -2,12 +2,14 @@
 """Chain lengths from the stitching report, held against the netlist's scan flops."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
 from verilog_netlist import Netlist
 
 SCAN_FLOP = re.compile(r'^SDF\w*_ASAP7_75t_\w+$')
+SPARE = 'spare_*'
 
 
 def read_report(path):
@@ -35,6 +37,8 @@ def main():
     parser.add_argument('--lengths', required=True, help='file written with one length a line, by chain index')
     parser.add_argument('--swap-si', metavar='COPY', help='also write a copy of the netlist with the SI pins of '
                         'the tenth flops of chains 0 and 1 exchanged')
+    parser.add_argument('--drop-flop', metavar='COPY', help='also write a copy of the report with the tenth flop '
+                        'of chain 0 left out')
     args = parser.parse_args()
 
     chains = read_report(args.report)
@@ -55,14 +59,29 @@ def main():
             if name not in scan_flops:
                 problems.append(f'{name} in chain {chain["index"]} is not a scan flop of the netlist')
             listed.add(name)
-    for name in sorted(scan_flops - listed):
+    # Spare flops
+    # A spare flop outside the chains must be unused: D, SE and SI on a low
+    # tie cell and QN open. Once a change takes it into use, it must be in a
+    # chain like any other flop.
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE)}
+    tied_low = {pins['L'] for cell, pins in netlist.instances.values() if cell.startswith('TIELO') and pins.get('L')}
+    for name in sorted(spares - listed):
+        pins = netlist.instances[name][1]
+        used = [pin for pin in ('D', 'SE', 'SI') if pins.get(pin) not in tied_low] + (['QN'] if pins.get('QN') else [])
+        if used:
+            problems.append(f'spare flop {name} is in no chain but has {", ".join(used)} in use')
+    for name in sorted(scan_flops - listed - spares):
         problems.append(f'scan flop {name} is in no chain')
     for problem in problems[:20]:
         print(f'FAIL scan report: {problem}')
     if problems:
         print(f'scan report: {len(problems)} problems')
         return 1
-    print(f'scan report: {len(chains)} chains, {len(listed)} flops, every scan flop of the netlist in one chain')
+    unused = sorted(spares - listed)
+    print(f'scan report: {len(chains)} chains, {len(listed)} flops, every scan flop of the netlist in one chain'
+          + (f' but {len(unused)} unused spare flops' if unused else ''))
+    print(f'spare flops ({SPARE}): {len(spares)}, {len(spares & listed)} in chains, {len(unused)} unused'
+          + (f': {" ".join(unused)}' if unused else ''))
 
     with open(args.lengths, 'w') as out:
         for chain in chains:
@@ -86,6 +105,21 @@ def main():
         with open(args.swap_si, 'w') as out:
             out.write(text.replace('@)', ')'))
         print(f'copy {args.swap_si}: SI of {first} and {second} exchanged')
+
+    if args.drop_flop:
+        dropped = chains[0]['flops'][9]
+        with open(args.report) as handle:
+            lines = handle.read().splitlines(keepends=True)
+        with open(args.drop_flop, 'w') as out:
+            for line in lines:
+                words = line.split()
+                if words[:2] == ['chain', '0']:
+                    words[5] = str(int(words[5]) - 1)
+                    line = ' '.join(words) + '\n'
+                elif len(words) == 1 and words[0].replace('\\', '') == dropped:
+                    continue
+                out.write(line)
+        print(f'copy {args.drop_flop}: {dropped} left out of chain 0')
     return 0
 
 
