@@ -141,22 +141,24 @@ SKEW_LIMIT_PS ?= 80
 SKEW_CORNERS := SS TT FF
 SKEW_MODES := func shift
 
+# The logs go to the checks' own folder, since layout runs read the layout folder meanwhile.
 $(addprefix check-skew-,$(CHECK_REVISIONS)): check-skew-%: build/%/layout/final.odb
-	@failed=0; \
+	@failed=0; dir=$(call check_dir,$*)/skew; mkdir -p $$dir; \
 	for corner in $(SKEW_CORNERS); do for mode in $(SKEW_MODES); do \
 	  REV=$* LAYOUT_DIR=$(abspath build/$*/layout) LAYOUT_SDC=constraints/$$mode.sdc SKEW_CORNER=$$corner \
-	    SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) laypnr -exit scripts/check_skew.tcl > build/$*/layout/skew_$${corner}_$$mode.log 2>&1 \
+	    SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) laypnr -exit scripts/check_skew.tcl > $$dir/skew_$${corner}_$$mode.log 2>&1 \
 	    || failed=$$((failed + 1)); \
-	  grep -E '^(skew|PASS|FAIL)|Error' build/$*/layout/skew_$${corner}_$$mode.log | grep -v '^PASS'; \
+	  grep -E '^(skew|PASS|FAIL)|Error' $$dir/skew_$${corner}_$$mode.log | grep -v '^PASS'; \
 	done; done; \
 	echo "$$(( $(words $(SKEW_CORNERS)) * $(words $(SKEW_MODES)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The check must fail with a limit below the measured spread.
 check-skew-selftest: build/$(SELFTEST_REV)/layout/final.odb
-	@if REV=$(SELFTEST_REV) LAYOUT_DIR=$(abspath build/$(SELFTEST_REV)/layout) LAYOUT_SDC=constraints/func.sdc \
-	    SKEW_CORNER=SS SKEW_LIMIT_PS=5 laypnr -exit scripts/check_skew.tcl > build/$(SELFTEST_REV)/layout/skew_selftest.log 2>&1; then \
+	@log=$(call check_dir,$(SELFTEST_REV))/selftest/skew.log; mkdir -p $$(dirname $$log); \
+	if REV=$(SELFTEST_REV) LAYOUT_DIR=$(abspath build/$(SELFTEST_REV)/layout) LAYOUT_SDC=constraints/func.sdc \
+	    SKEW_CORNER=SS SKEW_LIMIT_PS=5 laypnr -exit scripts/check_skew.tcl > $$log 2>&1; then \
 	  echo "selftest skew: passed with a 5 ps limit"; exit 1; \
-	else grep '^FAIL' build/$(SELFTEST_REV)/layout/skew_selftest.log; echo "selftest skew: failed as expected"; fi
+	else grep '^FAIL' $$log; echo "selftest skew: failed as expected"; fi
 
 .PHONY: $(addprefix check-skew-,$(CHECK_REVISIONS)) check-skew-selftest
