@@ -115,35 +115,37 @@ own-checks-selftest: check-scan-selftest check-chains-selftest check-x-selftest 
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
-# Sign-off: the base, the final and the final with ECO 1 (on the final's routed database) rebuilt to GDS
-# with their hand-off views, the sign-off command on all three at once, and beside those runs the own checks
-# and the read-back of the views. Every part runs even after a miss, its wall time goes to
-# build/signoff_parts.txt, and a summary of each revision's results goes beside its views.
+# Sign-off: the base, the final with spare cells, the final with ECO 1 (on the final's routed database) and
+# the final with ECO 2 (in metal alone on ECO 1's) rebuilt to GDS with their hand-off views, the sign-off
+# command on all four at once, and beside those runs the own checks, the read-back of the views and the mask
+# list of ECO 2. Every part runs even after a miss, its wall time goes to build/signoff_parts.txt, and a
+# summary of each revision's results goes beside its views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The pin comparisons are prerequisites instead, so a change of pins, macros or
 # upper straps between the revisions stops sign-off before it starts.
 SIGNOFF_FLAGS ?=
-# Each run's longest session is single-threaded (over an hour), so the three
-# runs share the machine rather than queue one behind the other. One run of the
-# ECO level at five jobs beside a layout took 27 GB at its peak, so three runs
-# take three jobs each within the machine's 47 GB.
-SIGNOFF_JOBS ?= 3
-SIGNOFF_REVISIONS := final base final_eco1
+# Each run's longest session is single-threaded (over an hour), so the runs
+# share the machine rather than queue one behind the other. Three runs at three
+# jobs each peaked at about 40 GB in release 1.1, so four runs take two jobs
+# each within the machine's 47 GB.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_REVISIONS := final base final_eco1 final_eco2
 
 # A part's command, its log, status and wall time
 signoff_part = t0=$$(date +%s); $(2) > $(3) 2>&1; echo $$? > $(3).status; \
   echo "$(1) $$(( $$(date +%s) - t0 )) s" >> build/signoff_parts.txt
 
 .PHONY: signoff
-signoff: final-final final-base final-final_eco1 handoff-final handoff-base handoff-final_eco1 \
-  pin-compare pin-compare-eco1
+signoff: final-final final-base final-final_eco1 final-final_eco2 handoff-final handoff-base handoff-final_eco1 \
+  handoff-final_eco2 pin-compare pin-compare-eco1 pin-compare-eco2
 	@failed=0; \
 	for rev in $(SIGNOFF_REVISIONS); do mkdir -p build/$$rev/checks; done; \
 	rm -f build/signoff_parts.txt; \
 	( for rev in $(SIGNOFF_REVISIONS); do \
 	    $(call signoff_part,own-checks-$$rev,$(MAKE) --no-print-directory own-checks-$$rev,build/$$rev/checks/own_checks.log); \
 	    $(call signoff_part,readback-$$rev,$(MAKE) --no-print-directory readback-$$rev,build/$$rev/handoff/readback.log); \
-	  done ) & \
+	  done; \
+	  $(call signoff_part,mask-list,$(MAKE) --no-print-directory mask-list,build/final_eco2/handoff/mask_list.log) ) & \
 	for rev in $(SIGNOFF_REVISIONS); do \
 	  ( $(call signoff_part,signoff-$$rev,signoff run signoff/tbs_$$rev.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/$$rev/checks/signoff.log) ) & \
 	done; \
@@ -163,6 +165,9 @@ signoff: final-final final-base final-final_eco1 handoff-final handoff-base hand
 	  echo "summary-$$rev $$(( $$(date +%s) - t0 )) s" >> build/signoff_parts.txt; \
 	  cat build/$$rev/handoff/signoff_summary.txt; \
 	done; \
+	cat build/final_eco2/handoff/mask_list.log; \
+	[ "$$(cat build/final_eco2/handoff/mask_list.log.status)" = 0 ] && echo "pass mask-list" \
+	  || { echo "FAIL mask-list, see build/final_eco2/handoff/mask_list.log"; failed=$$((failed + 1)); }; \
 	echo "wall time of each part:"; sed 's/^/  /' build/signoff_parts.txt; \
-	echo "signoff: $$failed of $$(( 4 * $(words $(SIGNOFF_REVISIONS)) )) parts failed"; \
+	echo "signoff: $$failed of $$(( 4 * $(words $(SIGNOFF_REVISIONS)) + 1 )) parts failed"; \
 	[ $$failed -eq 0 ]

@@ -47,10 +47,10 @@ $(ECO1_DIR)/layout/eco1_cells.tcl: build/final/synth/synth.v $(ECO1_DIR)/synth/s
 eco1-cells: $(ECO1_DIR)/layout/eco1_cells.tcl
 build/final_eco1/sim/obj/Vtbs_tb: $(ECO1_SRC)/patch.log
 
-# Sources of a revision for the own checks: the final with ECO 1 runs from the
-# patched copies of the final's RTL, bench and run list.
-rev_source = $(if $(filter final_eco1,$(1)),$(ECO1_SRC)/)
-rev_rtl = $(if $(filter final_eco1,$(1)),final,$(1))
+# Sources of a revision for the own checks: the finals with ECO 1 and ECO 2 run
+# from the patched copies of the final's RTL, bench and run list.
+rev_source = $(if $(filter final_eco1,$(1)),$(ECO1_SRC)/,$(if $(filter final_eco2,$(1)),$(ECO2_SRC)/))
+rev_rtl = $(if $(filter final_eco1 final_eco2,$(1)),final,$(1))
 $(foreach check,scan x idle,check-$(check)-final_eco1): $(ECO1_SRC)/patch.log
 
 # Floorplan and chain targets of the routed ECO layout. The ECO keeps the

@@ -56,3 +56,21 @@ $(ECO2_DIR)/layout/eco2_cone.tcl: $(ECO2_DIR)/spares_synth/synth.v scripts/eco2_
 eco2-cone: $(ECO2_DIR)/layout/eco2_cone.tcl
 eco2: final-final_eco2
 	@$(MAKE) --no-print-directory mask-list
+
+# Own checks, floorplan and pins of the final with ECO 2
+$(foreach check,scan x idle,check-$(check)-final_eco2): $(ECO2_SRC)/patch.log
+
+check-floorplan-final_eco2: $(ECO2_DIR)/layout/final.odb build/final/layout/3_place.odb
+	python3 scripts/check_floorplan.py --rev final --routed --placement build/final/layout/3_place.def \
+	  --reference build/final/layout/3_place.def $(ECO2_DIR)/layout/final.def
+
+# Outline, pins, macros and M8/M9 straps of the base against the final with ECO 2
+build/handoff/pin_compare_eco2.rpt: $(ECO2_DIR)/layout/final.def build/base/layout/final.def scripts/pin_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_compare.py --labels final_eco2 base $(ECO2_DIR)/layout/final.def build/base/layout/final.def \
+	  > $@.new || { head -40 $@.new; echo "full report in $@.new"; exit 1; }
+	@mv $@.new $@
+	@grep '^verdict' $@
+
+pin-compare-eco2: build/handoff/pin_compare_eco2.rpt
+.PHONY: check-floorplan-final_eco2 pin-compare-eco2

@@ -59,8 +59,9 @@ def main():
                 print(f"  {line}")
     print()
 
-    # Pin comparison: the final's against the base, or the final with ECO 1's against the base
-    pin_report = "build/handoff/pin_compare_eco1.rpt" if revision == "final_eco1" else "build/handoff/pin_compare.rpt"
+    # Pin comparison: the final's against the base, or an ECO level's against the base
+    pin_reports = {"final_eco1": "build/handoff/pin_compare_eco1.rpt", "final_eco2": "build/handoff/pin_compare_eco2.rpt"}
+    pin_report = pin_reports.get(revision, "build/handoff/pin_compare.rpt")
     try:
         lines = pathlib.Path(pin_report).read_text().splitlines()
         verdicts = [line for line in lines if line.startswith("verdict: ")]
