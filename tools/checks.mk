@@ -1,7 +1,7 @@
 # Own checks that run Poppy: make check-scan-REV, check-x-REV, check-idle-REV and
 # their self-tests (the rest of the own checks are in mk/checks.mk)
 
-CHECK_REVISIONS := base final final_eco1
+CHECK_REVISIONS := base final final_eco1 final_eco2
 SELFTEST_REV ?= final
 CHECK_SIM_THREADS := 4
 check_sim = poppy sim --threads 1 --build-threads $(CHECK_SIM_THREADS) --seed 1

@@ -273,7 +273,7 @@ $(foreach rev,$(LAYOUT_REVISIONS),$(foreach view,def spef v,\
 $(foreach rev,$(LAYOUT_REVISIONS),$(foreach stage,4_cts 5_route final,\
   $(eval build/$(rev)/layout/$(stage)_references.tcl: build/$(rev)/layout/$(stage).odb ; @test -f $$@)))
 .PRECIOUS: build/%/handoff/views.sdc $(foreach rev,$(HANDOFF_REVISIONS),$(call handoff_views,$(rev)))
-HANDOFF_REVISIONS := $(LAYOUT_REVISIONS) final_eco1
+HANDOFF_REVISIONS := $(LAYOUT_REVISIONS) final_eco1 final_eco2
 $(foreach rev,$(HANDOFF_REVISIONS),$(eval handoff-$(rev): $(call handoff_views,$(rev))))
 .PHONY: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
