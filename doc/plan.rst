@@ -757,6 +757,140 @@ layers, since new cells go into them: this is not a metal-only change. The fill 
 renamed where a gap changed; the placement check does not count them, so its except list is empty. Its own
 goals bound the cells added, moved and removed, and hold setup and hold to release 1.0.1's 20 ps and 5 ps.
 
+Spare cells and ECO 2
+---------------------
+
+The final drop goes to tapeout as the final with ECO 1, and any change after its masks are made has to be
+done in metal alone. So the final's layout carries spare cells, and the next change, ECO 2 (writes to
+read-only registers refused and recorded in ERROR[2], ID 0x5442_5303 in the Intrados-TBS interface), is built
+as a metal-only change on the final with ECO 1. The base stays as released and has no spare cells.
+
+Spare grid
+~~~~~~~~~~
+
+A cluster is 13 RVT cells: two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, one AOI22xp5, one OAI22xp5,
+one XOR2xp5, one SDFHx1 and one TIELOx1 that ties every data input of the cluster, the flop's D, SI and SE
+included. It takes 4.48 um of row and 1.21 um2. Cells are named ``spare_<cluster>_<cell>`` (spare_07_nand2_1),
+and their outputs are left open.
+
+Every standard-cell site must lie within 25 um of a cluster, and we keep 1 um of that for the legalizer, so a
+cluster serves a reach of r = 24 um. A region of width w is cut along its length into slots with a cluster at
+the middle of each, and the slot pitch p must satisfy (p/2)^2 + (w/2)^2 <= r^2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - region
+     - width (um)
+     - length (um)
+     - largest pitch (um)
+     - slots
+     - clusters
+   * - each of the eight channels
+     - 13.0
+     - 174.4
+     - 46.2
+     - 4
+     - 32
+   * - middle region
+     - 32.8
+     - 185.0
+     - 35.0
+     - 6
+     - 6
+   * - south strip, west and east of the middle
+     - 4.5
+     - 132.8
+     - 47.8
+     - 3 + 3
+     - 6
+   * - north strip, west and east of the middle
+     - 6.1
+     - 132.8
+     - 47.6
+     - 3 + 3
+     - 6
+
+The west pins (``ahb_*``, ``tok_*``, ``clk_fabric``, ``rst_fabric_n``) land beside bank 0, whose column fills
+the core's west edge, so their port buffers stand in channel 0 level with the pins. The grid is twice as dense
+there and wherever the fabric-side control, the AHB slave, the crossings and their copy words were placed: a
+slot level with the west pins, or holding at least 10 registers of u_ahb_regs, u_cdc, u_token, u_fill_ctrl,
+u_read_ctrl, u_scoreboard or the reset synchronizers (found by name), takes two clusters at a quarter and
+three quarters of its length. In the released layout that doubles channel 0's slots 1 and 2 and channel 3's
+slot 1, which gives 50 + 3 = 53 clusters, 689 cells and 64.2 um2, or 0.44% of the final's cell area. Our first
+estimate of 60 to 90 clusters at 1% of the cells was higher than the reach needs.
+
+A tied clock would leave a register unclocked, which the constraint checks reject, so each spare flop hangs
+on the nearest gated leaf net of the clock that owns its place: ``clk_fabric`` within 10 um of a
+``clk_fabric`` flop (the fabric side is a small group among the fill queue's flops), ``clk_core`` elsewhere.
+Spare flops are in no chain. The project's scan, chain, gated-share and floorplan checks list them apart by
+name; skew and the gated share count them as sinks behind gates, the idle ratio includes their clock pins
+and leakage, and the SLVT share counts them as standard cells. They count in the cell area and the cell
+total, not in the synthesized netlist, and the utilization at the start of placement is unchanged.
+
+Spare stage
+~~~~~~~~~~~
+
+flow/spares.tcl runs after the routed repair and before the final stage. It finds the regions, the west
+pins, the fabric-side registers and the gated leaf nets by query, removes the fillers, places each cluster
+at its slot with every released cell locked, legalizes the spares alone and fails if a released cell moved or
+changed master. It ties the inputs, connects the spare flops' clocks, routes only the tie nets and the leaf
+nets that gained a pin, and fills again. Its report gives the clusters by region, the largest distance from a
+row site to a cluster, and the worst released setup and hold path through a flop on each leaf net that gained
+a spare flop, before and after.
+
+The final's sign-off keeps ports, placement, pins, pin order and outline against the routed repair's
+database, and the clock tree with the spare flops in its except list, since its only changes are the spare
+flops' clock pins. Its goals are no cell moved or removed and exactly the 689 spare cells added. ECO 1 runs
+unchanged on the final with spare cells; its new cells go into other free sites, since the spares are locked
+like every released cell.
+
+Metal-only method
+~~~~~~~~~~~~~~~~~
+
+ECO 2 changes tbs_ahb_regs alone. flow/eco2.tcl works on a copy of the final with ECO 1's routed database and
+adds, removes, moves and resizes no cell, fill and tie cells included; it never runs filler placement. Every
+change is made on spare cells and wires:
+
+- The new register ERROR[2] and its logic come from a synthesis of the patched module with only the spare
+  masters free (the flop maps to DFFHQNx1, which the spare SDFHx1 stands for). scripts/eco2_cone.py traces
+  the register's D input back to the module's ports and registers and lists the 24 gates on the way. Ports
+  are found behind their input buffers, registers under u_ahb_regs by name, and the synchronized fabric reset
+  at the gate that joins the reset synchronizer's two terms.
+- The released logic changes by named gates on released nets, as in ECO 1, because a fresh synthesis shares
+  no net with the released response state, read mux or outputs. The refuse term raises ECO 1's gated
+  ``ahb_haddr[5]``, which only the range check reads, for a write whose index is neither 3 nor 7 (one AOI22
+  and an inverter, sharing the cone's NAND of ``ahb_haddr[3:2]``). Offsets above 0x020 and the other refusals
+  are refused already, so the released decode then refuses exactly the writes to read-only registers.
+  ERROR[2] is ORed into ``ahb_hrdata[2]`` while ERROR is read (seven gates between ECO 1's read mux and the
+  output buffer), and ID bit 0 is 1 again by reconnecting ECO 1's read mux to the value ahead of ECO 1's gate
+  on that bit, which is left without a load.
+- ``ahb_hwdata[2]`` had no load, so its port takes the spare BUFx2 nearest its pin as its buffer.
+- The spare flop joins the ``clk_fabric`` leaf net of the released ERROR flops (``clknet_leaf_2_clk_fabric``),
+  which are clocked every cycle, and the fabric chain of its nearest chain flop, ahead of it, by rewiring SI,
+  SE and the neighbour's SI. The chain count stays 40 and the longest chain 685 flops.
+
+The spares are weak and far apart, so the wire decides the delay: a NAND2xp5 with 8 fF of wire took 206 ps at
+SS in a first trial that gave each gate the nearest free spare, and the decode missed setup by 373 ps. The
+script therefore chooses the spares as a placer would. Each gate first takes the free spare of its master
+nearest the cells it meets, and then gates move to other free spares or swap with gates of the same master
+while that shortens the nets. A released net counts the distance from each new pin to its nearest released
+pin, a new net its bounding box, and each net is weighted by the square of the number of gates on the longest
+path through it, so the deep decode ahead of the register sits closest. Only the changed nets are routed
+again, every endpoint is extracted and timed again at both corners, and the views are written as the final
+stage writes them. Hold and setup could only be mended in metal, by another spare, spare buffers as delay or
+rerouting; the released repair does not run.
+
+The hand-off adds the mask list: scripts/mask_list.py XORs every layer of the ECO's GDS with the final with
+ECO 1's over the flattened top cell and lists the layers that differ, which must be metal and via layers, and
+it compares the top cell's instances, which must all be where they were.
+
+ECO 2 has its own sign-off configuration, which keeps ports, placement, base layers, pins, pin order and
+outline against the routed final with ECO 1 with an empty except list. Its goals are no cell added, removed,
+moved or resized, a bound on the nets rerouted, and 20 ps of setup and 5 ps of hold in every mode and corner.
+equiv runs against the fresh synthesis of the patched RTL and rtl against the patched RTL.
+
 What the protocol models found
 ------------------------------
 
