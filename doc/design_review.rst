@@ -277,3 +277,74 @@ runs/eco1.rst), which signed the ECO level off, unless a row names another run.
        and sign-off's agreed: 28.2 ps into the new event flop in both, 22.6 ps
        into the new held bits in both, 15.1 ps in the flow and 23.2 ps in sign-off into the new index bit
        (runs/eco1.rst)
+
+Spare cells and ECO 2
+---------------------
+
+The plan's section on spare cells and ECO 2 was reviewed against the requirements and the built design in one
+pass. Its rows are numbered S1 to S5 within this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - A spare flop whose clock sits on a tie cell is an unclocked register, which the timing tool reports
+       however the pin is cased, so the constraint check fails at every level with spares. The scan, chain
+       and gated-share checks also fail on flops in no chain and on a clock trace that ends at a tie.
+     - blocks
+     - Each spare flop hangs on the nearest gated leaf net of the clock that owns its place, with D, SI and SE
+       tied. The scan and chain checks list spare flops apart by name and require them to be tied while they
+       are in no chain. The final's frozen table names the spare flops in the clock tree's except list.
+     - On the trial layouts: the final's frozen check kept the clock tree with 53 excepted changes, all spare
+       flops (runs/spares.rst); the own checks passed 7 of 7 on the final and on ECO 2, with 51 spare flops
+       among the clk_core skew pins and all 53 counted gated, and the scan shift passed through the used spare
+       flop on ECO 2. The constraint checks of the final, ECO 1 and ECO 2 come with the release run
+   * - S2
+     - Clearing ERROR[2] needs ``ahb_hwdata[2]``, which nothing read, so it had no port buffer and no wire. The
+       electrical check wants a buffer on every switching port, and its hold at FF (minimum input delay 0) can
+       only be met in metal.
+     - blocks
+     - The port takes the spare BUFx2 nearest its pin, in channel 0 level with the west pins, and its hold at
+       FF is recorded beside the released ``ahb_hwdata[1]`` path.
+     - On the ECO 2 trial: electrical passed (13 of 13), and hold from ``ahb_hwdata[2]`` at FF was 22.7 ps
+       against 14.4 ps from ``ahb_hwdata[1]`` (runs/eco2.rst); the W1C clear of ERROR[2] has its own bench
+       run (+test=refused_clear)
+   * - S3
+     - A comparison of a fresh synthesis with the released netlist gives only the new register and its cone.
+       The refused write changes the response state's logic, and the read-back and ID change the
+       ``ahb_hrdata`` outputs, none of which share a net with a fresh synthesis, so a write to 0x000 would
+       still get OKAY and equiv would fail.
+     - blocks
+     - Only ERROR[2]'s cone comes from synthesis. The refuse term, the read-back and the ID are named gates on
+       released nets: the refuse term into ECO 1's gated ``ahb_haddr[5]``, and ID bit 0 by bypassing ECO 1's
+       gate on it.
+     - On the ECO 2 trial, equiv against the fresh synthesis of the patched RTL and rtl against the patched
+       RTL passed 6 of 6 each; the bench runs +test=refused_writes and +test=identity write each read-only
+       register and read the ID (runs/eco2.rst)
+   * - S4
+     - The plan doubled the spare density in the middle region, but much of the fabric-side logic, the copy
+       words and ECO 1's cells sit in the channel beside bank 0. At one cluster per 25 um about five clusters
+       lie near the change, and ECO 2 needs 20 to 25 gates, not 10 to 15.
+     - serious
+     - The double density goes where the control, AHB and crossing registers were placed, found by name, and
+       level with the west pins; the estimate is restated at 20 to 25 spare gates and one spare flop.
+     - The spare stage's report doubled channel 0's slots 1 and 2 and channel 3's slot 1 (runs/spares.rst).
+       ECO 2 used 34 spare gates and one flop from six clusters, the farthest pin 64.5 um from its spare, and
+       its first trial missed setup by 373 ps until the spares were chosen by weighted wire length
+       (runs/eco2.rst)
+   * - S5
+     - A write to 0x000 taken in the last cycle of a fabric reset ends with ERROR after the release, and the
+       plan said every refused write to a read-only register sets ERROR[2]. The reset holds the bit at 0, and a
+       reset never sets an ERROR bit, so a testbench written from the plan fails.
+     - serious
+     - A write taken while the fabric side is in reset never sets ERROR[2]; the interface's table of meeting
+       cases says so.
+     - The bench run +test=refused_in_fabric_reset writes a read-only register during the fabric reset and
+       reads ERROR after the release
+

@@ -64,6 +64,20 @@ the snapshot and copy gates and of ``clk_core`` gain one buffer or gate each, an
 released nets, so the views' arcs differ from the released final's by a few picoseconds; a top re-times with
 the new views. The read-back figures are given under "Read-back" below and in runs/eco1.rst.
 
+The final with ECO 2
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the final drop hands off the final with ECO 2 (writes to read-only registers refused and
+recorded in ERROR[2], ID 0x5442_5303), built by ``make eco2`` as a metal-only change on the final with ECO 1,
+whose layout now carries spare cells. ``make handoff-final_eco2`` writes its views into build/final_eco2/handoff
+and ``make readback-final_eco2`` reads them back. Every cell, fill cell and tie cell stays where it was in the
+final with ECO 1, so the base layers of the two are the same and only metal and via masks change. The mask
+list, build/final_eco2/handoff/mask_list.rpt (``make mask-list``), names the GDS layers that differ: on the
+trial layout M2 to M7 and V1 to V6, with no cell added, removed or moved (runs/eco2.rst). The ports, pins, pin
+order and outline are those of every other revision, and ``ahb_hwdata[2]`` now has a port buffer, a spare
+BUFx2 in channel 0 beside the west pins, so a top sees a load on that pin and a hold arc at the block's port.
+Release 1.2 has not been run yet; until then the final with ECO 1 of release 1.1 stays the signed-off hand-off.
+
 Placement and supplies
 ----------------------
 

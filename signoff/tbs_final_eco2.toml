@@ -1,0 +1,142 @@
+include = "signoff/tbs_final_eco2.limits.toml"
+design = "designs/tbs_final_eco2.json"
+
+# The final with ECO 2 (refused writes to read-only registers): the final with
+# ECO 1's routed database changed in metal alone by flow/eco2.tcl, with spare
+# cells of the final's spare stage wired in.
+
+# Time-outs
+# The constraint audit of each mode at SS is the longest session: it searches
+# from each of the block's input ports in turn, at about 1.3 s a port on this
+# layout. In the clean run of release 1.0 it took 58.2 min (func) and 54.3 min
+# (shift) here, and the base's 54.6 and 62.4 min; on a slower machine the base's
+# functional audit reached the 60-minute limit. A patience of 3 allows 180 min,
+# about three times the longest session measured.
+patience = 3
+
+[files]
+synth = "build/final_eco2/synth/synth.v"
+def = "build/final_eco2/layout/final.def"
+gds = "build/final_eco2/layout/final.gds"
+
+# Scan ports in functional mode
+# The specification gives them no budget outside scan shift. With scan_en low
+# they carry the chain ends, which nothing uses; a nominal 100 ps outside the
+# block keeps them timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement, and the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan shift the reset pins reach the logic directly"
+
+# Resets seen by the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]"]
+modes = ["func"]
+reason = "each domain sees the other's synchronized reset through a two-flop synchronizer, which clears both sides of every handshake"
+
+# Toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snap_req", "u_cdc.err_toggle"]
+reason = "snapshot request and bad-return event toggles from the core, each through a two-flop synchronizer and one more stage before its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ctrl_toggle", "u_cdc.req_seen"]
+reason = "counter control request and snapshot acknowledge toggles from the fabric, each through a two-flop synchronizer and one more stage before its edge detector"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_held", "u_cdc.held_ctrl_seen"]
+reason = "snapshot held in the core until acknowledged, and the fabric copies it only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.ctrl_held"]
+reason = "counter control held in the fabric until done, and the core applies it only on the synchronized request toggle"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[*]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and the registers hold at most two bits of a written word"
+
+# ECO 2 against the final with ECO 1
+# A metal-only change: every cell stays as it was, fill included, and only
+# wires and vias change.
+[frozen]
+start = "build/final_eco1/layout/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = []
+
+# No cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Nets rerouted: the stage routes about 70 changed nets again, and the router
+# rips up some of their neighbours; the trial with the spares chosen by wire
+# length changed 154 nets of the DEF, 35 of them new. Twice that is the bound.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+# Setup and hold in every mode and corner, as for the final
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
