@@ -189,12 +189,18 @@ layout (a partial run, not a sign-off):
     PASS  equiv        6 of 6 items passed, 345 s
     PASS  electrical   13 of 13 items passed, 548 s
     PASS  slack        45 of 45 items passed, 552 s
+    PASS  clocks       16 of 16 items passed, 3204 s
+    figures: period_ns=0.90909 setup_slack_ns=0.043644 hold_slack_ns=0.006103
+
+Its figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 154; setup slack
+43.6 ps and hold slack 6.10 ps over every mode and corner (hold 6.10 ps in both modes at FF, 13.1 ps at TT and
+19.9 ps at SS); clk_core skew 37.0 ps.
 
 The frozen check kept ports, placement, base layers, pins, pin order and outline against the final with ECO 1
 with an empty except list. equiv matched the spare flop, which holds ERROR[2] under its spare name, with the
-fresh synthesis's ``read_only_error`` without a setting. The DEF's net section differs in 154 nets, 35 of them
-new, against the 71 that the stage routed again, since the router also reroutes some neighbours; the goal on
-nets rerouted is set at twice that.
+fresh synthesis's ``read_only_error`` without a setting. The check counted 154 nets rerouted, 35 of them new,
+against the 71 that the stage routed again, since the router also reroutes some neighbours; the goal on nets
+rerouted is set at 300, about twice that.
 
 The own checks passed 7 of 7 on this layout (``make own-checks-final_eco2``), the scan shift included, which
 shifts through the spare flop in its chain. The pin comparison of the base against it found no difference, and
