@@ -2,15 +2,15 @@
 
 .PHONY: ci ci-signoff ci-layout
 
-# Eleven lanes run side by side on 15 cores. Each level's bench, coverage and
-# mutants are three sign-off runs at two threads, one lane each (the final with
-# ECO 1 on its patched copies, whose runs wait for the patch step): a run
-# builds its Verilator models one at a time, each a C++ build of about 16
+# Fourteen lanes run side by side on 15 cores. Each level's bench, coverage and
+# mutants are three sign-off runs at two threads, one lane each (the finals with
+# ECO 1 and ECO 2 on their patched copies, whose runs wait for the patch step):
+# a run builds its Verilator models one at a time, each a C++ build of about 16
 # minutes that one large file bounds, and the three checks build three models,
 # so one run of all three took some 50 minutes where three runs take about 20
 # (runs/ci_time.rst). The layouts and their checks run at eight threads, and the
 # depth runs with the base's early sign-off, which waits for the base's
-# placement, then the early sign-off of the final with ECO 1 on its synthesized
+# placement, then the early sign-off of each ECO level on its synthesized
 # netlist. Steps that read a layout stay in the layout lane, so no two makes
 # build one target.
 CI_JOBS := 3
@@ -40,6 +40,13 @@ ci:
 	  -- \
 	  "mutants_eco1 scripts/ci_after.sh eco1_sources $(call ci_bench,final_eco1,mutants,mutants)" \
 	  -- \
+	  "eco2_sources make eco2-src" \
+	  "bench_eco2 $(call ci_bench,final_eco2,lock$(comma)design$(comma)bench,bench)" \
+	  -- \
+	  "coverage_eco2 scripts/ci_after.sh eco2_sources $(call ci_bench,final_eco2,coverage,coverage)" \
+	  -- \
+	  "mutants_eco2 scripts/ci_after.sh eco2_sources $(call ci_bench,final_eco2,mutants,mutants)" \
+	  -- \
 	  "place_final make place-final" \
 	  "place_base make place-base" \
 	  "floorplan_final make check-floorplan-final" \
@@ -54,4 +61,6 @@ ci:
 	  "depths make depths" \
 	  "early_base scripts/ci_after.sh place_base signoff run signoff/tbs_base.toml --early build/base/layout/3_place.def -j $(CI_JOBS) --out build/ci/early_base" \
 	  "synth_eco1 scripts/ci_after.sh eco1_sources make synth-final_eco1" \
-	  "early_eco1 signoff run signoff/tbs_final_eco1.toml --early build/final_eco1/synth/synth.v -j $(CI_JOBS) --out build/ci/early_eco1"
+	  "early_eco1 signoff run signoff/tbs_final_eco1.toml --early build/final_eco1/synth/synth.v -j $(CI_JOBS) --out build/ci/early_eco1" \
+	  "synth_eco2 scripts/ci_after.sh eco2_sources make synth-final_eco2" \
+	  "early_eco2 signoff run signoff/tbs_final_eco2.toml --early build/final_eco2/synth/synth.v -j $(CI_JOBS) --out build/ci/early_eco2"
