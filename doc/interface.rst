@@ -380,6 +380,7 @@ of ``fill_valid`` and ``fill_ready`` at the edge that ends it; a cycle in which 
 not counted, since ``fill_ready`` is then low and the counter is held at 0.
 
 The core side counts as in reset, for the AHB, from at most 3 ``clk_fabric`` edges after ``rst_core_n`` falls
+(an edge at the same time as the fall is not one of the three)
 until the first copy sent after the core side's release has arrived, which is at most 24 ``clk_fabric`` cycles
 after ``rst_core_n`` rises. In that window an access to a core-side register may get either response.
 

@@ -237,6 +237,45 @@ that instance listed, and the final's GDS against the final with ECO 1's failed 
 hierarchy changes, as it must. V0 counts as a via layer, since the technology LEF makes it a cut layer,
 although it only occurs inside cells; a change on V0 and M1 alone would pass.
 
+Bench
+-----
+
+eco/eco2/ holds the model's and the bench's patches beside the RTL's, applied after ECO 1's. ``make
+sim-final_eco2`` passed all 32 runs of the patched list in 8.6 s of runs: the 21 of ECO 1's list and 11 new
+ones (``+test=refused_writes``, ``writable_writes``, ``refused_clear``, ``refused_same_edge``, ``identity``,
+``refused_in_core_reset``, ``refused_in_fabric_reset``, ``refused_core_reset_alone``,
+``refused_fabric_reset_alone``, ``fill_stall_long`` and ``core_reset_on_edge``). The sustained workload still
+prints ``fill_gbps 140.81``, ``read_gbps 140.81`` and ``read_latency_cycles 5``. A sweep of seeds 101 to 110
+over 31 runs passed all 310. The sign-off runs, the first 12 of the list, carry the new steps too (``ahb`` all
+the ERROR[2] steps, ``resets`` each reset alone and a core reset on a fabric edge, ``runahead`` a 2^14-cycle
+fill stall), so the mutants of the new RTL lines are judged by them: ``signoff run --only design,bench,mutants``
+on the doubly patched RTL caught 30 of 30 mutants, and 19 of 20 in control logic, the survivor being the half-1
+SRAM clock gate's enable stuck at 1, as in the earlier releases. These runs used scratch copies of the
+configuration; the whole sign-off run of this level is still to come.
+
+Eighteen deliberate bugs in a scratch copy of the patched RTL each failed the runs that aim at them, for
+example clear winning over set (``refused_same_edge 0, after a write of 0x000 (size 2): ERROR reads 00000000,
+bits 2 to 0 1xx expected``), no ERROR response at 0x020, the ``ahb_hready`` or ``ahb_haddr[11:6]`` term
+dropped, a fabric reset that keeps the bit, a write taken in reset that sets it, and the old ID.
+
+Of the ECO 1 bench's weaknesses, this level's bench closes three. The model's core-reset window no longer
+counts an edge that meets the fall of ``rst_core_n`` among the three after it, the polling stop waits for a
+background access that has already started, and FILL_STALL_COUNT is taken to 20,707 in the sign-off runs
+(bits 0 to 14) and to 1,064,547 in ``fill_stall_long`` (bits 0 to 20). What stays open:
+
+- FILL_STALL_COUNT bits 21 to 31, and the upper bits of the other counters, are never set. Bit 31 needs 2^31
+  cycles, and the bench does not reach inside the design to preset a counter, which would also prove only the
+  wiring of those bits.
+- Bits 15 to 20 are reached only by ``fill_stall_long``, which is not among the 12 sign-off runs, so a
+  sign-off mutant there would survive (two such bugs passed all 12 and failed ``fill_stall_long``).
+- Whether the counters within one copy agree is still unchecked: each register read sees its own copy.
+- The generic response checker still skips 3 ``clk_fabric`` periods after a fabric release, as released; the
+  new release-edge step checks those edges explicitly, and in test mode only the first edge.
+- The bench master may now drop the transfer after an ERROR response, which AHB-Lite allows, so the released
+  runs' random sequences differ from ECO 1's with the same seeds.
+
+The bench of the ECO 1 level itself is unchanged, so runs/eco1.rst's list stands for that level.
+
 Picture
 -------
 

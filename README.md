@@ -8,7 +8,9 @@ and a word-column read each touch every bank once. A 32-bit AHB-Lite slave on it
 counters and error bits. The block is built in ASAP7 at 1.1 GHz, flat, in two revisions with the same ports,
 outline, macro placement and pins: `base`, and `final`, which adds byte-masked fills done as
 read-modify-write. The final drop is the final with ECO 1, which adds a fill stall counter
-(FILL_STALL_COUNT at 0x020, ID 0x5442_5302) as a functional ECO on the final's released routed database.
+(FILL_STALL_COUNT at 0x020, ID 0x5442_5302) as a functional ECO on the final's routed database. Release 1.2,
+under way, puts spare cells into the final's layout and adds ECO 2 (writes to read-only registers refused and
+recorded in ERROR[2], ID 0x5442_5303) as a metal-only change on the final with ECO 1.
 
 ![Placed final revision](doc/images/layout_place_final.png)
 
@@ -17,65 +19,85 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
 1.0.1 (`make images-REV images-route-REV` on that run's build).
 
-**Status:** Release 1.1 is commit 96d897b, and it is signed off. One `make signoff SIGNOFF_FLAGS=--record` from
-a clean checkout of it, with an empty build folder, built the base, the final and the final with ECO 1 (on the
-final's routed database, which the released scripts rebuilt equal to release 1.0.1's), their views, pin
-comparisons, own checks (7 of 7 on each) and read-backs, and ran the three sign-off runs: SIGNOFF PASS for
-tbs_base (28 checks), tbs_final (28) and tbs_final_eco1 (29, frozen and goals among them), `signoff: 0 of 12
-parts failed`, exit 0 after 15,303 s (runs/signoff_release_1_1.rst, runs/eco1.rst). The final drop's hand-off
-is the final with ECO 1 (build/final_eco1/handoff). The base and the final stay as released at 1.0.1
-(5e03347), whose RTL, bench, constraints, flow scripts and sign-off configurations 1.1 leaves unchanged; the
-base is the revision at first samples.
+**Status:** Release 1.1 is commit 96d897b, and it is the latest release signed off. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of it, with an empty build folder, built the base, the final and
+the final with ECO 1, their views, pin comparisons, own checks (7 of 7 on each) and read-backs, and ran the
+three sign-off runs: SIGNOFF PASS for tbs_base (28 checks), tbs_final (28) and tbs_final_eco1 (29, frozen and
+goals among them), `signoff: 0 of 12 parts failed`, exit 0 after 15,303 s (runs/signoff_release_1_1.rst,
+runs/eco1.rst). Its final drop's hand-off is the final with ECO 1 (build/final_eco1/handoff).
+
+The commits after it are the work toward release 1.2, which is **not signed off yet**: the final's layout now
+carries 53 clusters of spare cells (runs/spares.rst), ECO 1 runs unchanged on it, and ECO 2 is built on the
+final with ECO 1 in metal alone (runs/eco2.rst), with its own sign-off configuration and a fourth level in
+`make signoff`. On the trial layouts of one working build (scripts as at 010f6a7), partial sign-off runs
+passed the final's frozen and structure checks (689 cells added, none moved or removed) and ECO 2's frozen,
+structure, equiv, rtl, electrical, slack and clocks checks (no cell added, removed, moved or resized, 154 nets
+rerouted, setup 43.6 ps and hold 6.10 ps), the own checks passed 7 of 7 on the final and on ECO 2, and the mask
+list of ECO 2 names M2 to M7 and V1 to V6 alone. The release run of 1.2 has not been made, so the 1.2 columns
+below are trial figures, each with its run. The base stays as released at 1.0.1 (5e03347): its rebuilt DEF
+still equals that release's, and it is the revision at first samples.
 Release 1.0.1 (runs/signoff_release_1_0_1.rst) and 1.0 (4049892, runs/signoff_release.rst) are the earlier
 releases. The RTL was frozen at 1020017 with one later change, the split of the queue's slice clock gates
-(f01c33f); ECO 1 is a patch to copies of it (eco/eco1/). Queue depth 18, 40 scan chains, outline 302.832 x
-189.270 um. Later commits change only documents, run records, the sign-off record that this run wrote, the
-project's own rows of tb/pending, and CI's grouping of its bench, coverage and mutant runs (mk/ci.mk), which
-the build does not read. Open: the hold-cell goal and the plan's bank skew goal (see the open items).
+(f01c33f); ECO 1 and ECO 2 are patches to copies of it (eco/eco1/, eco/eco2/). Queue depth 18, 40 scan chains,
+outline 302.832 x 189.270 um. Open: the release run of 1.2, the hold-cell goal and the plan's bank skew goal
+(see the open items).
 
 ## Targets and results
 
-Every figure in this table comes from the release run of 1.1 at 96d897b, unless the last column names another
-run. The base's and the final's equal release 1.0.1's, whose layouts that run rebuilt DEF for DEF.
+Every figure in the base, final and ECO 1 columns comes from the release run of 1.1 at 96d897b, unless the last
+column names another run. The base's and the final's equal release 1.0.1's, whose layouts that run rebuilt DEF
+for DEF. The ECO 2 column is release 1.2's work, from the trial layouts of one working build (scripts as at
+010f6a7) and the partial sign-off, own-check and bench runs on them that runs/eco2.rst gives; the final with
+spare cells under it is given in runs/spares.rst.
 
-| target | limit | base | final | final with ECO 1 | measured by |
-|---|---|---|---|---|---|
-| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 | sign-off bench |
-| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 | sign-off bench |
-| fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | not run | `make depths` (runs/queue_depths.rst) |
-| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | +43.8 ps | sign-off slack |
-| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | +6.1 ps | sign-off slack |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | 37.7 SS, 28.7 TT, 25.4 FF ps | own check |
-| SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | own check |
-| gated flops | at least 90% | 99.46% | 99.51% | 99.50% | own check |
-| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | own check |
-| static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | sign-off ir |
-| outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | floorplan check |
-| utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | floorplan stage |
-| pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1` on the routed DEFs |
-| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | flow; sign-off |
-| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | synthesis summary |
-| ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | sign-off frozen and goals |
-| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 and 729; goals passed | sign-off frozen and goals |
-| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst |
-| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | `make readback-REV` |
+| target | limit | base | final | final with ECO 1 | final with ECO 2 (trial) | measured by |
+|---|---|---|---|---|---|---|
+| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 | 140.8 (`make sim-final_eco2`) | sign-off bench |
+| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 | 5 (`make sim-final_eco2`) | sign-off bench |
+| fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | not run | not run | `make depths` (runs/queue_depths.rst) |
+| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | +43.8 ps | +43.6 ps | sign-off slack |
+| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | +6.1 ps | +6.1 ps | sign-off slack |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | 37.7 SS, 28.7 TT, 25.4 FF ps | 37.6 SS, 28.6 TT, 25.1 FF ps | own check |
+| SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | 1.17% | own check |
+| gated flops | at least 90% | 99.46% | 99.51% | 99.50% | 99.50% | own check |
+| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | 2.66% SS, 1.72% TT | own check |
+| static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | not run | sign-off ir |
+| outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | same | floorplan check |
+| utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | the final's | floorplan stage |
+| pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1`, `make pin-compare-eco2` on the routed DEFs |
+| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | 0 router violations; sign-off drc not run | flow; sign-off |
+| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | 52,837 | synthesis summary |
+| ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | | sign-off frozen and goals |
+| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 and 729; goals passed | | sign-off frozen and goals |
+| ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen (partial run) |
+| ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off frozen (partial run); `make mask-list` |
+| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | 3,279 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst; runs/eco2.rst |
+| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | 2.8 ps | `make eco2-src`, `make sim-final_eco2` | the ECO 1 and then the ECO 2 patches (eco/eco2/) applied to copies under build/final_eco2/src, and the runs of the patched list |
+| `make eco2` | the final with ECO 2 in metal alone on the final with ECO 1 (doc/plan.rst, section Spare cells and ECO 2), its views, and its mask list against the final with ECO 1 (`make mask-list`, self-test `make mask-list-selftest`) |
+| `make pin-compare-eco2` | the base against the final with ECO 2 |
+| `make readback-REV` |
 
 The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
 are estimates.
 
 ## Sign-off
 
-Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml, signoff/tbs_final.toml and
-signoff/tbs_final_eco1.toml with the specification's locked limits. `make signoff` rebuilds the base and the
-final to GDS, builds the final with ECO 1 on the final's routed database, writes the hand-off views of all
-three, compares the pins, macros and upper straps of the base with the final and with the final with ECO 1,
-runs the command on all three at once, runs the project's own checks (scan shift through every chain, a
-four-state start, SLVT share, gated share, idle power ratio, clock skew, floorplan and pins), reads the views
-back with a one-instance top, and writes each level's results beside its views
+Sign-off is the machine's `signoff` command, configured in signoff/tbs_base.toml, signoff/tbs_final.toml,
+signoff/tbs_final_eco1.toml and signoff/tbs_final_eco2.toml with the specification's locked limits. `make
+signoff` rebuilds the base and the final (with its spare cells) to GDS, builds the final with ECO 1 on the
+final's routed database and the final with ECO 2 in metal alone on ECO 1's, writes the hand-off views of all
+four, compares the pins, macros and upper straps of the base with the final and with both ECO levels, runs the
+command on all four at once, runs the project's own checks (scan shift through every chain, a four-state start,
+SLVT share, gated share, idle power ratio, clock skew, floorplan and pins), reads the views back with a
+one-instance top, writes ECO 2's mask list, and writes each level's results beside its views
 (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has no check of its
-own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. The ECO level's configuration
-adds a frozen table against the released final (ports, placement, pins, pin order and outline kept) and goals on
-the cells moved, removed and added, the nets rerouted, and setup and hold.
+own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. The final's configuration keeps
+its database before the spare stage (ports, placement, pins, pin order, outline, and the clock tree but for the
+spare flops), with exactly the 689 spare cells added. The ECO levels add a frozen table against the level
+below them (ECO 2 keeps the base layers as well, with an empty except list) and goals on the cells moved,
+removed, added and resized, the nets rerouted, and setup and hold.
+
+The last release run, of 1.1, is below. Release 1.2's run, over the four levels, has not been made.
 
 | level | `make signoff SIGNOFF_FLAGS=--record` at 96d897b, clean checkout | result |
 |---|---|---|
@@ -112,8 +134,17 @@ Open items:
 
 - The final with ECO 1 holds 3,275 hold cells, the released final's 3,271 and 4 from the ECO's repair, and its
   bank local skew is 24.7 ps, so it shares the final's two open items below.
-- The ECO level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
-  their held and copied bits would survive; other weaknesses of the bench are listed in runs/eco1.rst.
+- The ECO 1 level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
+  their held and copied bits would survive; other weaknesses of the bench are listed in runs/eco1.rst. The ECO
+  2 level's bench takes it to 20,707 in the sign-off runs and to 1,064,547 in a longer run, so bits 21 to 31
+  stay unset there, and bits 15 to 20 are reached outside the sign-off runs only (runs/eco2.rst).
+- Release 1.2 is not signed off: its release run over the four levels has not been made. The whole sign-off
+  runs of the final with spare cells and of both ECO levels on the trial layouts are being made and are not
+  yet recorded.
+- ECO 2 keeps the final with ECO 1's hold cells (3,279 on the spare database) and its bank local skew (25.2
+  ps), so it shares the open items below.
+- The mask list counts V0 as a via layer, since the technology LEF makes it a cut layer, although it occurs
+  only inside cells, so a change on V0 and M1 alone would pass; the spare checks know spare cells by name.
 - Hold cells: 3,271 in the final and 4,132 in the base, against a goal of under 3,000 and of fewer than release
   1.0's 3,159 and 4,957. The base meets the second. The final's tree stage added 2,965 hold cells where a trial
   of the same scripts, differing only in the last digits of the clock periods, added 2,471 and ended at 2,718 in
@@ -146,15 +177,19 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make depths` | the workload, hand-over, run-ahead and returns runs with the RTL built at queue depths 8 and 32, both revisions, in seconds |
 | `make synth-base`, `make synth-final` | synthesis |
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
-| `make own-checks-REV` | the project's own sign-off scripts |
+| `make own-checks-REV` | the project's own sign-off scripts (REV is base, final, final_eco1 or final_eco2) |
 | `make bench-faults` | the capture-mode reset check of the bench on patched copies of the RTL, each of which must fail it (run by hand, runs/mutants_coverage.rst) |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make pin-compare` | pins, macros and M8/M9 straps of the two routed revisions, item by item |
+| `make spares-final`, `make images-spares` | the final's spare stage on its routed repair (the final stage then starts from it); pictures of the spare clusters and of the region that ECO 2 changed |
 | `make eco1-src`, `make sim-final_eco1` | the ECO 1 patches (eco/eco1/) applied to copies of the RTL, model, bench and run list under build/final_eco1/src, and the 21 runs of the patched list |
 | `make final-final_eco1` | the final with ECO 1: the final rebuilt as released, then the ECO stage on its routed database and the released ECO repair and final stages (doc/plan.rst, section ECO 1) |
 | `make pin-compare-eco1`, `make images-eco1`, `make eco1-endpoints-REV` | the base against the final with ECO 1; a picture of the control region with the added cells highlighted; the flow's slacks into the snapshot, copy and new registers |
+| `make eco2-src`, `make sim-final_eco2` | the ECO 1 and then the ECO 2 patches (eco/eco2/) applied to copies under build/final_eco2/src, and the runs of the patched list |
+| `make eco2` | the final with ECO 2 in metal alone on the final with ECO 1 (doc/plan.rst, section Spare cells and ECO 2), its views, and its mask list against the final with ECO 1 (`make mask-list`, self-test `make mask-list-selftest`) |
+| `make pin-compare-eco2` | the base against the final with ECO 2 |
 | `make readback-REV` | the views read back by a one-instance top at SS and FF, port slacks against the block's own |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on the base, the final and the final with ECO 1, the own checks and the read-back (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on the base, the final and the finals with ECO 1 and ECO 2, the own checks, the read-back and the mask list (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the Murphi models of the ownership protocol (outside CI; needs rumur) |
 | `make ci` | what CI runs |
 
