@@ -71,3 +71,15 @@ early_final             755      early_base              807      early_eco1    
 
 The ECO level's mutants bound it: they wait for the patch step and build a larger model. The other steps
 (lock, the floorplan, flow and pin checks, the depth runs, the patched synthesis) took 0 to 12 s each.
+
+With the ECO 2 level
+--------------------
+
+The ECO 2 level adds three lanes (its patch step and bench, its coverage, its mutants), and its synthesis and
+early sign-off follow the ECO 1 level's in the depth lane, fourteen lanes in all. A clean clone of 31f1ea0 with
+an empty HOME passed ``.ci/run`` at niceness 10: 31 steps passed and 0 failed in 1,497 s (25 minutes). It ran
+beside two whole sign-off runs of the trial layouts (the final's and ECO 2's, three and two jobs), so the time
+is an upper bound. The ECO 2 level's three runs bound it (bench 1,316 s, coverage 1,368 s, mutants 1,497 s),
+then ECO 1's mutants (1,105 s); the patched bench is the largest of the four levels'. A run of ECO 1's
+sign-off that shared the machine at the start was stopped after ten minutes of CI, when the machine's free
+memory fell to 2.7 GB.

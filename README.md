@@ -198,21 +198,22 @@ The test command, which CI calls through `.ci/run`, is:
     make ci
 
 .ci/run first checks that the tools are installed (`make check-tools` for the team's own). `make ci` then
-runs its steps in eleven lanes side by side: for each of the final, the base and the final with ECO 1 (on the
-patched copies, once the patch step has applied the ECO 1 patches to the released sources), the sign-off
-command's bench with the lock check, its coverage, and its mutants, each a run of its own; both revisions
-through placement with the stage checks, the floorplan and flow self-tests, the pin comparison of the placed
-revisions with its self-test, the equivalence of the placed final with the RTL and the final's early
+runs its steps in fourteen lanes side by side: for each of the final, the base and the finals with ECO 1 and
+ECO 2 (on the patched copies, once the patch step has applied the patches to the released sources), the
+sign-off command's bench with the lock check, its coverage, and its mutants, each a run of its own; both
+revisions through placement with the stage checks, the floorplan and flow self-tests, the pin comparison of
+the placed revisions with its self-test, the equivalence of the placed final with the RTL and the final's early
 sign-off; and the bench runs at queue depths 8 and 32 with the base's early sign-off, which waits for the
-base's placement, then the synthesis of the patched copies and the ECO level's early sign-off on that netlist.
+base's placement, then the synthesis of each ECO level's patched copies and that level's early sign-off on its
+netlist.
 
-A clean clone of a600512 with an empty HOME passed `.ci/run` (25 passed, 0 failed) in 1,320 s, beside the
-last hour of the release run of 1.1, whose three sign-off runs were then in single-threaded audits; the ECO
-level's mutants bound it (runs/ci_time.rst). Until 96d897b the bench, coverage and mutants were one run a
-level, and its landing passed CI in 2,951 s, over the 45-minute goal: one run builds its three Verilator models
-one after the other, about 15 minutes of C++ each. The lanes were first seen to race: a self-test in a lane of
-its own rebuilt the final's synthesis while the layout lane did, and failed (9909ae8 moved it into the layout
-lane).
+A clean clone of 31f1ea0 with an empty HOME passed `.ci/run` (31 passed, 0 failed) in 1,497 s at niceness 10,
+beside two whole sign-off runs of the trial layouts; the ECO 2 level's mutants bound it (runs/ci_time.rst).
+Before, a clean clone of a600512 passed with eleven lanes in 1,320 s. Until 96d897b the bench, coverage and
+mutants were one run a level, and its landing passed CI in 2,951 s, over the 45-minute goal: one run builds its
+three Verilator models one after the other, about 15 minutes of C++ each. The lanes were first seen to race: a
+self-test in a lane of its own rebuilt the final's synthesis while the layout lane did, and failed (9909ae8
+moved it into the layout lane).
 
 ## Documents
 
