@@ -43,3 +43,8 @@ eco1-t2,969b99a,final_eco1,final,-0.4,-0.4,6.1,0,0,,ECO trial 2: new logic at sy
 eco1-t5,969b99a+,final_eco1,final,43.5,0,6.1,0,0,,ECO trial 5: setup repair of the new logic before routing; skew own check failed (166.9 ps at SS; two buffers below the new gate)
 eco1-t7,08a85a9,final_eco1,final,40.4,0,6.1,0,0,,ECO trial 7: registers beside their counterparts; 351 cells added; skew 37.7 ps at SS; floorplan passed
 rel-1.1,4e981ab,final_eco1,final,40.4,0,6.1,0,0,,release run of 1.1 stopped before its sign-off runs ended; sign-off slack passed (setup 43.8 ps and hold 6.09 ps); own checks 7 of 7; read-back within 2.8 ps
+spares-1,d4a8fc3,final,final,43.33,0,6.01,0,0,14530.0,spare stage trial: 53 clusters and 689 cells; every site within 22.8 um of a cluster; frozen 7 of 7 with cells_added 689 and nets_rerouted 273 (partial sign-off)
+eco1-spares,d4a8fc3,final_eco1,final,42.21,0,6.11,0,0,14585.5,ECO 1 unchanged on the final with spare cells: 347 cells by its stage and 8 by its repair; longest chain 685
+eco2-t1,010f6a7-,final_eco2,final,-373.0,-1020.9,6.11,0,0,14585.5,ECO 2 trial 1: nearest free spare per gate; 36 spares; the decode missed setup by 373 ps behind loaded delay-cell port buffers
+eco2-t2,010f6a7-,final_eco2,final,-104.85,-104.85,6.11,0,0,14585.5,ECO 2 trial 2: moves and swaps by bounding boxes that span the released pins; 35 spares
+eco2-t3,010f6a7,final_eco2,final,40.84,0,6.11,0,0,14585.5,ECO 2 trial 3: nearest released pin and depth-squared weights; 35 spares and 71 nets; partial sign-off: cells 0 0 0 0; 154 nets rerouted; setup 43.6 ps and hold 6.10 ps; mask list M2 to M7 and V1 to V6
