@@ -136,7 +136,24 @@ up, with every cell of its start database locked, the spares included.
 Its sign-off goals (at most 700 cells added, none moved or removed, at most 2,000 nets rerouted, 20 ps and 5 ps)
 are judged by the sign-off run of that level.
 
-Not yet run
------------
+Trial sign-off of the final
+---------------------------
 
-The whole sign-off of the final and of ECO 1 on these layouts, and the release run of 1.2.
+A whole ``signoff run signoff/tbs_final.toml -j 2`` on this layout, in the working build and not from a clean
+checkout, passed in 9,087 s:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 195 s
+    PASS  drc          3 of 3 items passed, 7053 s
+    PASS  mutants      2 of 2 items passed, 7292 s
+    PASS  constrained 19 of 19 items passed, 9086 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS tbs_final (not a release run): 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures against release 1.1's final: setup 45.2 ps (44.1), hold 6.04 ps (6.09), cell area 14,530 um2
+(14,466), power 176.94 mW (176.9), IR drop 2.29% (2.29%), clk_core skew 37.0 ps at SS, cells_added 689,
+cells_removed 0, cells_moved 0, cells_resized 0 and nets_rerouted 273. An earlier whole run at three jobs had
+passed 21 checks when it was stopped, together with a run of the ECO 1 level that had passed 18 (frozen,
+equiv, rtl, slack and power among them), to free memory for CI; neither left a verdict, and the ECO 1 level
+has no whole sign-off on the spare database yet. The release run of 1.2 has not been made.
