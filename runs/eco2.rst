@@ -283,8 +283,34 @@ The changed region, with the 35 used spares highlighted (``make images-spares``,
 
 .. image:: ../doc/images/eco2_changed_region.png
 
-Not yet run
------------
+Trial sign-off of ECO 2
+-----------------------
 
-The whole sign-off of this level (bench, coverage, mutants, DRC, LVS, the audits and goals among the rest) and
-the release run of 1.2.
+A whole ``signoff run signoff/tbs_final_eco2.toml -j 3`` on this layout, in the working build (not from a
+clean checkout) and beside CI and the final's trial run, ran 12,081 s. Every check passed but record, which
+fails until a release run with ``--record`` writes the level's row into runs/signoff.csv:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 3823 s
+    PASS  slack       45 of 45 items passed, 3918 s
+    PASS  bench       16 of 16 items passed, 6980 s
+    PASS  rtl          6 of 6 items passed, 7245 s
+    PASS  drc          3 of 3 items passed, 8429 s
+    PASS  mutants      2 of 2 items passed, 8518 s
+    PASS  constrained 19 of 19 items passed, 12077 s
+    PASS  sdc         21 of 21 items passed, 12081 s
+    PASS  goals       11 of 11 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tbs_final_eco2: run once with --record, and commit it
+    SIGNOFF FAIL tbs_final_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt,
+    levels, faults
+
+The 29 passed are lock, placement, size, grid, structure, design, frozen, lvs, macros, crossings, routing,
+equiv, parasitics, electrical, slack, corners, coverage, bench, power, rtl, ir, gatesim, drc, mutants,
+exceptions, clocks, constrained, sdc and goals. The goals: cells_added, cells_removed, cells_moved and
+cells_resized 0, nets_rerouted 154 (at most 300), setup 43.6 ps (at least 20) and hold 6.10 ps (at least 5),
+the workload's 140.8 GB/s each way with latency 5, and the die area. Other figures: cell area 14,585 um2, power
+176.97 mW, IR drop 2.29%, clk_core skew 37.0 ps. A separate run of sdc, constrained and exceptions at four jobs
+passed too (3,127 s). This is not a sign-off: the release run of 1.2 has not been made.

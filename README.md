@@ -29,12 +29,13 @@ runs/eco1.rst). Its final drop's hand-off is the final with ECO 1 (build/final_e
 The commits after it are the work toward release 1.2, which is **not signed off yet**: the final's layout now
 carries 53 clusters of spare cells (runs/spares.rst), ECO 1 runs unchanged on it, and ECO 2 is built on the
 final with ECO 1 in metal alone (runs/eco2.rst), with its own sign-off configuration and a fourth level in
-`make signoff`. On the trial layouts of one working build (scripts as at 010f6a7), partial sign-off runs
-passed the final's frozen and structure checks (689 cells added, none moved or removed) and ECO 2's frozen,
-structure, equiv, rtl, electrical, slack and clocks checks (no cell added, removed, moved or resized, 154 nets
-rerouted, setup 43.6 ps and hold 6.10 ps), the own checks passed 7 of 7 on the final and on ECO 2, and the mask
-list of ECO 2 names M2 to M7 and V1 to V6 alone. The release run of 1.2 has not been made, so the 1.2 columns
-below are trial figures, each with its run. The base stays as released at 1.0.1 (5e03347): its rebuilt DEF
+`make signoff`. On the trial layouts of one working build (scripts as at 010f6a7), a whole sign-off run of the
+final with spare cells printed SIGNOFF PASS (30 checks, goals 8 of 8 with exactly 689 cells added, none moved or
+removed), and one of the final with ECO 2 passed every check but record, which needs the release run's
+`--record` (29 checks, goals 11 of 11: no cell added, removed, moved or resized, 154 nets rerouted, setup 43.6
+ps, hold 6.10 ps). The own checks passed 7 of 7 on the final and on ECO 2, and the mask list of ECO 2 names M2
+to M7 and V1 to V6 alone. The release run of 1.2 has not been made, and the ECO 1 level has no whole run on the
+spare database yet, so the 1.2 column below is trial figures, each with its run. The base stays as released at 1.0.1 (5e03347): its rebuilt DEF
 still equals that release's, and it is the revision at first samples.
 Release 1.0.1 (runs/signoff_release_1_0_1.rst) and 1.0 (4049892, runs/signoff_release.rst) are the earlier
 releases. The RTL was frozen at 1020017 with one later change, the split of the queue's slice clock gates
@@ -61,16 +62,16 @@ spare cells under it is given in runs/spares.rst.
 | SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | 1.17% | own check |
 | gated flops | at least 90% | 99.46% | 99.51% | 99.50% | 99.50% | own check |
 | idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | 2.66% SS, 1.72% TT | own check |
-| static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | not run | sign-off ir |
+| static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | 2.29% | sign-off ir |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | same | floorplan check |
 | utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | the final's | floorplan stage |
 | pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1`, `make pin-compare-eco2` on the routed DEFs |
-| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | 0 router violations; sign-off drc not run | flow; sign-off |
+| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | same (trial sign-off) | flow; sign-off |
 | cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | 52,837 | synthesis summary |
 | ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | | sign-off frozen and goals |
 | ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 and 729; goals passed | | sign-off frozen and goals |
-| ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen (partial run) |
-| ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off frozen (partial run); `make mask-list` |
+| ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen and goals (trial run) |
+| ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off goals (trial run); `make mask-list` |
 | hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | 3,279 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst; runs/eco2.rst |
 | read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | 2.8 ps | `make eco2-src`, `make sim-final_eco2` | the ECO 1 and then the ECO 2 patches (eco/eco2/) applied to copies under build/final_eco2/src, and the runs of the patched list |
 | `make eco2` | the final with ECO 2 in metal alone on the final with ECO 1 (doc/plan.rst, section Spare cells and ECO 2), its views, and its mask list against the final with ECO 1 (`make mask-list`, self-test `make mask-list-selftest`) |
@@ -138,9 +139,12 @@ Open items:
   their held and copied bits would survive; other weaknesses of the bench are listed in runs/eco1.rst. The ECO
   2 level's bench takes it to 20,707 in the sign-off runs and to 1,064,547 in a longer run, so bits 21 to 31
   stay unset there, and bits 15 to 20 are reached outside the sign-off runs only (runs/eco2.rst).
-- Release 1.2 is not signed off: its release run over the four levels has not been made. The whole sign-off
-  runs of the final with spare cells and of both ECO levels on the trial layouts are being made and are not
-  yet recorded.
+- Release 1.2 is not signed off: its release run over the four levels has not been made. On the trial
+  layouts the final with spare cells passed a whole sign-off run and the final with ECO 2 passed every check
+  but record (runs/spares.rst, runs/eco2.rst); the ECO 1 level's run on the spare database was stopped. At two
+  jobs a run, the four runs of `make signoff` are expected to take about four hours after about an hour of
+  layouts, bound by each run's two constraint audits (52 to 70 minutes each, one after the other), which is
+  close to the five and a half hours that the release allows.
 - ECO 2 keeps the final with ECO 1's hold cells (3,279 on the spare database) and its bank local skew (25.2
   ps), so it shares the open items below.
 - The mask list counts V0 as a via layer, since the technology LEF makes it a cut layer, although it occurs
