@@ -304,7 +304,8 @@ pass. Its rows are numbered S1 to S5 within this table.
      - On the trial layouts: the final's frozen check kept the clock tree with 53 excepted changes, all spare
        flops (runs/spares.rst); the own checks passed 7 of 7 on the final and on ECO 2, with 51 spare flops
        among the clk_core skew pins and all 53 counted gated, and the scan shift passed through the used spare
-       flop on ECO 2. The constraint checks of the final, ECO 1 and ECO 2 come with the release run
+       flop on ECO 2. The whole trial sign-off runs of the final and of ECO 2 passed constrained (19 of 19)
+       and sdc (21 of 21); ECO 1's on the spare database was stopped, and the release run is still to come
    * - S2
      - Clearing ERROR[2] needs ``ahb_hwdata[2]``, which nothing read, so it had no port buffer and no wire. The
        electrical check wants a buffer on every switching port, and its hold at FF (minimum input delay 0) can
