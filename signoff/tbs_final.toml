@@ -93,8 +93,13 @@ to_ns = "workload_end_ns"
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[*]"]
-reason = "SEQ and NONSEQ transfers are handled alike, and the registers hold at most two bits of a written word"
+names = ["ahb_htrans[0]",
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+  "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and ERROR and COUNTER_CTRL take only bits 1:0 of a written word"
 
 # Spare cells against the final before the spare stage
 # The stage adds the spare clusters, connects the spare flops' clocks to
