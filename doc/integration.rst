@@ -110,7 +110,8 @@ The fill port faces the DMA side and the read port faces the tensor array, whose
 assumes that the array sits next to the south edge.
 
 The block is built with a fill queue of 18 beats, so the DMA can have at most 18 beats accepted and not yet
-written. Full rate needs only three of them at a hand-over. With the RTL built at depths 8 and 32 the
+issued to the SRAMs (19 not yet written). Full rate needs a lead of only three beats when each offer is taken
+(beats accepted less reads accepted), with phases of equal length. With the RTL built at depths 8 and 32 the
 testbench's workload, hand-over, run-ahead and returns runs pass on both revisions at 140.8 GB/s both ways and
 a read latency of 5 cycles, as at 18 (``make depths`` at commit 88ba9e0, whose RTL and testbench are those of
 71e2c4a).

@@ -38,7 +38,8 @@ Ports
    * - ``fill_valid``, ``fill_ready``
      - in, out
      - 1
-     - fill handshake; a beat is accepted in a cycle where both are high
+     - fill handshake; a beat is accepted in a cycle where both are high. ``fill_valid`` may fall, and the
+       beat change, before it is accepted. Only accepted beats count.
    * - ``fill_data``
      - in
      - 1024
@@ -58,7 +59,8 @@ Ports
    * - ``rd_req_valid``, ``rd_req_ready``
      - in, out
      - 1
-     - read request handshake
+     - read request handshake; ``rd_req_valid`` may fall, and the request change, before it is accepted.
+       Only accepted requests count.
    * - ``rd_req_half``
      - in
      - 1
@@ -151,8 +153,8 @@ the fill pointer still has a closed phase that has not been offered. A half ther
 closed phase waiting for its offer.
 
 The fill queue and the input stage together hold at most D beats, where D is the queue depth given in CONFIG
-(18 in both revisions). The DMA can therefore be at most D beats ahead of the SRAM writes, and STATUS never
-counts more than D beats.
+(18 in both revisions). At most D beats can therefore be accepted and not yet issued to the SRAMs, or D + 1
+accepted and not yet written, and STATUS never counts more than D beats.
 
 The hand-over is early. A half can be offered and taken while beats of its phase are still in the queue. Reads
 of that half wait, with ``rd_req_ready`` low, until the last of those beats has been written. When the last beat is
@@ -221,16 +223,26 @@ served from the phase being read. A read presented after the return waits for th
 
 A take and a return of different halves in one cycle are independent.
 
+ERROR[h] is set within 4 ``clk_core`` cycles plus 5 ``clk_fabric`` cycles of the ``clk_core`` edge that takes
+the ignored return.
+
 Conditions for full rate
 ------------------------
 
 The fill port and the read port both sustain one transfer every cycle, 128 bytes per 909.1 ps or 140.8 GB/s
 each, over any number of hand-overs and at any queue depth from 8 to 32, provided that:
 
-* the DMA presents beats continuously and runs ahead of the array by at least three beats at a hand-over,
+* every phase has the same number of beats,
+* the DMA presents beats continuously and runs ahead of the array by at least three beats when each offer is
+  taken, counting beats accepted less reads accepted,
 * the sequencer takes an offered token in the cycle it appears,
-* the sequencer returns a half no later than the cycle after its last read,
+* the sequencer returns a half no later than the cycle after its last read, and a half whose phase has one
+  beat in the cycle of that read,
 * all fills are unmasked.
+
+Each half is single-ported. In a steady alternation of phases of L_A and L_B beats, half A needs 2 L_A
+accesses (writes and reads) in L_A + L_B cycles, so phases of unequal length cannot reach full rate. For
+example, phases of 5 and 2 beats in turn give at most 98.6 GB/s (7 beats in 10 cycles).
 
 Under these conditions the array lags the DMA by the number of beats queued at a hand-over.
 
@@ -251,7 +263,9 @@ The core side leaves reset at the second ``clk_core`` edge after ``rst_core_n`` 
 ``tok_free_ready`` is high from that edge. ``fill_ready`` and ``rd_req_ready`` are registered and rise from
 the third edge. A token can be offered only after a phase has been filled. A core reset empties the
 fill queue, drops every read in flight and returns both halves to FILLING with both pointers at half 0. The
-SRAM contents are not cleared. Counters, STATUS and COUNTER_CTRL return to their reset values. ERROR is kept.
+SRAM contents are not cleared. A beat that is being written when a core reset comes may or may not land, and
+each byte of its row then holds its old value or the beat's. Later beats are dropped. Counters, STATUS and
+COUNTER_CTRL return to their reset values. ERROR is kept.
 
 With ``test_mode`` high (and ``scan_en`` low, the capture mode of scan test) both synchronizers are bypassed,
 so each side follows its reset pin directly and leaves reset two edges sooner. ``tok_free_ready`` is then high
@@ -259,20 +273,24 @@ as soon as ``rst_core_n`` rises, ``fill_ready`` from the first ``clk_core`` edge
 ``clk_fabric`` edges sooner than with ``test_mode`` low. ``test_mode`` may change only while both resets are
 held.
 
-A fabric reset alone clears ERROR and ends any AHB transfer. The core side keeps running, and fills, reads,
-tokens and counters are not disturbed.
+A fabric reset alone clears ERROR and ends any AHB transfer. A transfer whose data phase is under way when
+the fabric reset asserts is held with ``ahb_hreadyout`` low until the release and then ends with ERROR. The
+core side keeps running, and fills, reads, tokens and counters are not disturbed.
 
-A reset of one domain alone neither replays nor drops a transfer between the domains. A COUNTER_CTRL write
-that is waiting when the core reset is seen ends with an ERROR response, and the register then has its reset
-value. An event that sets an ERROR bit is either recorded once or, if it happens while the fabric side is in
-reset, lost. A reset never sets an ERROR bit.
+A reset of one domain alone neither replays nor drops a transfer between the domains, with one exception: a
+COUNTER_CTRL write whose data phase a fabric reset cuts ends with ERROR after the release and is applied once
+or not at all. A COUNTER_CTRL write that is waiting when the core reset is seen ends with an ERROR response,
+and the register then has its reset value. An event that sets an ERROR bit is either recorded once or, if it
+happens while the fabric side is in reset, lost. An ignored return taken at one of the first three
+``clk_core`` edges after the fabric side leaves reset may also go unrecorded in ERROR[1:0]. A reset never
+sets an ERROR bit.
 
 AHB-Lite registers
 ------------------
 
 The slave takes word transfers (``ahb_hsize`` = 3'b010) at word-aligned addresses. Transfers are taken when
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Reads and writes have no wait states, except a
-write to COUNTER_CTRL.
+write to COUNTER_CTRL, whose data phase ends within 18 ``clk_fabric`` cycles of its address phase.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +314,9 @@ write to COUNTER_CTRL.
      - RO
      - [1:0] half 0 state (0 FILLING, 1 OFFERED, 2 READING), [3:2] half 1 state, [4] fill pointer,
        [5] offer pointer, [6] and [7] half 0 and half 1 have a closed phase not yet offered, [8] and [9] half 0
-       and half 1 have a return pending, [21:16] beats in the queue and input stage; other bits 0
+       and half 1 have a return pending, [21:16] beats in the queue and input stage; other bits 0. The close
+       of a phase whose last beat is accepted in cycle a shows from cycle a+2, the first cycle in which it can
+       be offered: [4] has moved, and [7:6] show it unless it is offered then
    * - 0x00C
      - ERROR
      - RW1C
@@ -333,8 +353,9 @@ ERROR responses (two cycles, ``ahb_hresp`` high, ``ahb_hreadyout`` low then high
 * a COUNTER_CTRL write that is waiting when a core reset is seen,
 * in the final with ECO 2, a write to a read-only register (ID, CONFIG, STATUS, FILL_COUNT, READ_COUNT,
   STALL_COUNT and FILL_STALL_COUNT),
-* a selected transfer whose address phase was taken while the fabric side was in reset. Its data phase is held
-  with ``ahb_hreadyout`` low until the release and then ends with ERROR.
+* a selected transfer whose address phase was taken while the fabric side was in reset, or whose data phase
+  was under way when the fabric reset asserted. Its data phase is held with ``ahb_hreadyout`` low until the
+  release and then ends with ERROR.
 
 The slave relies on ``ahb_hready`` being driven by the interconnect, high whenever no slave holds a data phase,
 as AHB-Lite requires. Its record of a transfer taken during reset is not reset itself, so a bus that tied

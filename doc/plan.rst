@@ -681,7 +681,13 @@ Each port moves 128 bytes every 909.1 ps, 140.8 GB/s, when the conditions in the
 Conditions for full rate, hold. The read latency is 5 cycles (4.55 ns) against a limit of 6.
 
 The queue depth is not among those conditions. It only limits how far the DMA can run ahead, and the hand-over
-needs a lead of three beats, far below the smallest depth of 8. The testbench gives the same rates (140.8 GB/s
+needs a lead of three beats when each offer is taken (beats accepted less reads accepted), far below the
+smallest depth of 8. The lead does not help phases of unequal length. A single-ported half needs two accesses
+a beat, so in a steady alternation of phases of L_A and L_B beats half A is busy 2 L_A of every L_A + L_B
+cycles, and phases of 5 and 2 beats in turn give 98.6 GB/s (7 beats in 10 cycles), and 6, 2, 2, 2 give
+105.5 GB/s (12 in 16). Phases of one beat must be returned in the cycle of their read. Returned in the next
+cycle, the third phase of a half waits until the second is offered, and since ``fill_ready`` is registered
+the block itself keeps the lead at two beats at each return, for 93.9 GB/s. The testbench gives the same rates (140.8 GB/s
 both ways) and a read latency of 5 cycles with the RTL built at depths 8 and 32 as at 18, on both revisions
 (``make depths`` at commit 88ba9e0, whose RTL and testbench are those of 71e2c4a). A depth of 3 would not do.
 The lead then falls to 2 beats, and the final's hand-over runs fall to 139.8 GB/s and fail

@@ -73,10 +73,7 @@ spare cells under it is given in runs/spares.rst.
 | ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen and goals (trial run) |
 | ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off goals (trial run); `make mask-list` |
 | hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | 3,279 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst; runs/eco2.rst |
-| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | 2.8 ps | `make eco2-src`, `make sim-final_eco2` | the ECO 1 and then the ECO 2 patches (eco/eco2/) applied to copies under build/final_eco2/src, and the runs of the patched list |
-| `make eco2` | the final with ECO 2 in metal alone on the final with ECO 1 (doc/plan.rst, section Spare cells and ECO 2), its views, and its mask list against the final with ECO 1 (`make mask-list`, self-test `make mask-list-selftest`) |
-| `make pin-compare-eco2` | the base against the final with ECO 2 |
-| `make readback-REV` |
+| read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | 2.8 ps | `make readback-REV` |
 
 The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
 are estimates.
