@@ -162,3 +162,45 @@ check-skew-selftest: build/$(SELFTEST_REV)/layout/final.odb
 	else grep '^FAIL' $$log; echo "selftest skew: failed as expected"; fi
 
 .PHONY: $(addprefix check-skew-,$(CHECK_REVISIONS)) check-skew-selftest
+
+# Reset assertion from rst_core_n and rst_fabric_n through the synchronizers'
+# clear arcs to every flop, clock-gate enable and gated output, against the
+# functional bounds, at each corner (scripts/check_reset.tcl)
+RESET_CORNERS := SS TT FF
+RESET_THREADS := 4
+reset_env = REV=$(1) LAYOUT_DIR=$(abspath build/$(1)/layout) LAYOUT_SDC=constraints/func.sdc
+
+# A log without its PASS line, or with a constraint that matched nothing, is a miss.
+$(addprefix check-reset-,$(CHECK_REVISIONS)): check-reset-%: build/%/layout/final.odb
+	@failed=0; dir=$(call check_dir,$*)/reset; mkdir -p $$dir; \
+	for corner in $(RESET_CORNERS); do \
+	  log=$$dir/reset_$$corner.log; \
+	  $(call reset_env,$*) RESET_CORNER=$$corner \
+	    $(LAYPNR) -threads $(RESET_THREADS) -exit scripts/check_reset.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(reset|output|FAIL)|Error|ERROR' $$log; \
+	  if grep -E '$(layout_sdc_misses)' $$log; then echo "FAIL reset $$corner: a constraint matches nothing"; status=1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS reset $$corner$$" $$log; then \
+	    failed=$$((failed + 1)); grep -q '^FAIL' $$log || echo "FAIL reset $$corner: no verdict, see $$log"; \
+	  fi; \
+	done; \
+	echo "$$(( $(words $(RESET_CORNERS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The check must fail with the clear arcs left off, which leaves the gated
+# outputs unreached, and with the bounds cut to a quarter.
+check-reset-selftest: build/$(SELFTEST_REV)/layout/final.odb
+	@dir=$(call check_dir,$(SELFTEST_REV))/selftest; mkdir -p $$dir; failed=0; \
+	for case in "arcs_off:RESET_CLEAR_ARCS=0:not reached from" "quarter_bounds:RESET_BOUND_SCALE=0.25:with negative slack"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; log=$$dir/reset_$$name.log; \
+	  if env $(call reset_env,$(SELFTEST_REV)) RESET_CORNER=SS $$setting \
+	      $(LAYPNR) -threads $(RESET_THREADS) -exit scripts/check_reset.tcl > $$log 2>&1; then \
+	    echo "selftest reset: passed with $$setting"; failed=1; \
+	  elif ! grep -q "^FAIL.*$$expected" $$log; then \
+	    echo "selftest reset: $$setting failed for another reason, see $$log"; failed=1; \
+	  else \
+	    grep '^FAIL' $$log | head -3; echo "selftest reset: $$setting failed as expected"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: $(addprefix check-reset-,$(CHECK_REVISIONS)) check-reset-selftest
