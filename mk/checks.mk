@@ -91,7 +91,7 @@ check-floorplan-routed-final: build/final/layout/final.odb build/final/layout/3_
 # a pass clears it, and the target fails if any check failed. The final's
 # floorplan check reads the routed layout, and its log keeps the usual name.
 OWN_CHECKS := scan_shift:check-scan x_check:check-x slvt_share:check-slvt gated_share:check-gated \
-              idle_ratio:check-idle floorplan:check-floorplan clock_skew:check-skew
+              idle_ratio:check-idle floorplan:check-floorplan clock_skew:check-skew reset_timing:check-reset
 
 $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	@mkdir -p $(call check_dir,$*)/logs
@@ -111,7 +111,7 @@ $(addprefix own-checks-,$(CHECK_REVISIONS)): own-checks-%:
 	[ $$failed -eq 0 ]
 
 own-checks-selftest: check-scan-selftest check-chains-selftest check-x-selftest check-slvt-selftest check-gated-selftest \
-  check-idle-selftest check-skew-selftest
+  check-idle-selftest check-skew-selftest check-reset-selftest
 
 .PHONY: $(addprefix own-checks-,$(CHECK_REVISIONS) selftest)
 
