@@ -75,11 +75,13 @@ set_output_delay {*}$::budget_reference(clk_fabric,max) -max 750 $ahb_outputs
 set_output_delay {*}$::budget_reference(clk_fabric,min) -min 0 $ahb_outputs
 
 # Resets
-# rst_core_n clears the two synchronizer flops at once, and through them every
-# other core flop at the following clk_core edges. The reset is held for at
-# least 14 clk_core cycles, so the assertion has two cycles to reach every flop
-# and the ready and valid outputs, which it gates directly. The release is a
-# register path from the synchronizer, timed by the clock.
+# rst_core_n clears the two synchronizer flops at once, and through their clear
+# arcs reaches every other core flop and the ready and valid outputs, which it
+# gates directly. The reset is held for at least 14 clk_core cycles, so the
+# assertion gets two cycles, less the output delay at an output. The timer
+# follows clear arcs only with sta_preset_clear_arcs_enabled set, as the layout
+# flow and the own reset check set it; without it this bound ends at the
+# synchronizers. The release is a register path, timed by the clock.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -7,6 +7,12 @@ set sdc_file $::env(LAYOUT_SDC)
 file mkdir $layout_dir
 set_thread_count $thread_count
 
+# Reset assertion
+# The timer follows the reset synchronizers' clear arcs only when asked to. With
+# them, each reset port's maximum delay reaches the flops and outputs behind the
+# synchronizer, not only its clear pin.
+set sta_preset_clear_arcs_enabled 1
+
 proc read_libraries {} {
   global platform_dir corner vt_tags vt_names macro_master
   foreach name $vt_names {
