@@ -308,8 +308,10 @@ move_later $id_mux A2 [pin_net $id_gate A]
 # Assignment of spares to gates
 # Each gate first takes the free spare of its master nearest the cells that it
 # meets; then gates move to other free spares, or swap with gates of the same
-# master, while that shortens the sum of the nets' bounding boxes. The spares
-# are weak and far apart, so the wire decides the delay.
+# master, while that shortens the longest chain of wire through the gates and,
+# at an equal chain, the weighted sum of the nets' lengths. The spares are weak
+# and far apart, so the wire decides the delay, and the chain with the most
+# wire decides the slack.
 proc point_of {inst} {
   lassign [cell_point $inst] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -452,6 +454,77 @@ proc gates_length {list} {
   return $total
 }
 
+# Longest chain of wire from a released pin through the gates, drivers first.
+# The register ends a chain and starts another.
+set driver_of [dict create]
+dict for {g name} $output_of {
+  dict set driver_of $name $g
+}
+set gate_inputs [dict create]
+set waiting [dict create]
+for {set g 0} {$g < [llength $gates]} {incr g} {
+  set inputs {}
+  if {[lindex $gates $g 0] ne "error_register"} {
+    foreach {pin net} [lindex $gates $g 2] {
+      if {$pin ni {Y QN}} {
+        lappend inputs [$net getName]
+      }
+    }
+  }
+  dict set gate_inputs $g $inputs
+  dict set waiting $g [llength [lmap name $inputs {expr {[dict exists $driver_of $name] ? 1 : [continue]}}]]
+}
+set topo {}
+set ready [dict keys [dict filter $waiting value 0]]
+while {[llength $ready] > 0} {
+  set ready [lassign $ready g]
+  lappend topo $g
+  dict for {other inputs} $gate_inputs {
+    foreach name $inputs {
+      if {$name eq [dict get $output_of $g]} {
+        dict incr waiting $other -1
+        if {[dict get $waiting $other] == 0} {
+          lappend ready $other
+        }
+      }
+    }
+  }
+}
+if {[llength $topo] != [llength $gates]} {
+  error "eco2: the gates form a loop"
+}
+
+proc longest_chain {} {
+  global topo gate_inputs output_of driver_of
+  set worst 0.0
+  foreach g $topo {
+    set start 0.0
+    foreach name [dict get $gate_inputs $g] {
+      if {[dict exists $driver_of $name]} {
+        set start [expr {max($start, $reach([dict get $driver_of $name]))}]
+      } else {
+        set start [expr {max($start, [net_length $name])}]
+      }
+    }
+    set reach($g) [expr {$start + [net_length [dict get $output_of $g]]}]
+    set worst [expr {max($worst, $reach($g))}]
+  }
+  return $worst
+}
+
+# True when the cost {chain sum} is lower than the other by more than noise
+proc cheaper {cost other} {
+  lassign $cost chain sum
+  lassign $other other_chain other_sum
+  if {$chain < $other_chain - 0.01} {
+    return 1
+  }
+  return [expr {abs($chain - $other_chain) <= 0.01 && $sum < $other_sum - 1e-6}]
+}
+proc assignment_cost {} {
+  return [list [longest_chain] [gates_length $::order]]
+}
+
 # First choice, inputs first
 set taken [dict create]
 set order [lreverse [lsearch -all [lmap entry $gates {expr 1}] 1]]
@@ -495,13 +568,14 @@ foreach g $order {
   dict set taken [$best getName] $g
 }
 set first_length [gates_length $order]
+set first_chain [longest_chain]
 
 # Moves and swaps while they shorten the wires
 for {set round 0} {$round < 20} {incr round} {
   set improved 0
   foreach g $order {
     lassign [lindex $gates $g] name master
-    set best_gain 0.0
+    set best_cost [assignment_cost]
     set best ""
     foreach inst [dict get $spares $master] {
       if {$inst eq $spare_of($g)} {
@@ -512,20 +586,18 @@ for {set round 0} {$round < 20} {incr round} {
         continue
       }
       set other [expr {[dict exists $taken [$inst getName]] ? [dict get $taken [$inst getName]] : ""}]
-      set affected [concat $g $other]
-      set before [gates_length $affected]
       set saved $place($g)
       set place($g) [list $x $y]
       if {$other ne ""} {
         set place($other) $saved
       }
-      set gain [expr {$before - [gates_length $affected]}]
+      set cost [assignment_cost]
       set place($g) $saved
       if {$other ne ""} {
         set place($other) [point_of $inst]
       }
-      if {$gain > $best_gain + 1e-6} {
-        set best_gain $gain
+      if {[cheaper $cost $best_cost]} {
+        set best_cost $cost
         set best $inst
       }
     }
@@ -548,8 +620,8 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
-puts [format "eco2: %d gates on spares, weighted wire %.0f um at first, %.0f um after %d rounds" \
-        [llength $gates] $first_length [gates_length $order] $round]
+puts [format "eco2: %d gates on spares, longest chain %.0f um and weighted wire %.0f um at first, %.0f and %.0f um after %d rounds" \
+        [llength $gates] $first_chain $first_length [longest_chain] [gates_length $order] $round]
 
 # Wiring
 global_route -start_incremental
