@@ -1,6 +1,6 @@
 --- a/tb/tbs_tb.sv
 +++ b/tb/tbs_tb.sv
-@@ -238,6 +238,12 @@
+@@ -244,6 +244,12 @@
    longint returns_taken;
    longint error_events;
    longint stall_cycles;
@@ -13,7 +13,7 @@
    longint first_read_edge [256];
    longint last_read_edge [256];
    longint first_beat_edge [256];
-@@ -263,6 +269,10 @@
+@@ -269,6 +275,10 @@
      returns_taken = 0;
      error_events = 0;
      stall_cycles = 0;
@@ -24,7 +24,7 @@
      take_order.delete();
      leads.delete();
      for (int t = 0; t < 256; t++) begin
-@@ -378,6 +388,8 @@
+@@ -387,6 +397,8 @@
      since_release = 0;
      last_full_valid = 0;
      last_full_taken = 0;
@@ -33,8 +33,8 @@
      // An access waits on every port across the reset
      if (access_after_reset) begin
        read_t read;
-@@ -406,11 +418,11 @@
-   always @(posedge clk_core) core_step();
+@@ -426,11 +438,11 @@
+   end
  
    task automatic core_step();
 -    bit      fill_fire, read_fire, take_fire, return_fire, stall;
@@ -47,7 +47,7 @@
      bit      functional;
  
      edge_index++;
-@@ -452,6 +464,7 @@
+@@ -480,6 +492,7 @@
      take_fire = tok_full_valid && tok_full_ready;
      return_fire = tok_free_valid && tok_free_ready;
      stall = rd_req_valid && !rd_req_ready;
@@ -55,7 +55,7 @@
  
      // Responses
      if (response_queue.size() > 0 && response_queue[0].due == edge_index) begin
-@@ -476,6 +489,16 @@
+@@ -504,6 +517,16 @@
  
      model.begin_edge();
  
@@ -72,7 +72,7 @@
      // Reads
      if (rd_req_ready === 1'b1 && !model.read_allowed(rd_req_half))
        fail($sformatf("rd_req_ready high for half %0d that is %s", rd_req_half, model.state[rd_req_half].name()));
-@@ -553,9 +576,9 @@
+@@ -581,9 +604,9 @@
      end
  
      // Counters and STATUS copies
@@ -84,7 +84,7 @@
  
      drive_core(fill_fire, read_fire, take_fire, return_fire);
    endtask
-@@ -805,11 +828,11 @@
+@@ -886,11 +909,11 @@
    endtask
  
    function automatic bit valid_access(ahb_op_t op);
@@ -98,7 +98,7 @@
    endfunction
  
    // Transfers back to back; a fabric reset ends them unless through_reset is set
-@@ -934,7 +957,7 @@
+@@ -1019,7 +1042,7 @@
  
      ahb_reads_checked++;
      case (op.address)
@@ -107,7 +107,7 @@
        12'h004: begin
          if (!registers.config_known) begin
            if (result.rdata[5:0] != FILL_QUEUE_DEPTH || result.rdata[23:16] != SCAN_CHAINS ||
-@@ -961,9 +984,9 @@
+@@ -1046,9 +1069,9 @@
          end
          if (result.rdata[31:2] != 0) fail({where, $sformatf(": ERROR reads %08h", result.rdata)});
        end
@@ -119,7 +119,7 @@
          registers.count_bounds(k, t, low, high);
          if (result.rdata < low || result.rdata > high)
            fail({where, $sformatf(": counter reads %0d, between %0d and %0d expected", result.rdata, low, high)});
-@@ -1030,7 +1053,7 @@
+@@ -1115,7 +1138,7 @@
        int gap = $urandom_range(12, 0);
        repeat (gap) @(posedge clk_fabric);
        if (!poll_enable || rst_fabric_n !== 1'b1) continue;
@@ -128,7 +128,7 @@
          0: ahb_read(12'h000, data, error);
          1: ahb_read(12'h004, data, error);
          2, 3: ahb_read(12'h008, data, error);
-@@ -1043,12 +1066,13 @@
+@@ -1128,12 +1151,13 @@
            ahb_op_t ops [$];
            ahb_result_t results [$];
            ops.push_back(op_other());
@@ -143,7 +143,7 @@
          default: begin
            ahb_op_t ops [$];
            ahb_result_t results [$];
-@@ -1188,6 +1212,9 @@
+@@ -1273,6 +1297,9 @@
      if (data != reads_accepted) fail($sformatf("READ_COUNT %0d, %0d reads accepted", data, reads_accepted));
      ahb_read(12'h018, data, error);
      if (data != stall_cycles) fail($sformatf("STALL_COUNT %0d, %0d stall cycles", data, stall_cycles));
@@ -153,7 +153,7 @@
    endtask
  
    task automatic test_idle();
-@@ -2217,6 +2244,7 @@
+@@ -2302,6 +2329,7 @@
          ops.push_back(op_write(12'h01C, 32'h3));
          ops.push_back(op_read(12'h01C));
          ops.push_back(op_read(12'h010));
@@ -161,7 +161,7 @@
          ahb_do(ops, results);
          if (results[1].rdata !== 32'h1) fail($sformatf("COUNTER_CTRL is %08h after a clear", results[1].rdata));
          repeat (60) @(posedge clk_fabric);
-@@ -2225,6 +2253,7 @@
+@@ -2310,6 +2338,7 @@
          ops.push_back(op_read(12'h010));
          ops.push_back(op_read(12'h014));
          ops.push_back(op_read(12'h018));
@@ -169,7 +169,7 @@
          ahb_do(ops, results);
          if (results[0].rdata !== 32'h1) fail("COUNTER_CTRL changed after the reset without a write");
        end
-@@ -2244,7 +2273,7 @@
+@@ -2410,7 +2439,7 @@
  
      // Unmapped addresses, sizes and alignment
      for (int i = 0; i < 6; i++) begin
@@ -178,7 +178,7 @@
        ahb_read(address, data, error);
        ahb_write(address, 32'hFFFF_FFFF, error);
      end
-@@ -2272,6 +2301,7 @@
+@@ -2438,6 +2467,7 @@
      ops.push_back(op_write(12'h010, 32'h0));
      ops.push_back(op_write(12'h014, 32'h0));
      ops.push_back(op_write(12'h018, 32'h0));
@@ -186,7 +186,7 @@
      ops.push_back(op_read(12'h000));
      ops.push_back(op_read(12'h004));
      ahb_do(ops, results);
-@@ -2295,6 +2325,7 @@
+@@ -2461,6 +2491,7 @@
        ops.push_back(op_read(12'h010));
        ops.push_back(op_read(12'h014));
        ops.push_back(op_read(12'h018));
@@ -194,7 +194,7 @@
        ahb_do(ops, results);
        if (results[1].rdata !== (value & 32'h1)) fail($sformatf("COUNTER_CTRL read back %08h after writing %08h", results[1].rdata, value));
        repeat ($urandom_range(7, 1)) @(posedge clk_core);
-@@ -2323,7 +2354,7 @@
+@@ -2489,7 +2520,7 @@
        ops.push_back(op_other());
        ops.push_back(op_write(12'h01C, 32'h1));
        ops.push_back(op_other());
@@ -203,7 +203,7 @@
        ops.push_back(op_other());
        ops.push_back(op_read(12'h01C));
        ops.push_back(op_read(12'h008));
-@@ -2510,8 +2541,8 @@
+@@ -2767,8 +2798,8 @@
      ops.push_back(op_read(12'h000));
      ops.push_back(op_read(12'h010));
      ahb_do(ops, results);
@@ -214,7 +214,7 @@
      if (!results[1].done || results[1].error || results[1].rdata !== 32'd16)
        fail({"test mode: FILL_COUNT read ", ahb_outcome(results[1]), ", 00000010 with OKAY expected"});
  
-@@ -2538,6 +2569,535 @@
+@@ -2795,6 +2826,535 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -750,7 +750,7 @@
    // Main
    // ------------------------------------------------------------------
  
-@@ -2554,6 +3114,8 @@
+@@ -2811,6 +3371,8 @@
        "resets": test_resets();
        "ahb": test_ahb();
        "testmode": test_testmode();
@@ -759,7 +759,7 @@
        default: fail({"unknown test ", name});
      endcase
    endtask
-@@ -2667,12 +3229,18 @@
+@@ -2932,12 +3494,18 @@
        endcase
      else begin
        run_test(test_name);

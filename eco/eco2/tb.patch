@@ -1,6 +1,6 @@
 --- a/tb/tbs_tb.sv
 +++ b/tb/tbs_tb.sv
-@@ -739,6 +739,8 @@
+@@ -767,6 +767,8 @@
  
    logic data_phase_ours;
    bit   interconnect_reset;
@@ -9,7 +9,7 @@
    bit   ahb_busy;
    bit   poll_enable;
    real  fabric_fall_time;
-@@ -768,6 +770,7 @@
+@@ -811,6 +813,7 @@
  
    always @(negedge rst_fabric_n) begin
      fabric_fall_time = $realtime;
@@ -17,7 +17,7 @@
      if (interconnect_reset) begin
        data_phase_ours <= 1'b0;
        data_phase_other <= 1'b0;
-@@ -835,6 +838,21 @@
+@@ -916,6 +919,21 @@
      return registers.core_register(address);
    endfunction
  
@@ -39,7 +39,7 @@
    // Transfers back to back; a fabric reset ends them unless through_reset is set
    task automatic ahb_run(input ahb_op_t ops [$], output ahb_result_t results [$], input bit through_reset = 0);
      int next = 0;
-@@ -889,6 +907,12 @@
+@@ -970,6 +988,12 @@
        end else if (current >= 0) begin
          results[current].waits++;
          wait_resp = ahb_hresp;
@@ -52,7 +52,7 @@
          if (results[current].waits > 400) begin
            fail($sformatf("AHB transfer to 0x%03h held for more than 400 cycles", ops[current].address));
            ahb_idle();
-@@ -900,6 +924,10 @@
+@@ -981,6 +1005,10 @@
  
    task automatic ahb_address_taken(ahb_op_t op, ahb_result_t result);
      if (!op.other && op.write && valid_access(op) && op.address == 12'h01C) registers.control_write_start(result.address_time, op.wdata);
@@ -63,7 +63,7 @@
    endtask
  
    // Response and value of one completed transfer
-@@ -911,6 +939,9 @@
+@@ -992,6 +1020,9 @@
  
      if (op.other) return;
  
@@ -73,7 +73,7 @@
      if (!op.trans[1]) begin
        if (result.error || result.waits != 0) fail({where, ": IDLE or BUSY transfer did not get OKAY at once"});
        return;
-@@ -920,7 +951,7 @@
+@@ -1005,7 +1036,7 @@
        return;
      end
      if (t <= fabric_rise_time + 3 * fabric_ns) return;
@@ -82,7 +82,7 @@
        if (!result.error) fail({where, ": must get ERROR"});
        else if (result.waits != 1) fail({where, $sformatf(": ERROR response took %0d wait cycles", result.waits)});
        return;
-@@ -982,7 +1013,12 @@
+@@ -1067,7 +1098,12 @@
            if (result.rdata[h] && !can_be_1) fail({where, $sformatf(": ERROR bit %0d set with no ignored return to set it", h)});
            if (!result.rdata[h] && must_be_1) fail({where, $sformatf(": ERROR bit %0d clear after an ignored return", h)});
          end
@@ -96,7 +96,7 @@
        end
        12'h010, 12'h014, 12'h018, 12'h020: begin
          longint low, high;
-@@ -1046,6 +1082,8 @@
+@@ -1131,6 +1167,8 @@
    endtask
  
    // Register reads in the background
@@ -105,7 +105,7 @@
    task automatic poll_registers();
      forever begin
        bit [31:0] data;
-@@ -1053,7 +1091,8 @@
+@@ -1138,7 +1176,8 @@
        int gap = $urandom_range(12, 0);
        repeat (gap) @(posedge clk_fabric);
        if (!poll_enable || rst_fabric_n !== 1'b1) continue;
@@ -115,7 +115,7 @@
          0: ahb_read(12'h000, data, error);
          1: ahb_read(12'h004, data, error);
          2, 3: ahb_read(12'h008, data, error);
-@@ -1073,6 +1112,20 @@
+@@ -1158,6 +1197,20 @@
            ahb_do(ops, results);
          end
          10: ahb_read(12'h020, data, error);
@@ -136,7 +136,7 @@
          default: begin
            ahb_op_t ops [$];
            ahb_result_t results [$];
-@@ -1081,12 +1134,14 @@
+@@ -1166,12 +1219,14 @@
            ahb_do(ops, results);
          end
        endcase
@@ -152,7 +152,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2707,10 +2762,15 @@
+@@ -2964,10 +3019,15 @@
                       ahb_outcome(result), value));
    endfunction
  
@@ -169,7 +169,7 @@
    int     step_trials [string];
    longint stalls_at_off;
    int     reset_trials;
-@@ -2748,6 +2808,12 @@
+@@ -3005,6 +3065,12 @@
          times = 4;
        end
        "fill_stall_map": first = '{"start", "mark", "closed", "queue", "check", "map"};
@@ -182,7 +182,7 @@
        "fill_stall_in_reset": begin
          first = '{"start"};
          each = '{"in_reset"};
-@@ -2761,11 +2827,11 @@
+@@ -3018,11 +3084,11 @@
        end
        // The released runs end with some of the new checks
        "masked": first = '{"start", "mark", "masked", "check"};
@@ -196,7 +196,7 @@
        default: ;
      endcase
      foreach (first[i]) steps.push_back(first[i]);
-@@ -2968,9 +3034,9 @@
+@@ -3225,9 +3291,9 @@
          ops.push_back(op_other());
          ops.push_back(op_read(12'h000));
          ahb_do(ops, results);
@@ -208,7 +208,7 @@
          expect_okay(what, ops[3], results[3], tbs_ref_model_pkg::ID_VALUE);
          expect_okay(what, ops[7], results[7], expected);
          void'(expect_error(what, ops[9], results[9]));
-@@ -3081,6 +3147,62 @@
+@@ -3338,6 +3404,62 @@
          rest(what);
        end
  
@@ -271,7 +271,7 @@
        default: fail({"unknown fill stall step ", name});
      endcase
    endtask
-@@ -3098,6 +3220,694 @@
+@@ -3355,6 +3477,694 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -966,7 +966,7 @@
    // Main
    // ------------------------------------------------------------------
  
-@@ -3115,7 +3925,9 @@
+@@ -3372,7 +4182,9 @@
        "ahb": test_ahb();
        "testmode": test_testmode();
        "fill_stall_queue", "fill_stall_closed", "fill_stall_masked", "fill_stall_enable", "fill_stall_clear",
@@ -977,7 +977,7 @@
        default: fail({"unknown test ", name});
      endcase
    endtask
-@@ -3136,6 +3948,9 @@
+@@ -3395,6 +4207,9 @@
      ahb_busy = 0;
      poll_enable = 0;
      interconnect_reset = 1;
@@ -987,7 +987,7 @@
      data_phase_ours = 0;
      fabric_fall_time = 0.0;
      fabric_rise_time = 0.0;
-@@ -3201,7 +4016,7 @@
+@@ -3465,7 +4280,7 @@
      ahb_hwdata = '0;
  
      run_clocks();
@@ -996,7 +996,7 @@
      fork
        begin
          #(time_limit_ns * 1ns);
-@@ -3229,13 +4044,17 @@
+@@ -3494,13 +4309,17 @@
        endcase
      else begin
        run_test(test_name);
