@@ -249,11 +249,16 @@ Under these conditions the array lags the DMA by the number of beats queued at a
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. While
-the core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``tok_full_valid`` and
-``tok_free_ready`` are low. They fall without waiting for a clock edge, and the block's constraints bound
-that path to two ``clk_core`` periods. While the fabric side is in reset, ``ahb_hreadyout`` is low. No port
-accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. While the
+core side is in reset, ``fill_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``tok_full_valid`` and
+``tok_free_ready`` are low. They fall without waiting for a clock edge. The block's constraints bound the path
+from ``rst_core_n`` through its synchronizer to each of them to two ``clk_core`` periods less the output's
+budget outside the block (1,363 ps to ``fill_ready``, 1,498 ps to ``rd_req_ready`` and ``rd_rsp_valid``, 1,453
+ps to ``tok_full_valid`` and ``tok_free_ready``), so the register that takes the output sees it fall within
+two periods. The path from ``rst_fabric_n`` to ``ahb_hreadyout`` is bounded the same way to one ``clk_fabric``
+period less its budget (917 ps). While the fabric side is in reset, ``ahb_hreadyout`` is low in the data phase
+of a transfer (NONSEQ or SEQ) taken before or during the reset, and high otherwise, so an IDLE or BUSY
+transfer still gets OKAY with no wait state. No port accepts a transfer while the logic behind it is in reset.
 
 A reset must be held low for at least 8 cycles of ``clk_fabric`` (13.3 ns) with both clocks running, whichever
 reset it is. This covers the reset's own synchronizer, its crossing into the other clock domain, and the
@@ -269,9 +274,9 @@ COUNTER_CTRL return to their reset values. ERROR is kept.
 
 With ``test_mode`` high (and ``scan_en`` low, the capture mode of scan test) both synchronizers are bypassed,
 so each side follows its reset pin directly and leaves reset two edges sooner. ``tok_free_ready`` is then high
-as soon as ``rst_core_n`` rises, ``fill_ready`` from the first ``clk_core`` edge, and ``ahb_hreadyout`` two
-``clk_fabric`` edges sooner than with ``test_mode`` low. ``test_mode`` may change only while both resets are
-held.
+as soon as ``rst_core_n`` rises and ``fill_ready`` from the first ``clk_core`` edge, and a transfer held
+across a fabric reset ends two ``clk_fabric`` edges sooner than with ``test_mode`` low. ``test_mode`` may
+change only while both resets are held.
 
 A fabric reset alone clears ERROR and ends any AHB transfer. A transfer whose data phase is under way when
 the fabric reset asserts is held with ``ahb_hreadyout`` low until the release and then ends with ERROR. The

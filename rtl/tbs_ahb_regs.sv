@@ -188,7 +188,7 @@ module tbs_ahb_regs
         ahb_hresp = 1'b0;
       end
     endcase
-    ahb_hreadyout = ahb_hreadyout && fabric_rst_n;
+    ahb_hreadyout = fabric_rst_n ? ahb_hreadyout : !data_phase;
     ahb_hresp = ahb_hresp && fabric_rst_n;
   end
 

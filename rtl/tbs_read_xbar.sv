@@ -25,7 +25,7 @@ module tbs_read_xbar
   // Response register
   tbs_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (rd_s4_valid | !rst_n),
+    .enable      (rd_s4_valid & rst_n),
     .test_enable (scan_en),
     .gclk        (response_clk)
   );
