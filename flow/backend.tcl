@@ -45,10 +45,13 @@ set route(fill_cells) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75
 # flow's and sign-off's hold slacks agreed within 0.05 ps on both revisions.
 # The port budgets count from sign-off's own reference registers since release
 # 1.0.1, which gave the ports 20 ps more in that release; 1 ps more is left for
-# the timers' remaining difference at the ports.
-set eco(setup_margin) 10
+# the timers' remaining difference at the ports. The setup margin is the plan's
+# goal of 20 ps with 5 ps for the loads that the ECO levels add to released nets
+# (ECO 1 took 4 ps from fill_valid's clock-gate path).
+set eco(setup_margin) 25
 set eco(hold_margin) 6
 set eco(port_hold_margin) 1
+set eco(rounds) 2
 # A port stem that is a delay cell gets its buffer back where a branch has less
 # setup slack than this.
 set eco(stem_setup_floor) 30

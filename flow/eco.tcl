@@ -36,15 +36,27 @@ proc net_signatures {} {
 # Repair
 # Only ends under the margins and pins over their limits are mended, with cells added
 # or resized; no buffer is taken out and no logic rebuilt, so every changed net
-# is one whose pins changed.
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-set limit_misses [limit_violations]
-set stems [llength [delay_stems_under $eco(stem_setup_floor)]]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their limits, %d delay stems short of setup before repair" \
-        $setup_slack $hold_slack $limit_misses $stems]
+# is one whose pins changed. The repair estimates the wires of the cells that it
+# adds, and the routed result has missed that estimate by up to 2 ps of hold, so
+# a second round repairs on the wires of the first round's route.
 set touched {}
-if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $limit_misses > 0 || $stems > 0} {
+set rounds 0
+while {1} {
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  set limit_misses [limit_violations]
+  set stems [llength [delay_stems_under $eco(stem_setup_floor)]]
+  puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d pins over their limits, %d delay stems short of setup" \
+          [expr {$rounds + 1}] $setup_slack $hold_slack $limit_misses $stems]
+  if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin) && $limit_misses == 0 && $stems == 0} {
+    break
+  }
+  if {$rounds == $eco(rounds)} {
+    puts "eco: still under the margins after $rounds rounds"
+    break
+  }
+  incr rounds
+
   set before [net_signatures]
   remove_fillers
   set cells_before [llength [get_cells *]]
@@ -67,19 +79,21 @@ if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $lim
   }
   detailed_placement
   set after [net_signatures]
+  set changed {}
   dict for {name connections} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $connections} {
-      lappend touched $name
+      lappend changed $name
     }
   }
   set block [ord::get_db_block]
-  foreach name $touched {
+  foreach name $changed {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [expr {[llength [get_cells *]] - $cells_before}] cells added, [llength $touched] nets to route again"
+  lappend touched {*}$changed
+  puts "eco round $rounds: [expr {[llength [get_cells *]] - $cells_before}] cells added, [llength $changed] nets to route again"
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   filler_placement $route(fill_cells)
   global_connect
@@ -87,19 +101,21 @@ if {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin) || $lim
   set_thread_count $route(threads)
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   puts "eco detailed route: [drc_count $report_dir/eco_drc.rpt] violations"
-} else {
+
+  # Timing on extracted wires, after the database is written
+  global_connect
+  write_stage 6_eco
+  extract_wires 6_eco
+  read_extracted $layout_dir/6_eco.spef
+}
+if {$rounds == 0} {
   puts "eco: setup, hold and limits are within their margins on extracted wires; nothing to repair"
 }
+set touched [lsort -unique $touched]
 
 global_connect
 check_supplies
 write_stage 6_eco
-
-# Timing on extracted wires, after the database is written
-if {[llength $touched] > 0} {
-  extract_wires 6_eco
-  read_extracted $layout_dir/6_eco.spef
-}
 report_stage_timing eco
 report_port_buffers "eco"
 puts "eco stage: [expr {[clock seconds] - $start}] s"
