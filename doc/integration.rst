@@ -215,10 +215,13 @@ Resets
 
 Both resets are active low and asserted asynchronously. Each must be held for at least 8 cycles of
 ``clk_fabric`` (13.3 ns) with both clocks running, whichever reset it is. The block synchronizes each release
-to its own clock, so the resets need no timing relation to any clock at the top. They are bounded inside the
-block (two ``clk_core`` periods for ``rst_core_n``, one ``clk_fabric`` period for ``rst_fabric_n``), which the
-top should respect when it buffers them. The timing views do not carry these bounds, so the top applies
-them itself, as given under "Timing at the top".
+to its own clock, so the resets need no timing relation to any clock at the top. Inside the block each
+assertion is timed from the pin through its synchronizer's clear arc to every flop, clock-gate enable and
+gated output, within two ``clk_core`` periods for ``rst_core_n`` and one ``clk_fabric`` period for
+``rst_fabric_n``, less the output's budget at an output. The worst slack left over the four levels at SS is
+512.2 ps from ``rst_core_n`` (at ``tok_free_ready``) and 320.6 ps from ``rst_fabric_n`` (at
+``ahb_hreadyout``), both on the final with ECO 2 (``make check-reset-REV`` on the layout trial of f3f2077).
+The top's reset nets may take no more than that, as given under "Timing at the top".
 
 Timing at the top
 -----------------
@@ -288,17 +291,15 @@ The views hold functional mode only, and the timing-model writer leaves out ever
      - effect at the top
      - what the top does
    * - reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``)
-     - Each reset pin has a setup arc to its clock instead, counted from the block's clock pin, so the clock
-       insertion at the block's reset flops is taken off the reset path. With the block's bound applied at
-       the top, the top reads up to 369 ps more slack than the block (``rst_core_n``, base, SS) and up to
-       135 ps more on ``rst_fabric_n`` (base, SS), in the read-back at 88ba9e0. Because the functional
-       constraints give a reset no input delay, ``check_setup`` at the top also lists both reset pins as
-       unconstrained ends.
-     - Bound each reset from its source with ``set_max_delay -ignore_clock_latency`` of 1440 ps
-       (``rst_core_n``) and 1530 ps (``rst_fabric_n``), with ``set_false_path -hold``. These are the
-       block's bounds less the largest such difference over both revisions at SS and FF, rounded down, so
-       the top's reset net gets no more time than the block leaves it. The views of 7c1467a gave 1560 ps
-       for ``rst_fabric_n``.
+     - The views carry the assertion as arcs from each reset pin to its gated outputs and as a setup arc to
+       its clock, but not the bounds, which cover every flop and clock-gate enable behind the
+       synchronizers as well. Because the functional constraints give a reset no input delay,
+       ``check_setup`` at the top also lists both reset pins as unconstrained ends.
+     - Bound each reset net from its source to the block's pin with ``set_max_delay
+       -ignore_clock_latency`` of 510 ps (``rst_core_n``) and 320 ps (``rst_fabric_n``), with
+       ``set_false_path -hold``. These are the block's worst reset slacks above, rounded down, so the
+       assertion still reaches everything inside the block within its bound when it is counted from the
+       source.
    * - the crossings' exceptions between ``clk_core`` and ``clk_fabric``
      - None at the ports. Every arc of the views relates to one clock, and no port has a path to or from
        the other clock.
