@@ -650,7 +650,10 @@ Hold margins
 
 The layout keeps a hold margin at every stage. Hold repair aims at 5 ps at the clock tree and at global
 routing, and the ECO pads every end still under 6 ps on wires that OpenROAD's extractor gives, with the
-platform's rules and via resistances, as sign-off extracts them. On the router's own extraction the flow had
+platform's rules and via resistances, as sign-off extracts them. The ECO also repairs setup to 25 ps, the
+goal of 20 ps and 5 ps for the loads that the ECO levels add to released nets, and repairs a second time on
+the wires of its own route when an end is still under a margin, since the repair's estimate of its new
+cells' wires has missed the routed hold by up to 2 ps. On the router's own extraction the flow had
 read hold into the base's SRAM inputs 6.7 ps better than sign-off (runs/hold_extraction.rst).
 
 Each port budget counts from a reference register, the one nearest the mean clock arrival, which sign-off
@@ -881,9 +884,12 @@ The spares are weak and far apart, so the wire decides the delay: a NAND2xp5 wit
 SS in a first trial that gave each gate the nearest free spare, and the decode missed setup by 373 ps. The
 script therefore chooses the spares as a placer would. Each gate first takes the free spare of its master
 nearest the cells it meets, and then gates move to other free spares or swap with gates of the same master
-while that shortens the nets. A released net counts the distance from each new pin to its nearest released
-pin, a new net its bounding box, and each net is weighted by the square of the number of gates on the longest
-path through it, so the deep decode ahead of the register sits closest. Only the changed nets are routed
+while that shortens the longest chain of wire from a released pin through the new gates and, at an equal
+chain, the weighted sum of the nets. A released net counts the distance from each new pin to its nearest
+released pin, a new net its bounding box, and in the sum each net is weighted by the square of the number of
+gates on the longest path through it. The sum alone let a seven-gate chain from ``ahb_haddr[3]`` to ERROR[2]
+spread over five clusters on a rebuilt final and miss setup by 244 ps; with the chain first it met with 33 ps
+(runs/reset_rules.rst). Only the changed nets are routed
 again, every endpoint is extracted and timed again at both corners, and the views are written as the final
 stage writes them. Hold and setup could only be mended in metal, by another spare, spare buffers as delay or
 rerouting; the released repair does not run.

@@ -48,3 +48,11 @@ eco1-spares,d4a8fc3,final_eco1,final,42.21,0,6.11,0,0,14585.5,ECO 1 unchanged on
 eco2-t1,010f6a7-,final_eco2,final,-373.0,-1020.9,6.11,0,0,14585.5,ECO 2 trial 1: nearest free spare per gate; 36 spares; the decode missed setup by 373 ps behind loaded delay-cell port buffers
 eco2-t2,010f6a7-,final_eco2,final,-104.85,-104.85,6.11,0,0,14585.5,ECO 2 trial 2: moves and swaps by bounding boxes that span the released pins; 35 spares
 eco2-t3,010f6a7,final_eco2,final,40.84,0,6.11,0,0,14585.5,ECO 2 trial 3: nearest released pin and depth-squared weights; 35 spares and 71 nets; partial sign-off: cells 0 0 0 0; 154 nets rerouted; setup 43.6 ps and hold 6.10 ps; mask list M2 to M7 and V1 to V6
+mend-t1-base,698c7f0+,base,final,39.98,0,3.47,0,0,,RTL mends and clear arcs in the flow; hold of fill_data[644] 4.26 ps after the ECO's one round
+mend-t1-final,698c7f0+,final,final,17.80,0,5.51,0,0,,rd_req_half to rd_req_ready behind a BUFx2 output buffer above the 10 ps ECO margin
+mend-t1-eco1,698c7f0+,final_eco1,final,13.60,0,6.04,0,0,,ECO 1's load on fill_valid's clock-gate path
+mend-t1-eco2,698c7f0+,final_eco2,final,-243.83,-389.56,6.04,0,0,,seven weak spares in five clusters between ahb_haddr[3] and ERROR[2]; the longest-chain assignment on this database gave +33.5 and +30.0 ps at the two failing ends
+mend-t2-base,f3f2077,base,final,40.89,0,5.98,0,0,,ECO margin 25 ps and a second round (0 cells, 2 nets); reset check 602.7/367.3 ps at SS
+mend-t2-final,f3f2077,final,final,30.67,0,5.51,0,0,,one ECO round of 67 cells; spare stage as before; reset check 546.5/355.2 ps
+mend-t2-eco1,f3f2077,final_eco1,final,26.37,0,6.00,0,0,,343 stage cells and 61 repair cells; reset check 515.7/352.5 ps
+mend-t2-eco2,f3f2077,final_eco2,final,30.07,0,6.01,0,0,,37 spares and 75 nets; new paths at least 30.1 ps; reset check 512.2/320.6 ps; pins equal the base's
