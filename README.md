@@ -86,10 +86,12 @@ signoff` rebuilds the base and the final (with its spare cells) to GDS, builds t
 final's routed database and the final with ECO 2 in metal alone on ECO 1's, writes the hand-off views of all
 four, compares the pins, macros and upper straps of the base with the final and with both ECO levels, runs the
 command on all four at once, runs the project's own checks (scan shift through every chain, a four-state start,
-SLVT share, gated share, idle power ratio, clock skew, floorplan and pins), reads the views back with a
-one-instance top, writes ECO 2's mask list, and writes each level's results beside its views
+SLVT share, gated share, idle power ratio, clock skew, floorplan and pins, and the reset assertion), reads the
+views back with a one-instance top, writes ECO 2's mask list, and writes each level's results beside its views
 (build/REV/handoff/signoff_summary.txt). The own checks stand in only where the command has no check of its
-own. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. The final's configuration keeps
+own. The command's timer does not follow the reset synchronizers' clear arcs, so its reset bounds end at the
+synchronizers; the own reset check (`make check-reset-REV`) times each assertion through them to every flop,
+clock-gate enable and gated output at SS, TT and FF, and a `tool:` row in tb/pending records the gap. Misses stand in tb/pending, and the recorded figures in runs/signoff.csv. The final's configuration keeps
 its database before the spare stage (ports, placement, pins, pin order, outline, and the clock tree but for the
 spare flops), with exactly the 689 spare cells added. The ECO levels add a frozen table against the level
 below them (ECO 2 keeps the base layers as well, with an empty except list) and goals on the cells moved,
@@ -179,6 +181,8 @@ the team's synthesis, layout, simulation and equivalence tools described in [too
 | `make synth-base`, `make synth-final` | synthesis |
 | `make place-REV`, `make final-REV` | layout through placement, or through routing, the ECO, final views and GDS (the final revision first) |
 | `make own-checks-REV` | the project's own sign-off scripts (REV is base, final, final_eco1 or final_eco2) |
+| `make check-reset-REV` | the reset assertion from `rst_core_n` and `rst_fabric_n` through the synchronizers' clear arcs to every flop, clock-gate enable and gated output, at SS, TT and FF (self-test `make check-reset-selftest`) |
+| `make lint-REV` | Verilator lint of the whole top (the ECO levels on their patched copies) |
 | `make bench-faults` | the capture-mode reset check of the bench on patched copies of the RTL, each of which must fail it (run by hand, runs/mutants_coverage.rst) |
 | `make handoff-REV` | hand-off views in build/REV/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make pin-compare` | pins, macros and M8/M9 straps of the two routed revisions, item by item |
