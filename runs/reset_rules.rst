@@ -143,7 +143,8 @@ In trial 2 the new paths have at least 30.1 ps of setup at SS, and ``ahb_hwdata[
 against 20.3 ps on ``ahb_hwdata[1]``.
 
 In trial 2 the pins, macros and upper straps of the final and of both ECO levels equal the base's (``make
-pin-compare pin-compare-eco1 pin-compare-eco2``), and the own reset check passed on all four levels.
+pin-compare pin-compare-eco1 pin-compare-eco2``), ECO 2's mask list against ECO 1 names M2 to M7 and V1 to V6
+alone with no instance changed (``make mask-list``), and the own reset check passed on all four levels.
 
 What was not run
 ----------------
