@@ -146,6 +146,12 @@ Open items:
   close to the five and a half hours that the release allows.
 - ECO 2 keeps the final with ECO 1's hold cells (3,279 on the spare database) and its bank local skew (25.2
   ps), so it shares the open items below.
+- The reset-rule mends and the reset assertion's timing (runs/reset_rules.rst) came after the release run of
+  1.2 and are laid out in trials only, so no level with them is signed off yet. The bench's new checks have
+  weaknesses: the check of `ahb_hreadyout` in a fabric reset skips a reset during which the bench's
+  interconnect is itself in reset with a transfer in flight, the IDLE cases try one phase of the fall and of
+  the rise, `rd_rsp_data` is sampled once a cycle, and the functional release is bounded to the third or
+  fourth edge rather than held to the third.
 - The mask list counts V0 as a via layer, since the technology LEF makes it a cut layer, although it occurs
   only inside cells, so a change on V0 and M1 alone would pass; the spare checks know spare cells by name.
 - Hold cells: 3,271 in the final and 4,132 in the base, against a goal of under 3,000 and of fewer than release
