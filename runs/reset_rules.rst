@@ -151,5 +151,6 @@ What was not run
 
 No sign-off run was made on these layouts. The release run of that time (2f7369b) held the machine's memory,
 and two of the trial's reference-register sessions were stopped by the kernel for memory and run again. The
-sign-off mutants of the new bench, run outside CI at 95a0b31's RTL, caught 30 of 30, and 20 of 20 in control
-logic, on the final and on the base, each with one set aside by rule (``signoff run --only mutants``).
+sign-off mutants of the new bench, run outside CI at 95a0b31's RTL and its ECO patches, caught 30 of 30, and
+20 of 20 in control logic, on each of the four levels, each with one set aside by rule (``signoff run --only
+mutants``).
