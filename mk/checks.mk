@@ -122,7 +122,10 @@ own-checks-selftest: check-scan-selftest check-chains-selftest check-x-selftest 
 # summary of each revision's results goes beside its views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The pin comparisons are prerequisites instead, so a change of pins, macros or
-# upper straps between the revisions stops sign-off before it starts.
+# upper straps between the revisions stops sign-off before it starts. ECO 2's
+# layout takes its cells from a synthesis onto the spare masters, so the
+# synthesis of its patched RTL, which its sign-off reads as files.synth, is
+# named here.
 SIGNOFF_FLAGS ?=
 # Each run's longest session is single-threaded (over an hour), so the runs
 # share the machine rather than queue one behind the other. Three runs at three
@@ -137,7 +140,7 @@ signoff_part = t0=$$(date +%s); $(2) > $(3) 2>&1; echo $$? > $(3).status; \
 
 .PHONY: signoff
 signoff: final-final final-base final-final_eco1 final-final_eco2 handoff-final handoff-base handoff-final_eco1 \
-  handoff-final_eco2 pin-compare pin-compare-eco1 pin-compare-eco2
+  handoff-final_eco2 pin-compare pin-compare-eco1 pin-compare-eco2 build/final_eco2/synth/synth.v
 	@failed=0; \
 	for rev in $(SIGNOFF_REVISIONS); do mkdir -p build/$$rev/checks; done; \
 	rm -f build/signoff_parts.txt; \
