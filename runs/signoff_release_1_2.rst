@@ -1,0 +1,103 @@
+Release run of 1.2: sign-off from a clean checkout
+==================================================
+
+The release run of 1.2 was made at commit 2f7369b: the final with 53 clusters of spare cells, ECO 1 on it, and ECO 2 in metal
+alone on ECO 1. It was run as a new user would run it: a fresh clone of the repository beside the locked
+limits, an empty build folder (a link to a new folder under /var/cache), and ``make signoff
+SIGNOFF_FLAGS=--record``, started at 01:30. That rebuilt synthesis and the four levels, wrote their hand-off
+views, compared the pins of the base with the final and with both ECO levels, ran the four sign-off runs side
+by side at two jobs each with the own checks, the read-backs and ECO 2's mask list, and renewed
+runs/signoff.csv. It ended at 06:40 with ``signoff: 2 of 17 parts failed`` and exit status 2, after 18,565 s
+(5 h 9 min), so release 1.2 is not signed off. Both failed parts come from one cause: ``make signoff`` did not
+build ECO 2's synthesized netlist (build/final_eco2/synth/synth.v), which ECO 2's configuration names as
+files.synth. The trial runs had found it left in the working build by other targets. 18cf3ce makes it a
+prerequisite of ``make signoff``.
+
+The RTL mends and the reset timing that followed (runs/reset_rules.rst) are not part of this release.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tbs_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tbs_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tbs_final_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL tbs_final_eco2 (not signed off): 26 passed; failed: gatesim, size, equiv; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL no sign-off report ('synth_cells')      (ECO 2's summary)
+    signoff: 2 of 17 parts failed
+    make signoff exit 2 after 18565 s
+
+ECO 2's three failed checks each stopped on the same line::
+
+    error run: files.synth: there is no file build/final_eco2/synth/synth.v
+
+Its gatesim passed 12 of its 13 items, every run on the final netlist among them; the runs on files.synth
+could not be built. Every other check of ECO 2 passed, frozen (base layers kept, an empty except list) and
+goals (11 of 11) among them.
+
+The own checks passed 7 of 7 on each level, the read-backs passed at SS and FF on each level, the three pin
+comparisons found no difference, and ECO 2's mask list against ECO 1 passed with M2 to M7 and V1 to V6 alone
+and no instance changed. The rebuilt base's final.def equals release 1.0.1's (SHA-256 44a7f791...), so the
+base is still the revision at first samples.
+
+Figures
+-------
+
+As the command printed them (setup and hold are the worst over every mode and corner):
+
+======================================  ===========  ===========  ===========  ===========
+figure                                  base         final        ECO 1        ECO 2
+======================================  ===========  ===========  ===========  ===========
+setup slack                             46.0 ps      45.2 ps      44.4 ps      43.6 ps
+hold slack                              6.06 ps      6.04 ps      6.10 ps      6.10 ps
+cells added, removed, moved, resized                 689, 0, 0, 0 355, 0, 0, 0 0, 0, 0, 0
+nets rerouted                                        273          684          154
+cell area                               12,963 um2   14,530 um2   14,585 um2   14,585 um2
+power in the workload (estimate)        174.1 mW     176.9 mW     177.0 mW     177.0 mW
+static IR drop                          1.86%        2.29%        2.29%        2.29%
+mutants, all and control                100%, 95%    100%, 95%    100%, 95%    100%, 95%
+read-back, largest difference at SS     2.40/1.46    2.62/1.18    2.76/1.29    2.76/1.29
+read-back, largest difference at FF     2.08/1.54    1.89/1.16    2.02/1.29    2.02/1.29
+======================================  ===========  ===========  ===========  ===========
+
+Read-back differences are setup / hold in ps, top against the block without clock reconvergence credit. The
+final's frozen figures are against its own database before the spare stage (exactly the 689 spare cells
+added), ECO 1's against the final and ECO 2's against ECO 1. ECO 1's stage added 347 cells and its repair 8;
+ECO 2 used 35 spares (the farthest pin 64.5 um from its spare) and routed 71 nets again, and the command
+counts every net whose wires differ.
+
+Wall time of each part
+----------------------
+
+The layouts and views took about 50 minutes. The parts then ran side by side and printed:
+
+======================  ========
+part                    seconds
+======================  ========
+own-checks-final        844
+readback-final          9
+own-checks-base         812
+readback-base           11
+own-checks-final_eco1   1283
+readback-final_eco1     11
+own-checks-final_eco2   998
+readback-final_eco2     11
+mask-list               136
+signoff-base            12,766
+signoff-final           14,165
+signoff-final_eco1      14,736
+signoff-final_eco2      15,541
+======================  ========
+
+Each run is bound by its two constraint audits, functional and then shift, each about an hour. Trial
+layouts of later commits, a CI rehearsal and sign-off mutants ran beside the release run on the same machine,
+and three of their sessions were stopped by the kernel for memory; none of the release run's was.
+
+What was missed
+---------------
+
+ECO 2's size, equiv and netlist gatesim did not run, and its summary, which reads the synthesized cell count,
+failed with them. Every check of the base, the final and the final with ECO 1 passed. Three goals of the plan stay open, with their rows in tb/pending: hold cells over 3,000 on every
+level, bank local skew over 15 ps, and the typical-only SRAM view, which makes power, IR drop and the SRAM
+paths estimates.

@@ -7,10 +7,10 @@ Each half holds 256 rows of 1024 bits in eight 256x128 single-port SRAMs with a 
 and a word-column read each touch every bank once. A 32-bit AHB-Lite slave on its own clock gives status,
 counters and error bits. The block is built in ASAP7 at 1.1 GHz, flat, in two revisions with the same ports,
 outline, macro placement and pins: `base`, and `final`, which adds byte-masked fills done as
-read-modify-write. The final drop is the final with ECO 1, which adds a fill stall counter
-(FILL_STALL_COUNT at 0x020, ID 0x5442_5302) as a functional ECO on the final's routed database. Release 1.2,
-under way, puts spare cells into the final's layout and adds ECO 2 (writes to read-only registers refused and
-recorded in ERROR[2], ID 0x5442_5303) as a metal-only change on the final with ECO 1.
+read-modify-write. The final drop is the final with ECO 1, which adds a fill stall counter (FILL_STALL_COUNT
+at 0x020, ID 0x5442_5302) as a functional ECO on the final's routed database. Release 1.2, not yet signed off,
+puts spare cells into the final's layout and adds ECO 2 (writes to read-only registers refused and recorded in
+ERROR[2], ID 0x5442_5303) as a metal-only change on the final with ECO 1.
 
 ![Placed final revision](doc/images/layout_place_final.png)
 
@@ -19,60 +19,60 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
 1.0.1 (`make images-REV images-route-REV` on that run's build).
 
-**Status:** Release 1.1 is commit 96d897b, and it is the latest release signed off. One `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of it, with an empty build folder, built the base, the final and
-the final with ECO 1, their views, pin comparisons, own checks (7 of 7 on each) and read-backs, and ran the
-three sign-off runs: SIGNOFF PASS for tbs_base (28 checks), tbs_final (28) and tbs_final_eco1 (29, frozen and
-goals among them), `signoff: 0 of 12 parts failed`, exit 0 after 15,303 s (runs/signoff_release_1_1.rst,
-runs/eco1.rst). Its final drop's hand-off is the final with ECO 1 (build/final_eco1/handoff).
+**Status:** Release 1.1 is commit 96d897b, and it is the latest release signed off (runs/signoff_release_1_1.rst).
+Its final drop's hand-off is the final with ECO 1.
 
-The commits after it are the work toward release 1.2, which is **not signed off yet**: the final's layout now
-carries 53 clusters of spare cells (runs/spares.rst), ECO 1 runs unchanged on it, and ECO 2 is built on the
-final with ECO 1 in metal alone (runs/eco2.rst), with its own sign-off configuration and a fourth level in
-`make signoff`. On the trial layouts of one working build (scripts as at 010f6a7), a whole sign-off run of the
-final with spare cells printed SIGNOFF PASS (30 checks, goals 8 of 8 with exactly 689 cells added, none moved or
-removed), and one of the final with ECO 2 passed every check but record, which needs the release run's
-`--record` (29 checks, goals 11 of 11: no cell added, removed, moved or resized, 154 nets rerouted, setup 43.6
-ps, hold 6.10 ps). The own checks passed 7 of 7 on the final and on ECO 2, and the mask list of ECO 2 names M2
-to M7 and V1 to V6 alone. The release run of 1.2 has not been made, and the ECO 1 level has no whole run on the
-spare database yet, so the 1.2 column below is trial figures, each with its run. The base stays as released at 1.0.1 (5e03347): its rebuilt DEF
-still equals that release's, and it is the revision at first samples.
-Release 1.0.1 (runs/signoff_release_1_0_1.rst) and 1.0 (4049892, runs/signoff_release.rst) are the earlier
-releases. The RTL was frozen at 1020017 with one later change, the split of the queue's slice clock gates
-(f01c33f); ECO 1 and ECO 2 are patches to copies of it (eco/eco1/, eco/eco2/). Queue depth 18, 40 scan chains,
-outline 302.832 x 189.270 um. Open: the release run of 1.2, the hold-cell goal and the plan's bank skew goal
-(see the open items).
+Release 1.2 is **not signed off**. Its release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of 2f7369b with an empty build folder, built the base, the final with its 53 clusters of spare cells,
+the final with ECO 1 and the final with ECO 2, and gave SIGNOFF PASS for tbs_base (28 checks), tbs_final (29)
+and tbs_final_eco1 (29), with own checks 7 of 7, read-backs, pin comparisons and ECO 2's mask list passing on
+every level. tbs_final_eco2 failed: 26 checks passed, goals 11 of 11 among them (no cell added, removed, moved
+or resized, 154 nets rerouted, setup 43.6 ps, hold 6.10 ps), but size, equiv and the netlist half of gatesim
+could not run, because `make signoff` did not build ECO 2's synthesized netlist. The run exited 2 after
+18,565 s with `signoff: 2 of 17 parts failed` (runs/signoff_release_1_2.rst). 18cf3ce adds that netlist to
+`make signoff`. The base's rebuilt DEF still equals release 1.0.1's (5e03347), and it is the revision at first
+samples.
+
+The commits after 2f7369b also mend two port rules around resets (`rd_rsp_data` held through a core reset,
+and a selected IDLE answered at once during a fabric reset), time each reset's assertion through its
+synchronizer to every flop and gated output, narrow the unread-input allowances, and lay every level out
+again with a setup margin of 25 ps in the ECO stage and a new spare assignment for ECO 2
+(runs/reset_rules.rst). Their layouts exist as trials only, where every level met timing in the flow (setup at
+least 26.4 ps, hold at least 5.5 ps), the own reset check passed and ECO 2 stayed in metal; the bench,
+coverage and mutants of all four levels passed. The RTL was frozen at 1020017, with the split of the queue's
+slice clock gates (f01c33f) and the two reset mends (95a0b31) after it; ECO 1 and ECO 2 are patches to copies
+of it (eco/eco1/, eco/eco2/). Queue depth 18, 40 scan chains, outline 302.832 x 189.270 um. Open: the
+sign-off of the four levels at one commit, the hold-cell goal and the plan's bank skew goal (see the open
+items).
 
 ## Targets and results
 
-Every figure in the base, final and ECO 1 columns comes from the release run of 1.1 at 96d897b, unless the last
-column names another run. The base's and the final's equal release 1.0.1's, whose layouts that run rebuilt DEF
-for DEF. The ECO 2 column is release 1.2's work, from the trial layouts of one working build (scripts as at
-010f6a7) and the partial sign-off, own-check and bench runs on them that runs/eco2.rst gives; the final with
-spare cells under it is given in runs/spares.rst.
+Every figure comes from the release run of 1.2 at 2f7369b, unless its row names another run; ECO 2's
+sign-off there failed on three checks that could not run (see the status). The layouts of the later commits,
+with the reset mends, are trials whose figures runs/reset_rules.rst gives.
 
-| target | limit | base | final | final with ECO 1 | final with ECO 2 (trial) | measured by |
+| target | limit | base | final | final with ECO 1 | final with ECO 2 | measured by |
 |---|---|---|---|---|---|---|
-| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 | 140.8 (`make sim-final_eco2`) | sign-off bench |
-| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 | 5 (`make sim-final_eco2`) | sign-off bench |
+| fill and read rate, sustained workload | at least 140.8 GB/s | 140.8 | 140.8 | 140.8 | 140.8 | sign-off bench |
+| read latency, uncontended | at most 6 cycles | 5 | 5 | 5 | 5 | sign-off bench |
 | fill and read rate and read latency, RTL at queue depths 8 and 32 | as above | 140.8, 5 cycles | 140.8, 5 cycles | not run | not run | `make depths` (runs/queue_depths.rst) |
-| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +44.1 ps | +43.8 ps | +43.6 ps | sign-off slack |
-| hold, every mode and corner | no negative slack (goal 5 ps) | +6.1 ps | +6.1 ps | +6.1 ps | +6.1 ps | sign-off slack |
-| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.7 TT, 25.1 FF ps | 37.7 SS, 28.7 TT, 25.4 FF ps | 37.6 SS, 28.6 TT, 25.1 FF ps | own check |
-| SLVT share of cells | at most 35% | 2.03% | 1.15% | 1.19% | 1.17% | own check |
+| setup, every mode and corner (SS 0.63 V 100 C binds) | no negative slack (goal 20 ps) | +46.0 ps | +45.2 ps | +44.4 ps | +43.6 ps | sign-off slack |
+| hold, every mode and corner | no negative slack (goal 5 ps) | +6.06 ps | +6.04 ps | +6.10 ps | +6.10 ps | sign-off slack |
+| clk_core skew over every flop and SRAM clock pin | at most 80 ps | 40.1 SS, 31.3 TT, 29.5 FF ps | 37.7 SS, 28.6 TT, 25.1 FF ps | 37.6 SS, 28.6 TT, 25.1 FF ps | 37.6 SS, 28.6 TT, 25.1 FF ps | own check |
+| SLVT share of cells | at most 35% | 2.03% | 1.14% | 1.17% | 1.17% | own check |
 | gated flops | at least 90% | 99.46% | 99.51% | 99.50% | 99.50% | own check |
-| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.72% TT | 2.66% SS, 1.72% TT | own check |
+| idle over workload standard-cell power | at most 15% | 2.66% SS, 1.69% TT | 2.61% SS, 1.68% TT | 2.65% SS, 1.71% TT | 2.66% SS, 1.72% TT | own check |
 | static IR drop | at most 3% per rail | 1.86% | 2.29% | 2.29% | 2.29% | sign-off ir |
 | outline | 1.6:1, fill north, read south, tokens and AHB west | 302.832 x 189.270 um | same | same | same | floorplan check |
 | utilization at the start of placement | final 47%, base near 43% | 42.15% | 47.48% | the final's | the final's | floorplan stage |
 | pins, macros and M8/M9 straps | equal in every revision | equal | equal | equal | equal | `make pin-compare`, `make pin-compare-eco1`, `make pin-compare-eco2` on the routed DEFs |
-| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | same (trial sign-off) | flow; sign-off |
-| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | 52,837 | synthesis summary |
+| routing and DRC | no violation | 0 router violations, sign-off routing and drc pass | same | same | same | flow; sign-off |
+| cells at synthesis | final nearest 52,000 | 46,034 | 52,582 | 52,875 | 52,837 (`make synth-final_eco2` after the run) | synthesis summary |
 | ECO 1: released cells moved, removed, resized | none | | | 0, 0, 0; frozen passed | | sign-off frozen and goals |
-| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 351 and 729; goals passed | | sign-off frozen and goals |
-| ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen and goals (trial run) |
-| ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off goals (trial run); `make mask-list` |
-| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,275 (under 3,000 missed) | 3,279 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst; runs/eco2.rst |
+| ECO 1: cells added, nets rerouted | at most 700, at most 2,000 | | | 355 and 684; goals passed | | sign-off frozen and goals |
+| ECO 2: cells added, removed, moved, resized | none (metal only) | | | | 0, 0, 0, 0; frozen passed with base layers kept | sign-off frozen and goals |
+| ECO 2: nets rerouted; masks | at most 300; metal and via only | | | | 154; M2 to M7 and V1 to V6 | sign-off goals; `make mask-list` |
+| hold cells | goal under 3,000, and fewer than release 1.0 (4,957 base, 3,159 final) | 4,132 (under 3,000 missed) | 3,271 (both missed) | 3,279 (under 3,000 missed) | 3,279 (under 3,000 missed) | scripts/cell_origin.py (runs/signoff_release_1_0_1.rst); runs/eco1.rst; runs/eco2.rst |
 | read-back of the hand-off views | within 8 ps of the block at SS and FF | 2.4 ps | 2.6 ps | 2.8 ps | 2.8 ps | `make readback-REV` |
 
 The SRAM model is typical-only, so figures that include the macros (IR drop, total power, the SRAM read path)
@@ -97,27 +97,27 @@ spare flops), with exactly the 689 spare cells added. The ECO levels add a froze
 below them (ECO 2 keeps the base layers as well, with an empty except list) and goals on the cells moved,
 removed, added and resized, the nets rerouted, and setup and hold.
 
-The last release run, of 1.1, is below. Release 1.2's run, over the four levels, has not been made.
+The last release run, of 1.2, is below.
 
-| level | `make signoff SIGNOFF_FLAGS=--record` at 96d897b, clean checkout | result |
+| level | `make signoff SIGNOFF_FLAGS=--record` at 2f7369b, clean checkout | result |
 |---|---|---|
-| final with ECO 1 | sign-off command, own checks, read-back, pin comparison with the base | SIGNOFF PASS, 29 checks (frozen 5 of 5 kept, goals 10 of 10); own checks 7 of 7; read-back 2,357 ports within 2.80 ps; no pin difference |
-| final | the same, pin comparison with the base | SIGNOFF PASS, 28 checks; own checks 7 of 7; read-back within 2.62 ps; no pin difference |
+| final with ECO 2 | sign-off command, own checks, read-back, pin comparison with the base, mask list against ECO 1 | SIGNOFF FAIL: 26 passed (frozen with base layers kept, goals 11 of 11), size, equiv and gatesim could not run for want of build/final_eco2/synth/synth.v; own checks 7 of 7; read-back 2,358 ports within 2.76 ps; no pin difference; M2 to M7 and V1 to V6 alone |
+| final with ECO 1 | the same but the mask list | SIGNOFF PASS, 29 checks (frozen, goals 10 of 10); own checks 7 of 7; read-back within 2.76 ps; no pin difference |
+| final | the same | SIGNOFF PASS, 29 checks (frozen against its database before the spare stage, exactly 689 cells added); own checks 7 of 7; read-back within 2.62 ps; no pin difference |
 | base | the same | SIGNOFF PASS, 28 checks; own checks 7 of 7; read-back within 2.40 ps |
 
-The run, the wall time of each part and the worst path of each mode and corner are in
-runs/signoff_release_1_1.rst, and the ECO's trials, figures and paths in runs/eco1.rst.
+The run and the wall time of each part are in runs/signoff_release_1_2.rst, the spare cells in runs/spares.rst
+and ECO 2's trials in runs/eco2.rst. Release 1.1's run is in runs/signoff_release_1_1.rst.
 
-Recorded figures (runs/signoff.csv, written by the release run of 1.1; the base's and the final's rows are
-those of release 1.0.1, which it wrote again unchanged):
+Recorded figures (runs/signoff.csv, written by the release run of 1.2):
 
-| figure | base | final | final with ECO 1 |
-|---|---|---|---|
-| setup slack over every mode and corner | +46.0 ps | +44.1 ps | +43.8 ps |
-| hold slack over every mode and corner | +6.1 ps | +6.1 ps | +6.1 ps |
-| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW | 176.9 mW |
-| cell area | 12,963 um2 | 14,466 um2 | 14,522 um2 |
-| cells at synthesis, as sign-off counts them | 46,034 | 52,582 | 52,875 |
+| figure | base | final | final with ECO 1 | final with ECO 2 |
+|---|---|---|---|---|
+| setup slack over every mode and corner | +46.0 ps | +45.2 ps | +44.4 ps | +43.6 ps |
+| hold slack over every mode and corner | +6.06 ps | +6.04 ps | +6.10 ps | +6.10 ps |
+| power in the workload, SRAMs at 5 mW each (estimate) | 174.1 mW | 176.9 mW | 177.0 mW | 177.0 mW |
+| cell area | 12,963 um2 | 14,530 um2 | 14,585 um2 | 14,585 um2 |
+| cells at synthesis, as sign-off counts them | 46,034 | 52,582 | 52,875 | not recorded |
 
 ## Known deviations and open items
 
@@ -132,18 +132,15 @@ Deviations from the requirements' estimates:
 
 Open items:
 
-- The final with ECO 1 holds 3,275 hold cells, the released final's 3,271 and 4 from the ECO's repair, and its
-  bank local skew is 24.7 ps, so it shares the final's two open items below.
+- The final with ECO 1 holds 3,279 hold cells, the final's 3,271 and 8 from the ECO's repair, and its bank
+  local skew is 25.4 ps (release run of 1.2), so it shares the final's two open items below.
 - The ECO 1 level's bench never takes FILL_STALL_COUNT past 5,138, so a stuck-at-0 in its bits 13 to 31 or in
   their held and copied bits would survive; other weaknesses of the bench are listed in runs/eco1.rst. The ECO
   2 level's bench takes it to 20,707 in the sign-off runs and to 1,064,547 in a longer run, so bits 21 to 31
   stay unset there, and bits 15 to 20 are reached outside the sign-off runs only (runs/eco2.rst).
-- Release 1.2 is not signed off: its release run over the four levels has not been made. On the trial
-  layouts the final with spare cells passed a whole sign-off run and the final with ECO 2 passed every check
-  but record (runs/spares.rst, runs/eco2.rst); the ECO 1 level's run on the spare database was stopped. At two
-  jobs a run, the four runs of `make signoff` are expected to take about four hours after about an hour of
-  layouts, bound by each run's two constraint audits (52 to 70 minutes each, one after the other), which is
-  close to the five and a half hours that the release allows.
+- Release 1.2 is not signed off: in its release run ECO 2's size, equiv and gatesim could not run, since
+  `make signoff` did not build the netlist that they read (mended in 18cf3ce). One run of `make signoff
+  SIGNOFF_FLAGS=--record` at one commit is still needed, now with the reset mends.
 - ECO 2 keeps the final with ECO 1's hold cells (3,279 on the spare database) and its bank local skew (25.2
   ps), so it shares the open items below.
 - The reset-rule mends and the reset assertion's timing (runs/reset_rules.rst) came after the release run of
