@@ -313,4 +313,6 @@ exceptions, clocks, constrained, sdc and goals. The goals: cells_added, cells_re
 cells_resized 0, nets_rerouted 154 (at most 300), setup 43.6 ps (at least 20) and hold 6.10 ps (at least 5),
 the workload's 140.8 GB/s each way with latency 5, and the die area. Other figures: cell area 14,585 um2, power
 176.97 mW, IR drop 2.29%, clk_core skew 37.0 ps. A separate run of sdc, constrained and exceptions at four jobs
-passed too (3,127 s). This is not a sign-off: the release run of 1.2 has not been made.
+passed too (3,127 s). This is not a sign-off. The release run of 1.2 at 2f7369b passed 26 checks of this level
+with the same goals but failed size, equiv and gatesim, which found no synthesized netlist
+(runs/signoff_release_1_2.rst).

@@ -156,4 +156,6 @@ Its figures against release 1.1's final: setup 45.2 ps (44.1), hold 6.04 ps (6.0
 cells_removed 0, cells_moved 0, cells_resized 0 and nets_rerouted 273. An earlier whole run at three jobs had
 passed 21 checks when it was stopped, together with a run of the ECO 1 level that had passed 18 (frozen,
 equiv, rtl, slack and power among them), to free memory for CI; neither left a verdict, and the ECO 1 level
-has no whole sign-off on the spare database yet. The release run of 1.2 has not been made.
+had no whole sign-off on the spare database. The release run of 1.2 at 2f7369b then gave SIGNOFF PASS for the
+final with spare cells (29 checks) and the final with ECO 1 on them (29, goals 10 of 10)
+(runs/signoff_release_1_2.rst).
