@@ -36,6 +36,11 @@ Its gatesim passed 12 of its 13 items, every run on the final netlist among them
 could not be built. Every other check of ECO 2 passed, frozen (base layers kept, an empty except list) and
 goals (11 of 11) among them.
 
+After the run, ``make synth-final_eco2`` in the same build (52,837 cells) and ``signoff run
+signoff/tbs_final_eco2.toml --only size,equiv,gatesim -j 4`` gave size PASS (2 of 2) and equiv PASS (6 of 6,
+compared with scan_en at 0). Its gatesim had not ended when the session's work was landed and was stopped.
+That run is not a release run.
+
 The own checks passed 7 of 7 on each level, the read-backs passed at SS and FF on each level, the three pin
 comparisons found no difference, and ECO 2's mask list against ECO 1 passed with M2 to M7 and V1 to V6 alone
 and no instance changed. The rebuilt base's final.def equals release 1.0.1's (SHA-256 44a7f791...), so the
