@@ -10,8 +10,11 @@
 #   mark of the port buffers after each round;
 # - replace_cell leaves a kept cell as it is (the ECO stage's delay stem mend
 #   would give a released port buffer another master);
-# - detailed_placement locks them, so only added cells move, and fails if one
-#   moved all the same.
+# - detailed_placement puts back any of them that a repair shifted, locks them,
+#   so only added cells move, and fails if one moved all the same. The setup
+#   repair legalizes the buffers that it inserts by shifting their neighbours,
+#   dont_touch or not: in the release run of 9b54469 it shifted one released
+#   cell of the final with ECO 1 by two sites, which the frozen check failed.
 if {[info exists ::env(ECO1_ROUTER_HOOKS)] && $::env(ECO1_ROUTER_HOOKS) ne ""} {
   source $::env(ECO1_ROUTER_HOOKS)
 }
@@ -20,6 +23,7 @@ proc eco1_kept_cells {} {
   if {![info exists ::eco1_kept]} {
     set block [ord::get_db_block]
     set ::eco1_kept {}
+    set ::eco1_kept_places [dict create]
     set handle [open $::env(KEEP_CELLS)]
     foreach line [split [read $handle] \n] {
       set name [string trim $line]
@@ -31,6 +35,7 @@ proc eco1_kept_cells {} {
         error "kept cell $name is not in the database"
       }
       lappend ::eco1_kept $inst
+      dict set ::eco1_kept_places [$inst getName] [$inst getLocation]
     }
     close $handle
     puts "eco1 hooks: [llength $::eco1_kept] released cells kept as they are"
@@ -69,9 +74,13 @@ proc replace_cell {cell master} {
 rename detailed_placement eco1_released_detailed_placement
 proc detailed_placement {args} {
   set locked {}
-  set places [dict create]
+  set restored 0
   foreach inst [eco1_kept_cells] {
-    dict set places [$inst getName] [$inst getLocation]
+    set place [dict get $::eco1_kept_places [$inst getName]]
+    if {$place ne [$inst getLocation]} {
+      $inst setLocation {*}$place
+      incr restored
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -81,9 +90,12 @@ proc detailed_placement {args} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {$restored > 0} {
+    puts "eco1 hooks: $restored released cells shifted by repair put back before legalization"
+  }
   set moved 0
   foreach inst [eco1_kept_cells] {
-    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+    if {[dict get $::eco1_kept_places [$inst getName]] ne [$inst getLocation]} {
       incr moved
     }
   }

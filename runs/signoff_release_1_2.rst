@@ -106,3 +106,43 @@ ECO 2's size, equiv and netlist gatesim did not run, and its summary, which read
 failed with them. Every check of the base, the final and the final with ECO 1 passed. Three goals of the plan stay open, with their rows in tb/pending: hold cells over 3,000 on every
 level, bank local skew over 15 ps, and the typical-only SRAM view, which makes power, IR drop and the SRAM
 paths estimates.
+
+Second release run, at 9b54469
+-------------------------------
+
+A second ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 9b54469 (the reset mends, the reset
+check and the ECO stage's 25 ps setup margin included) with an empty build folder. It started at 08:10 and
+ended after 20,505 s with ``signoff: 6 of 17 parts failed``, so release 1.2 is still not signed off::
+
+    SIGNOFF PASS tbs_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL tbs_final (not signed off): 27 passed; failed: electrical, goals
+      electrical port_buffers: 1 ports meet logic with no buffer or pad between: fill_valid
+      goals cells_added/min: 676 (at least 689)
+    tbs_final_eco1: no verdict; the run was stopped by the kernel for memory after 5,846 s, having failed
+      frozen placement: 1 changes: _058426_ (was 32.94 114.48 R0, is 33.048 114.48 R0)
+    SIGNOFF FAIL tbs_final_eco2 (not signed off): 28 passed; failed: electrical
+      slew/func/SS and slew/shift/SS: spare_09_aoi22/B1 0.4043 ns and B2 0.4005 ns (at most 0.32)
+      port_buffers: fill_valid
+
+Every own check passed on all four levels (8 of 8), the read-backs passed (largest difference 3.16 ps), the
+three pin comparisons found no difference and ECO 2's mask list passed. The layouts equal the trial of
+f3f2077: the worst reset slacks at SS are 602.7 / 367.3 ps (base), 546.5 / 355.2 ps (final), 515.7 / 352.5
+ps (ECO 1) and 512.2 / 320.6 ps (ECO 2), ``rst_core_n`` / ``rst_fabric_n``. Hold cells counted by name in
+the final DEFs: 4,628 (base), 3,038 (final), 3,053 (ECO 1 and ECO 2). Bank local skew (final stage report):
+18.2 ps (base), 37.1 ps (final), 37.2 ps (ECO 1).
+
+Causes found so far:
+
+- ECO 1's frozen miss: the setup repair of the ECO stage legalizes each buffer that it inserts by shifting
+  its neighbours, dont_touch or not, and shifted released cell ``_058426_`` by two sites next to
+  ``rebuffer26893``. The stage's legalization checked only its own moves. The ECO 1 hooks now keep each
+  released cell's place from the start of the stage and put back any that a repair shifted before the
+  legalization. In a trial on this run's final (ECO 1's ECO stage and ECO 2 laid out again), the hook put
+  the one cell back and the stage ended at the same slacks (round 2: setup 34.0 ps, hold 6.0 ps). Sign-off's
+  frozen check has not been run on that trial.
+- The final's spare count (676 of the 689 that its goal asks for, one cluster short), the missing port buffer
+  on ``fill_valid`` (final and ECO 2) and ECO 2's slew on ``spare_09_aoi22`` are not yet traced. The trial
+  layouts of f3f2077 had no whole sign-off run, so none of the three was seen before.
+
+runs/signoff.csv was not renewed from this run, since it gave no row for ECO 1; its figures stay those of
+the first run.
