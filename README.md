@@ -37,7 +37,7 @@ The commits after 2f7369b also mend two port rules around resets (`rd_rsp_data` 
 and a selected IDLE answered at once during a fabric reset), time each reset's assertion through its
 synchronizer to every flop and gated output, narrow the unread-input allowances, and lay every level out
 again with a setup margin of 25 ps in the ECO stage and a new spare assignment for ECO 2
-(runs/reset_rules.rst). Their layouts exist as trials only, where every level met timing in the flow (setup at
+(runs/reset_rules.rst). A second release run at 9b54469 gave SIGNOFF PASS for the base only: the final failed electrical (no port buffer on `fill_valid`) and goals (676 spare cells, 689 asked), ECO 1 failed frozen (one released cell shifted two sites by the ECO stage's repair, mended in the ECO 1 hooks since) and was stopped by the kernel for memory, and ECO 2 failed electrical (slew at a spare's inputs, and `fill_valid`); runs/signoff_release_1_2.rst. Before that run their layouts existed as trials only, where every level met timing in the flow (setup at
 least 26.4 ps, hold at least 5.5 ps), the own reset check passed and ECO 2 stayed in metal; the bench,
 coverage and mutants of all four levels passed. The RTL was frozen at 1020017, with the split of the queue's
 slice clock gates (f01c33f) and the two reset mends (95a0b31) after it; ECO 1 and ECO 2 are patches to copies
