@@ -76,7 +76,7 @@ list, build/final_eco2/handoff/mask_list.rpt (``make mask-list``), names the GDS
 trial layout M2 to M7 and V1 to V6, with no cell added, removed or moved (runs/eco2.rst). The ports, pins, pin
 order and outline are those of every other revision, and ``ahb_hwdata[2]`` now has a port buffer, a spare
 BUFx2 in channel 0 beside the west pins, so a top sees a load on that pin and a hold arc at the block's port.
-Release 1.2 has not been run yet; until then the final with ECO 1 of release 1.1 stays the signed-off hand-off.
+Until the final with ECO 2 is signed off, the final with ECO 1 of release 1.1 is the signed-off hand-off.
 
 Placement and supplies
 ----------------------
@@ -318,8 +318,8 @@ The views hold functional mode only, and the timing-model writer leaves out ever
        (37.3 ps setup on the base at SS, 10.4 ps hold on the final at FF), comes combinationally from
        ``rd_req_half`` and takes no credit in either run.
 
-``ahb_htrans[0]`` and ``ahb_hwdata[31:2]`` reach no register, nor does ``fill_mask`` in the base, so these
-ports have no arcs in the views and no timing in the block.
+``ahb_htrans[0]`` and ``ahb_hwdata[31:2]`` (``ahb_hwdata[31:3]`` in the final with ECO 2) reach no register,
+nor does ``fill_mask`` in the base, so these ports have no arcs in the views and no timing in the block.
 
 Read-back
 ~~~~~~~~~

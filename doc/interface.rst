@@ -282,7 +282,7 @@ A fabric reset alone clears ERROR and ends any AHB transfer. A transfer whose da
 the fabric reset asserts is held with ``ahb_hreadyout`` low until the release and then ends with ERROR. The
 core side keeps running, and fills, reads, tokens and counters are not disturbed.
 
-A reset of one domain alone neither replays nor drops a transfer between the domains, with one exception: a
+A reset of one domain alone neither replays nor drops a transfer between the domains, except as follows. A
 COUNTER_CTRL write whose data phase a fabric reset cuts ends with ERROR after the release and is applied once
 or not at all. A COUNTER_CTRL write that is waiting when the core reset is seen ends with an ERROR response,
 and the register then has its reset value. An event that sets an ERROR bit is either recorded once or, if it
