@@ -822,13 +822,17 @@ the middle of each, and the slot pitch p must satisfy (p/2)^2 + (w/2)^2 <= r^2:
      - 6
 
 The west pins (``ahb_*``, ``tok_*``, ``clk_fabric``, ``rst_fabric_n``) land beside bank 0, whose column fills
-the core's west edge, so their port buffers stand in channel 0 level with the pins. The grid is twice as dense
-there and wherever the fabric-side control, the AHB slave, the crossings and their copy words were placed: a
-slot level with the west pins, or holding at least 10 registers of u_ahb_regs, u_cdc, u_token, u_fill_ctrl,
-u_read_ctrl, u_scoreboard or the reset synchronizers (found by name), takes two clusters at a quarter and
-three quarters of its length. In the released layout that doubles channel 0's slots 1 and 2 and channel 3's
-slot 1, which gives 50 + 3 = 53 clusters, 689 cells and 64.2 um2, or 0.44% of the final's cell area. Our first
-estimate of 60 to 90 clusters at 1% of the cells was higher than the reach needs.
+the core's west edge, so their port buffers stand in channel 0 level with the pins. The grid is denser there
+and where the fabric-side control, the AHB slave, the crossings and their copy words were placed, and its size
+is fixed at 53 clusters, 689 cells and 64.2 um2, or 0.44% of the final's cell area, whatever the placement:
+each of the 50 slots takes one cluster, and three slots take a second, at a quarter and three quarters of
+their length. The slots level with the west pins (channel 0's slots 1 and 2) come first, then the slots
+holding the most cells of u_ahb_regs, u_cdc, u_token, u_fill_ctrl, u_read_ctrl, u_scoreboard or the reset
+synchronizers (found by name), the earlier region in the stage's order at equal counts; a slot with none of
+those cells never takes a second. A threshold of 10 such cells gave the same three slots in the first release
+run of 1.2, but only two in its second, whose placement of the fabric-side control differed, and the count of
+spare cells then missed its goal. Our first estimate of 60 to 90 clusters at 1% of the cells was higher than
+the reach needs.
 
 A tied clock would leave a register unclocked, which the constraint checks reject, so each spare flop hangs
 on the nearest gated leaf net of the clock that owns its place: ``clk_fabric`` within 10 um of a
@@ -889,7 +893,12 @@ chain, the weighted sum of the nets. A released net counts the distance from eac
 released pin, a new net its bounding box, and in the sum each net is weighted by the square of the number of
 gates on the longest path through it. The sum alone let a seven-gate chain from ``ahb_haddr[3]`` to ERROR[2]
 spread over five clusters on a rebuilt final and miss setup by 244 ps; with the chain first it met with 33 ps
-(runs/reset_rules.rst). Only the changed nets are routed
+(runs/reset_rules.rst). Ahead of both, the weakest masters keep their output wire short: a new net driven by
+a NOR2xp33, AOI22xp5, OAI22xp5 or XOR2xp5 may span at most 35 um, by a NAND2xp5 55 um (half-perimeter), and the
+script fails if its choice leaves any wire beyond these. At the slow corner a NOR2xp33 reached the 0.32 ns
+slew limit at about 45 um: the second release run of 1.2 had two of them at 66 um, 0.40 ns at the read data's
+AOI22. After extraction the stage also fails on any pin of a changed net whose slew is over the repair's
+target of 304 ps. Only the changed nets are routed
 again, every endpoint is extracted and timed again at both corners, and the views are written as the final
 stage writes them. Hold and setup could only be mended in metal, by another spare, spare buffers as delay or
 rerouting; the released repair does not run.

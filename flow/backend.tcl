@@ -159,6 +159,71 @@ proc port_input_buffers {} {
   return $found
 }
 
+# Ports left bare by setup repair
+# Setup repair may remove a buffer that an input port's net drove, when it was
+# not one of buffer_ports's, which passes over an input whose only loads are
+# buffers (fill_valid of the final in the second release run of 1.2, whose
+# placement buffer the clock tree stage's repair removed). A port whose net
+# then meets a cell other than a buffer gets a buffer at its pin again, and an
+# output driven by such a cell gets one ahead of the port. Legalization follows
+# in each stage that calls this.
+proc port_buffer_cell {cell} {
+  return [regexp {^(BUF|HB)} [get_property $cell ref_name]]
+}
+
+proc bare_ports {} {
+  global cts
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in $cts(test_ports)} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set pins [get_pins -quiet -of_objects [get_nets -of_objects $port] \
+                -filter "direction == [expr {$direction eq {input} ? {input} : {output}}]"]
+    foreach pin $pins {
+      if {![port_buffer_cell [get_cells -of_objects $pin]]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc check_port_buffers {label} {
+  set bare [bare_ports]
+  if {[llength $bare]} {
+    error "$label: [llength $bare] ports meet a cell other than a buffer: [lrange $bare 0 9]"
+  }
+}
+
+proc mend_bare_ports {label} {
+  global cts
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set mended 0
+  foreach name [bare_ports] {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0), $core_x1 - 2.0)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0), $core_y1 - 2.0)}]
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "port_input" : "port_output"}]
+    insert_buffer -buffer_cell $cts(port_buffer) -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name $kind -net_name $kind
+    puts "$label: port buffer put back at $name, which the repair had left bare"
+    incr mended
+  }
+  puts "$label: $mended ports left bare by the repair got a buffer at the pin"
+  return $mended
+}
+
 proc repair_hold {args} {
   set buffers [port_input_buffers]
   set nets [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == input"]]

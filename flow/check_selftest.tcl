@@ -41,4 +41,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 expect_failure supplies {check_supplies}
+
+# Ports that meet logic with no buffer between: the placed database has no
+# port buffers yet, so the final stage's check fails on it, and after the mend
+# that the clock tree and routing stages make behind their setup repair it
+# passes.
+source [file join [file dirname [info script]] backend.tcl]
+expect_failure port_buffers {check_port_buffers selftest}
+mend_bare_ports selftest
+check_port_buffers selftest
+puts "selftest port_buffers: passed after the mend"
 puts "selftest passed"

@@ -120,6 +120,7 @@ report_clock_tree "tree" cts_before_repair
 # cap of a fifth of the instances.
 repair_design_all_modes
 repair_timing -setup
+mend_bare_ports "clock tree"
 set cells_before [llength [get_cells *]]
 repair_hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent) {*}$hold_repair_options
 set hold_cells [expr {[llength [get_cells *]] - $cells_before}]

@@ -39,6 +39,12 @@ set eco2(address_gate) eco1_address5_and
 set eco2(id_gate) eco1_hrdata_id_0
 set eco2(read_mux) eco1_hrdata_mux_%d
 set eco2(error_bit) 2
+# Longest output wire, half-perimeter in um, of the spare masters too weak to
+# drive any length: at the slow corner a NOR2xp33 reached the 0.32 ns slew
+# limit at about 45 um (0.33 ns at 44.5 um, 0.40 ns at 66 um in the second
+# release run of 1.2) and a NAND2xp5 at about 80 um, so these keep a margin.
+# The assignment below meets them before it shortens the chains.
+set eco2(drive_reach) {NOR2xp33 35 AOI22xp5 35 OAI22xp5 35 XOR2xp5 35 NAND2xp5 55}
 
 # Every cell as it stands, to show at the end that none changed
 set released [dict create]
@@ -512,17 +518,36 @@ proc longest_chain {} {
   return $worst
 }
 
-# True when the cost {chain sum} is lower than the other by more than noise
+# Wire beyond the reach of weak drivers, summed over their output nets
+proc drive_excess {} {
+  global gates output_of eco2
+  set excess 0.0
+  dict for {g name} $output_of {
+    set master [lindex $gates $g 1]
+    if {[dict exists $eco2(drive_reach) $master]} {
+      set excess [expr {$excess + max(0.0, [net_length $name] - [dict get $eco2(drive_reach) $master])}]
+    }
+  }
+  return $excess
+}
+
+# True when the cost {excess chain sum} is lower than the other by more than noise
 proc cheaper {cost other} {
-  lassign $cost chain sum
-  lassign $other other_chain other_sum
+  lassign $cost excess chain sum
+  lassign $other other_excess other_chain other_sum
+  if {$excess < $other_excess - 0.01} {
+    return 1
+  }
+  if {$excess > $other_excess + 0.01} {
+    return 0
+  }
   if {$chain < $other_chain - 0.01} {
     return 1
   }
   return [expr {abs($chain - $other_chain) <= 0.01 && $sum < $other_sum - 1e-6}]
 }
 proc assignment_cost {} {
-  return [list [longest_chain] [gates_length $::order]]
+  return [list [drive_excess] [longest_chain] [gates_length $::order]]
 }
 
 # First choice, inputs first
@@ -569,6 +594,7 @@ foreach g $order {
 }
 set first_length [gates_length $order]
 set first_chain [longest_chain]
+set first_excess [drive_excess]
 
 # Moves and swaps while they shorten the wires
 for {set round 0} {$round < 20} {incr round} {
@@ -622,6 +648,10 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts [format "eco2: %d gates on spares, longest chain %.0f um and weighted wire %.0f um at first, %.0f and %.0f um after %d rounds" \
         [llength $gates] $first_chain $first_length [longest_chain] [gates_length $order] $round]
+puts [format "eco2: weak drivers' wire beyond their reach %.1f um at first, %.1f um after" $first_excess [drive_excess]]
+if {[drive_excess] > 0.01} {
+  error "eco2: a weak spare drives more wire than its reach allows"
+}
 
 # Wiring
 global_route -start_incremental
@@ -802,6 +832,25 @@ report_clock_tree "final" final
 report_bank_skew [bank_input_registers] $report_dir/final_bank_skew.rpt
 report_utilization "final"
 report_design_area
+
+# Slew on every pin of the changed nets, worst over the corners
+set slew_over 0
+set slew_worst 0.0
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    set slew_worst [expr {max($slew_worst, $slew)}]
+    if {$slew > $eco(slew_target)} {
+      puts [format "eco2: slew %.1f ps at %s, over %s ps" $slew [get_full_name $pin] $eco(slew_target)]
+      incr slew_over
+    }
+  }
+}
+puts [format "eco2: worst slew on the changed nets %.1f ps, %d pins over %s ps" $slew_worst $slew_over $eco(slew_target)]
+if {$slew_over > 0} {
+  error "eco2: $slew_over pins of the changed nets are over the slew target"
+}
 
 # New and changed paths at both corners
 set handle [open $report_dir/eco2_paths.rpt w]

@@ -100,6 +100,7 @@ read_extracted $layout_dir/final.spef
 report_port_references final
 report_stage_timing final
 report_port_buffers "final"
+check_port_buffers final
 report_clock_tree "final" final
 report_bank_skew [bank_input_registers] $report_dir/final_bank_skew.rpt
 set util [report_utilization "final"]

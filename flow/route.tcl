@@ -21,6 +21,7 @@ report_stage_timing global_route
 global_route -start_incremental
 repair_design_all_modes
 repair_timing -setup
+mend_bare_ports "global route"
 repair_hold -hold_margin $route(hold_margin) {*}$hold_repair_options
 # Hold cells can land far from their loads, so their nets are checked again.
 repair_design_all_modes

@@ -27,11 +27,15 @@ set spare(suffix) _ASAP7_75t_R
 # Grid
 # A cluster serves the sites within its reach; the slots of a region are sized
 # so that every site of the region lies within it, with 1 um kept for the
-# legalizer's moves. A slot holding at least double_cells of the fabric-side
-# cells, or lying level with the west pins, takes two clusters.
+# legalizer's moves. Every slot takes one cluster, and the grid a fixed number
+# of clusters in all, so the spare count does not depend on where placement
+# put the fabric-side cells: the slots level with the west pins take a second
+# cluster first, then those holding the most fabric-side cells, earlier
+# regions first at equal counts. A slot with no fabric-side cell never takes a
+# second one.
 set spare(reach) 25.0
 set spare(legalizer_allowance) 1.0
-set spare(double_cells) 10
+set spare(clusters) 53
 set spare(double_patterns) {
   u_ahb_regs.* u_cdc.* u_token.* u_fill_ctrl.* u_read_ctrl.* u_scoreboard.* u_fabric_reset_sync.* u_core_reset_sync.*
 }
@@ -99,8 +103,8 @@ proc points_in {points x0 y0 x1 y1} {
   return $count
 }
 
-# Slots and cluster centres
-set clusters {}
+# Slots
+set slots_found {}
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
   set vertical [expr {$y1 - $y0 > $x1 - $x0}]
@@ -112,32 +116,57 @@ foreach {name box} $regions {
   set step [expr {$length / $slots}]
   for {set slot 0} {$slot < $slots} {incr slot} {
     if {$vertical} {
-      set box [list $x0 [expr {$y0 + $slot * $step}] $x1 [expr {$y0 + ($slot + 1) * $step}]]
+      set slot_box [list $x0 [expr {$y0 + $slot * $step}] $x1 [expr {$y0 + ($slot + 1) * $step}]]
     } else {
-      set box [list [expr {$x0 + $slot * $step}] $y0 [expr {$x0 + ($slot + 1) * $step}] $y1]
+      set slot_box [list [expr {$x0 + $slot * $step}] $y0 [expr {$x0 + ($slot + 1) * $step}] $y1]
     }
-    set fabric [points_in $fabric_points {*}$box]
-    set at_pins [expr {$name eq "channel0" && [lindex $box 1] < $west_pins_y1 && [lindex $box 3] > $west_pins_y0}]
-    set count [expr {$fabric >= $spare(double_cells) || $at_pins ? 2 : 1}]
-    puts [format "spares: %s slot %d, %d fabric-side cells%s, %d clusters" $name $slot $fabric \
-            [expr {$at_pins ? ", level with the west pins" : ""}] $count]
-    set label $name
-    if {$at_pins} {
-      set label west_pins
-    } elseif {$count == 2} {
-      set label ${name}_fabric
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      set along [expr {$slot * $step + ($k + 0.5) * $step / $count}]
-      if {$vertical} {
-        lappend clusters [list $label [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $along}]]
-      } else {
-        lappend clusters [list $label [expr {$x0 + $along}] [expr {($y0 + $y1) / 2.0}]]
-      }
-    }
+    set fabric [points_in $fabric_points {*}$slot_box]
+    set at_pins [expr {$name eq "channel0" && [lindex $slot_box 1] < $west_pins_y1 && [lindex $slot_box 3] > $west_pins_y0}]
+    lappend slots_found [list $name $slot $box $vertical $step $fabric $at_pins]
   }
   puts [format "spares: %s %.1f x %.1f um, %d slots of %.1f um" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
           $slots $step]
+}
+
+# Second clusters: west-pin slots first, then by fabric-side cells
+set extra [expr {$spare(clusters) - [llength $slots_found]}]
+set ranked {}
+for {set k 0} {$k < [llength $slots_found]} {incr k} {
+  lassign [lindex $slots_found $k] - - - - - fabric at_pins
+  if {$at_pins || $fabric > 0} {
+    lappend ranked [list $k [expr {$at_pins ? 1 : 0}] $fabric]
+  }
+}
+set ranked [lsort -integer -decreasing -index 2 [lsort -integer -increasing -index 0 $ranked]]
+set ranked [lsort -integer -decreasing -index 1 $ranked]
+if {$extra < 0 || [llength $ranked] < $extra} {
+  error "spares: [llength $slots_found] slots and [llength $ranked] candidates for a second cluster\
+    cannot make $spare(clusters) clusters"
+}
+set doubled [lmap entry [lrange $ranked 0 [expr {$extra - 1}]] {lindex $entry 0}]
+
+# Cluster centres, region by region
+set clusters {}
+for {set k 0} {$k < [llength $slots_found]} {incr k} {
+  lassign [lindex $slots_found $k] name slot box vertical step fabric at_pins
+  lassign $box x0 y0 x1 y1
+  set count [expr {$k in $doubled ? 2 : 1}]
+  puts [format "spares: %s slot %d, %d fabric-side cells%s, %d clusters" $name $slot $fabric \
+          [expr {$at_pins ? ", level with the west pins" : ""}] $count]
+  set label $name
+  if {$at_pins} {
+    set label west_pins
+  } elseif {$count == 2} {
+    set label ${name}_fabric
+  }
+  for {set c 0} {$c < $count} {incr c} {
+    set along [expr {$slot * $step + ($c + 0.5) * $step / $count}]
+    if {$vertical} {
+      lappend clusters [list $label [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $along}]]
+    } else {
+      lappend clusters [list $label [expr {$x0 + $along}] [expr {($y0 + $y1) / 2.0}]]
+    }
+  }
 }
 puts "spares: [llength $clusters] clusters"
 
