@@ -45,6 +45,12 @@ set eco2(error_bit) 2
 # release run of 1.2) and a NAND2xp5 at about 80 um, so these keep a margin.
 # The assignment below meets them before it shortens the chains.
 set eco2(drive_reach) {NOR2xp33 35 AOI22xp5 35 OAI22xp5 35 XOR2xp5 35 NAND2xp5 55}
+# The same for the wire that the gates add to a released net whose driver is a
+# weak or delay cell: ahb_hwrite's port buffer, an HB1xp67 from hold repair,
+# reached 0.319 ns with two spare pins on a first trial of this rule, while in
+# the second release run of 1.2 such nets kept under 0.29 ns with up to 25 um
+# added to 30 to 50 um of released wire.
+set eco2(released_reach) {HB* 30 *xp33_* 25 *xp5_* 30 *xp67_* 30}
 
 # Every cell as it stands, to show at the end that none changed
 set released [dict create]
@@ -323,6 +329,12 @@ proc point_of {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# What the assignment reads of the gates, derived again when gates are added
+set derive_script {
+array unset existing
+array unset released_driver
+array unset level_memo
 set fixed [dict create]
 set gate_nets {}
 foreach entry $gates {
@@ -351,6 +363,11 @@ foreach entry $gates {
       dict set fixed [$net getName] $points
       if {[llength $points] > 0} {
         set existing([$net getName]) 1
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set released_driver([$net getName]) [[[$iterm getInst] getMaster] getName]
+          }
+        }
       }
     }
   }
@@ -499,6 +516,8 @@ while {[llength $ready] > 0} {
 if {[llength $topo] != [llength $gates]} {
   error "eco2: the gates form a loop"
 }
+}
+eval $derive_script
 
 proc longest_chain {} {
   global topo gate_inputs output_of driver_of
@@ -518,15 +537,37 @@ proc longest_chain {} {
   return $worst
 }
 
-# Wire beyond the reach of weak drivers, summed over their output nets
-proc drive_excess {} {
-  global gates output_of eco2
-  set excess 0.0
+# Weak drivers and their reach: each gate's output net with a weak master, and
+# each released net with a weak released driver that gains gate pins
+proc weak_nets {} {
+  global gates output_of eco2 released_driver net_gates
+  set found {}
   dict for {g name} $output_of {
     set master [lindex $gates $g 1]
     if {[dict exists $eco2(drive_reach) $master]} {
-      set excess [expr {$excess + max(0.0, [net_length $name] - [dict get $eco2(drive_reach) $master])}]
+      lappend found [list $name [dict get $eco2(drive_reach) $master] $g $master]
     }
+  }
+  foreach name [array names released_driver] {
+    if {![dict exists $net_gates $name]} {
+      continue
+    }
+    foreach {pattern reach} $eco2(released_reach) {
+      if {[string match $pattern $released_driver($name)]} {
+        lappend found [list $name $reach "" $released_driver($name)]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Wire beyond the reach of weak drivers, summed over their nets
+proc drive_excess {} {
+  set excess 0.0
+  foreach entry [weak_nets] {
+    lassign $entry name reach
+    set excess [expr {$excess + max(0.0, [net_length $name] - $reach)}]
   }
   return $excess
 }
@@ -550,10 +591,14 @@ proc assignment_cost {} {
   return [list [drive_excess] [longest_chain] [gates_length $::order]]
 }
 
-# First choice, inputs first
+# First choice, inputs first, for every gate not yet on a spare
 set taken [dict create]
+set assign_script {
 set order [lreverse [lsearch -all [lmap entry $gates {expr 1}] 1]]
 foreach g $order {
+  if {[info exists spare_of($g)]} {
+    continue
+  }
   lassign [lindex $gates $g] name master
   set xs {}
   set ys {}
@@ -649,6 +694,57 @@ for {set round 0} {$round < 20} {incr round} {
 puts [format "eco2: %d gates on spares, longest chain %.0f um and weighted wire %.0f um at first, %.0f and %.0f um after %d rounds" \
         [llength $gates] $first_chain $first_length [longest_chain] [gates_length $order] $round]
 puts [format "eco2: weak drivers' wire beyond their reach %.1f um at first, %.1f um after" $first_excess [drive_excess]]
+}
+eval $assign_script
+
+# Weak drivers left beyond their reach
+# Clusters stand about 44 um apart, so a weak gate whose loads lie in another
+# cluster cannot always keep its wire short. Such a gate drives a spare BUFx2
+# instead, which then drives the wire, and the assignment runs again with the
+# buffers, the gates already placed keeping their spares as a start.
+# A released net over its reach is met the same way: the gates' pins on it
+# move to a new net, which a spare BUFx2 on the released net drives.
+proc over_reach {} {
+  global gates spare_of
+  set found {}
+  foreach entry [weak_nets] {
+    lassign $entry name reach g master
+    if {[net_length $name] > $reach + 0.01} {
+      set by [expr {$g eq "" ? "released $master" : "[lindex $gates $g 0] ($master on [$spare_of($g) getName])"}]
+      puts [format "eco2: %s drives %.1f um on %s, over its reach of %s um" $by [net_length $name] $name $reach]
+      lappend found [list $name $g]
+    }
+  }
+  return $found
+}
+set drive_buffers 0
+foreach entry [over_reach] {
+  lassign $entry name driver
+  set buffer_net [new_net eco2_net_drive_[incr drive_buffers]]
+  for {set g 0} {$g < [llength $gates]} {incr g} {
+    set connections {}
+    foreach {pin net} [lindex $gates $g 2] {
+      set output [expr {$pin in {Y QN}}]
+      if {[$net getName] eq $name && ($driver eq "" ? !$output : $g == $driver && $output)} {
+        set original $net
+        set net $buffer_net
+      }
+      lappend connections $pin $net
+    }
+    lset gates $g 2 $connections
+  }
+  if {$driver eq ""} {
+    gate drive_$drive_buffers BUFx2 [list A $original Y $buffer_net]
+  } else {
+    gate [lindex $gates $driver 0]_drive BUFx2 [list A $buffer_net Y $original]
+  }
+}
+if {$drive_buffers > 0} {
+  puts "eco2: $drive_buffers weak gates drive a spare buffer; assignment again"
+  eval $derive_script
+  eval $assign_script
+  over_reach
+}
 if {[drive_excess] > 0.01} {
   error "eco2: a weak spare drives more wire than its reach allows"
 }
