@@ -739,7 +739,7 @@ database:
   released clock net gains one input pin and the new flops sit at the same depth as their released
   neighbours. The event flop and the index bit share the clock net of their released siblings.
 - The new flops are scan flops, each stitched into the chain of its clock ahead of the nearest flop of that
-  chain, so the chain count stays 40; the longest chain has 685 flops, under the 800 limit.
+  chain, so the chain count stays 40; the longest chain stays under the 800 limit.
 - Fillers give way for the new cells: they are removed, the released cells are locked, and legalization puts
   the new cells into free sites. Each new register starts beside its released counterpart (the same bit of
   the stall counter, of its held word and of its copy), and the logic ahead of it at the middle of what it
@@ -868,7 +868,7 @@ change is made on spare cells and wires:
 
 - The new register ERROR[2] and its logic come from a synthesis of the patched module with only the spare
   masters free (the flop maps to DFFHQNx1, which the spare SDFHx1 stands for). scripts/eco2_cone.py traces
-  the register's D input back to the module's ports and registers and lists the 24 gates on the way. Ports
+  the register's D input back to the module's ports and registers and lists the 26 gates on the way. Ports
   are found behind their input buffers, registers under u_ahb_regs by name, and the synchronized fabric reset
   at the gate that joins the reset synchronizer's two terms.
 - The released logic changes by named gates on released nets, as in ECO 1, because a fresh synthesis shares
@@ -879,10 +879,10 @@ change is made on spare cells and wires:
   ERROR[2] is ORed into ``ahb_hrdata[2]`` while ERROR is read (seven gates between ECO 1's read mux and the
   output buffer), and ID bit 0 is 1 again by reconnecting ECO 1's read mux to the value ahead of ECO 1's gate
   on that bit, which is left without a load.
-- ``ahb_hwdata[2]`` had no load, so its port takes the spare BUFx2 nearest its pin as its buffer.
-- The spare flop joins the ``clk_fabric`` leaf net of the released ERROR flops (``clknet_leaf_2_clk_fabric``),
+- ``ahb_hwdata[2]`` had no load, so its port takes a spare BUFx2 as its buffer, chosen with the other gates.
+- The spare flop joins the ``clk_fabric`` leaf net of the released ERROR flops,
   which are clocked every cycle, and the fabric chain of its nearest chain flop, ahead of it, by rewiring SI,
-  SE and the neighbour's SI. The chain count stays 40 and the longest chain 685 flops.
+  SE and the neighbour's SI. The chain count stays 40 and the longest chain under the 800 limit.
 
 The spares are weak and far apart, so the wire decides the delay: a NAND2xp5 with 8 fF of wire took 206 ps at
 SS in a first trial that gave each gate the nearest free spare, and the decode missed setup by 373 ps. The
@@ -893,11 +893,14 @@ chain, the weighted sum of the nets. A released net counts the distance from eac
 released pin, a new net its bounding box, and in the sum each net is weighted by the square of the number of
 gates on the longest path through it. The sum alone let a seven-gate chain from ``ahb_haddr[3]`` to ERROR[2]
 spread over five clusters on a rebuilt final and miss setup by 244 ps; with the chain first it met with 33 ps
-(runs/reset_rules.rst). Ahead of both, the weakest masters keep their output wire short: a new net driven by
-a NOR2xp33, AOI22xp5, OAI22xp5 or XOR2xp5 may span at most 35 um, by a NAND2xp5 55 um (half-perimeter), and the
-script fails if its choice leaves any wire beyond these. At the slow corner a NOR2xp33 reached the 0.32 ns
-slew limit at about 45 um: the second release run of 1.2 had two of them at 66 um, 0.40 ns at the read data's
-AOI22. After extraction the stage also fails on any pin of a changed net whose slew is over the repair's
+(runs/reset_rules.rst). Ahead of both, weak drivers keep their wire short: a new net driven by a NOR2xp33,
+AOI22xp5, OAI22xp5 or XOR2xp5 may span at most 35 um, by a NAND2xp5 55 um (half-perimeter), and the gates may
+add at most 30 um to a released net driven by a delay cell or a weak released gate (25 um for an xp33). At the
+slow corner a NOR2xp33 reached the 0.32 ns slew limit at about 45 um: the second release run of 1.2 had two of
+them at 66 um, 0.40 ns at the read data's AOI22. Clusters stand about 44 um apart, so a gate whose loads lie in
+the next cluster may still be beyond its reach; it then drives a spare BUFx2, a released net beyond its reach
+gives the gates' pins to a spare BUFx2 that it drives, and the assignment runs again. The script fails if any
+wire is left beyond reach, and after extraction on any pin of a changed net whose slew is over the repair's
 target of 304 ps. Only the changed nets are routed
 again, every endpoint is extracted and timed again at both corners, and the views are written as the final
 stage writes them. Hold and setup could only be mended in metal, by another spare, spare buffers as delay or
