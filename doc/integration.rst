@@ -219,9 +219,10 @@ to its own clock, so the resets need no timing relation to any clock at the top.
 assertion is timed from the pin through its synchronizer's clear arc to every flop, clock-gate enable and
 gated output, within two ``clk_core`` periods for ``rst_core_n`` and one ``clk_fabric`` period for
 ``rst_fabric_n``, less the output's budget at an output. The worst slack left over the four levels at SS is
-512.2 ps from ``rst_core_n`` (at ``tok_free_ready``) and 320.6 ps from ``rst_fabric_n`` (at
-``ahb_hreadyout``), both on the final with ECO 2 (``make check-reset-REV`` on the layout trial of f3f2077).
-The top's reset nets may take no more than that, as given under "Timing at the top".
+549.0 ps from ``rst_core_n`` (at ``rd_rsp_valid``, on the finals with ECO 1 and ECO 2) and 313.5 ps from
+``rst_fabric_n`` (at ``ahb_hreadyout``, on the final with ECO 2), by ``make check-reset-REV`` in the third
+release run of 1.2 at 62e4eba; the base, whose layout that run left unchanged, keeps 602.7 and 367.3 ps. The
+top's reset nets may take no more than that, as given under "Timing at the top".
 
 Timing at the top
 -----------------
@@ -296,7 +297,7 @@ The views hold functional mode only, and the timing-model writer leaves out ever
        synchronizers as well. Because the functional constraints give a reset no input delay,
        ``check_setup`` at the top also lists both reset pins as unconstrained ends.
      - Bound each reset net from its source to the block's pin with ``set_max_delay
-       -ignore_clock_latency`` of 510 ps (``rst_core_n``) and 320 ps (``rst_fabric_n``), with
+       -ignore_clock_latency`` of 540 ps (``rst_core_n``) and 310 ps (``rst_fabric_n``), with
        ``set_false_path -hold``. These are the block's worst reset slacks above, rounded down, so the
        assertion still reaches everything inside the block within its bound when it is counted from the
        source.

@@ -128,9 +128,12 @@ own-checks-selftest: check-scan-selftest check-chains-selftest check-x-selftest 
 # named here.
 SIGNOFF_FLAGS ?=
 # Each run's longest session is single-threaded (over an hour), so the runs
-# share the machine rather than queue one behind the other. Three runs at three
-# jobs each peaked at about 40 GB in release 1.1, so four runs take two jobs
-# each within the machine's 47 GB.
+# share the machine rather than queue one behind the other. Each run's own
+# process holds 6 to 10 GB besides its tools: three runs at three jobs each
+# peaked at about 40 GB in release 1.1, and four runs at two jobs each ran out
+# of the machine's 47 GB in the second release run of 1.2. On such a machine a
+# release takes three levels in one run (SIGNOFF_REVISIONS) and the fourth in
+# another, or keeps a level's verdict where its inputs have not changed.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_REVISIONS := final base final_eco1 final_eco2
 

@@ -180,10 +180,11 @@ The control region
 .. image:: ../doc/images/eco1_control_region.png
    :alt: The channel beside bank 0 in the final with ECO 1, the added cells in green
 
-The channel beside bank 0, where the snapshot and copy logic sits, in the final with ECO 1 of the release
-run's layout (``make images-eco1``, flow/images_eco1.tcl, on the build of the run at 4e981ab, whose ECO
-final.def equals that of 96d897b). The added cells are green and the released cells outlined; SRAM macros
-lie either side of the channel. The picture's box spans most of the 351 added cells, which gather where the
+The channel beside bank 0, where the snapshot and copy logic sits, in the final with ECO 1 (``make
+images-eco1``, flow/images_eco1.tcl; the picture is renewed with each release, and this one is of the layout
+of 62e4eba, the third release run of 1.2, with 344 cells added by the ECO stage). The added cells are green and
+the released cells outlined; SRAM macros lie either side of the channel. In release 1.1 (4e981ab, equal to
+96d897b) the picture's box spanned most of the 351 added cells, which gather where the
 released counters and snapshot words sit, since the stage places each new register beside its released
 counterpart first (trial 7).
 

@@ -279,7 +279,9 @@ The bench of the ECO 1 level itself is unchanged, so runs/eco1.rst's list stands
 Picture
 -------
 
-The changed region, with the 35 used spares highlighted (``make images-spares``, from this layout):
+The changed region with the used spares highlighted (``make images-spares``). The picture is renewed with
+each release: this one is of the layout of 62e4eba, the third release run of 1.2, with 46 spares used, 9 of them
+buffers for weak drivers (runs/signoff_release_1_2.rst); the layout above used 35.
 
 .. image:: ../doc/images/eco2_changed_region.png
 

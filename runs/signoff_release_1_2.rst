@@ -141,8 +141,40 @@ Causes found so far:
   the one cell back and the stage ended at the same slacks (round 2: setup 34.0 ps, hold 6.0 ps). Sign-off's
   frozen check has not been run on that trial.
 - The final's spare count (676 of the 689 that its goal asks for, one cluster short), the missing port buffer
-  on ``fill_valid`` (final and ECO 2) and ECO 2's slew on ``spare_09_aoi22`` are not yet traced. The trial
-  layouts of f3f2077 had no whole sign-off run, so none of the three was seen before.
+  on ``fill_valid`` (final and ECO 2) and ECO 2's slew on ``spare_09_aoi22`` were traced after the run; the
+  causes and mends are in the third run's section below. The trial layouts of f3f2077 had no whole sign-off
+  run, so none of the three was seen before.
 
 runs/signoff.csv was not renewed from this run, since it gave no row for ECO 1; its figures stay those of
 the first run.
+
+Third release run, at 62e4eba
+-----------------------------
+
+Causes of the second run's misses, and their mends (409997e and 62e4eba):
+
+- Spare count. The spare stage gave a slot a second cluster when it held at least 10 fabric-side cells. The
+  reset mends moved the fabric-side control in placement, channel 3's slot 1 fell from over 10 such cells to
+  6, and the grid had 52 clusters. The grid now has a fixed 53: the slots level with the west pins take their
+  second cluster first, then the slots with the most fabric-side cells (here the middle region's slot 2, with
+  6). On the run's placement that gives 689 cells again.
+- ``fill_valid``. Placement had buffered the port with a repair buffer, so the clock tree stage's
+  ``buffer_ports`` passed over it, and that stage's setup repair then removed the buffer, leaving the port on
+  an AND2. The clock tree and routing stages now put a buffer at the pin of any port that their setup repair
+  left meeting logic, and the final stage fails if one still does. On this run's placement the clock tree
+  stage put one back, at ``fill_valid``; on the base it found none, and the base's layout is unchanged.
+- ECO 2's slew. Two NOR2xp33 spares drove 66 um of wire each into the read data's AOI22 (0.40 ns at SS). The
+  assignment now keeps weak drivers within a reach (35 um for a NOR2xp33, 30 um added to a released net
+  driven by a delay cell), gives a spare BUFx2 to a driver still beyond it, and the stage fails on a changed
+  net's pin over the 304 ps slew target.
+
+Trial before the run, in a working build seeded with the second run's synthesis and placement (so its
+layouts were laid out by the same scripts from the same netlists): the final added exactly 689 spare cells
+in 53 clusters (setup 25.78 ps, hold 5.46 ps in the flow); ECO 1's hooks put back one released cell that the
+repair had shifted; ECO 2 used 46 spares, 9 of them buffers for four NOR2xp33 and five released HB1xp67 port
+buffers beyond their reach, and its changed nets' worst slew was 290.6 ps (setup 27.24 ps, hold 6.16 ps).
+``signoff run --only goals,frozen`` on the trial passed frozen on all three levels and the goals that it
+could judge alone (final 689 cells added, none moved or removed; ECO 1 398 added and 723 nets rerouted; ECO 2
+no cell added, removed, moved or resized and 166 nets rerouted); ``--only electrical`` passed on all three.
+The run's final.def of each level equals the trial's.
+
