@@ -56,3 +56,7 @@ mend-t2-base,f3f2077,base,final,40.89,0,5.98,0,0,,ECO margin 25 ps and a second 
 mend-t2-final,f3f2077,final,final,30.67,0,5.51,0,0,,one ECO round of 67 cells; spare stage as before; reset check 546.5/355.2 ps
 mend-t2-eco1,f3f2077,final_eco1,final,26.37,0,6.00,0,0,,343 stage cells and 61 repair cells; reset check 515.7/352.5 ps
 mend-t2-eco2,f3f2077,final_eco2,final,30.07,0,6.01,0,0,,37 spares and 75 nets; new paths at least 30.1 ps; reset check 512.2/320.6 ps; pins equal the base's
+rel3-base,62e4eba,base,final,40.89,0,5.98,0,0,,third release run of 1.2; layout equal to the second run's at 9b54469 (reset check 602.7/367.3 ps there)
+rel3-final,62e4eba,final,final,25.78,0,5.46,0,0,,689 spare cells in 53 clusters; fill_valid port buffer put back by the tree stage; reset check 580.2/357.2 ps at SS
+rel3-eco1,62e4eba,final_eco1,final,27.15,0,6.16,0,0,,344 stage cells; 1 released cell shifted by repair put back; reset check 549.0/356.9 ps
+rel3-eco2,62e4eba,final_eco2,final,27.24,0,6.16,0,0,,46 spares (9 of them drive buffers) and 85 nets; changed nets' worst slew 290.6 ps; reset check 549.0/313.5 ps
