@@ -76,7 +76,8 @@ list, build/final_eco2/handoff/mask_list.rpt (``make mask-list``), names the GDS
 trial layout M2 to M7 and V1 to V6, with no cell added, removed or moved (runs/eco2.rst). The ports, pins, pin
 order and outline are those of every other revision, and ``ahb_hwdata[2]`` now has a port buffer, a spare
 BUFx2 in channel 0 beside the west pins, so a top sees a load on that pin and a hold arc at the block's port.
-Until the final with ECO 2 is signed off, the final with ECO 1 of release 1.1 is the signed-off hand-off.
+The final with ECO 2 is signed off in release 1.2 (runs/signoff_release_1_2.rst); release 1.1's hand-off
+was the final with ECO 1.
 
 Placement and supplies
 ----------------------

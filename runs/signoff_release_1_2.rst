@@ -178,3 +178,53 @@ could judge alone (final 689 cells added, none moved or removed; ECO 1 398 added
 no cell added, removed, moved or resized and 166 nets rerouted); ``--only electrical`` passed on all three.
 The run's final.def of each level equals the trial's.
 
+The run. ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_REVISIONS="final final_eco1 final_eco2"
+SIGNOFF_JOBS=3`` ran in a fresh clone of 62e4eba with an empty build folder, from 16:24. The base was laid out
+but left out of the sign-off command: in the second run four sign-off runs side by side (two jobs each) ran out
+of the machine's 47 GB, each run's own process holding 6 to 10 GB, and three at three jobs each peaked here at
+39.5 GB in use (sampled once a minute, after a trial's checks had ended). The base's final.def and final.v equal the second run's byte for byte,
+its GDS equals it but for the dates in the library and structure headers, and its SPEF but for the date line;
+the commits between 9b54469 and 62e4eba change only flow scripts, documents and records, so the second run's
+SIGNOFF PASS of the base judged the same layout and the same sign-off inputs. Layout took 34 minutes; the sign-off command ran from 16:58, and the run ended at 20:44 after 15,629 s with exit 0.
+Result: ``signoff: 0 of 13 parts failed``::
+
+    SIGNOFF PASS tbs_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tbs_final_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tbs_final_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Wall time of each part::
+
+    own-checks-final 765 s
+    readback-final 6 s
+    own-checks-final_eco1 789 s
+    readback-final_eco1 8 s
+    own-checks-final_eco2 862 s
+    readback-final_eco2 11 s
+    mask-list 128 s
+    signoff-final 9698 s
+    signoff-final_eco1 9900 s
+    signoff-final_eco2 13447 s
+    summary-final 1 s
+    summary-final_eco1 0 s
+    summary-final_eco2 0 s
+
+- Own checks 8 of 8 on the three levels. Reset assertion at SS (``rst_core_n`` / ``rst_fabric_n``, worst
+  slack): final 580.2 / 357.2 ps, ECO 1 549.0 / 356.9 ps, ECO 2 549.0 / 313.5 ps, so the top's bounds in the
+  integration notes become 540 and 310 ps. clk_core skew at SS, TT and FF: 46.0, 37.2, 33.3 ps (final), 46.1,
+  37.3, 33.4 ps (ECO 1), 46.2, 37.3, 33.4 ps (ECO 2). SLVT 1.17%, 1.20%, 1.20%; gated flops 99.51%, 99.50%,
+  99.50%; idle ratio at SS 2.55%, 2.59%, 2.59%.
+- Read-back: 2,357 ports of the final within 2.74 ps (SS) and 2.06 ps (FF), 2,357 of ECO 1 and 2,358 of ECO 2
+  within 2.96 ps and 2.28 ps. Pin comparisons: no difference. ECO 2's mask list: PASS, 12 layers differ, M2 to
+  M7 and V1 to V6.
+- Sign-off figures: the final setup 27.7 ps, hold 5.45 ps, IR drop 2.26%, 689 spare cells added and 328 nets
+  rerouted by the spare stage; ECO 1 setup 28.7 ps, hold 6.12 ps, 398 cells added, 723 nets rerouted, frozen
+  5 of 5 (the hook's put-back cell in place).
+- ECO 2: setup 29.0 ps, hold 6.12 ps, goals 11 of 11 (no cell added, removed, moved or resized, 166 nets
+  rerouted), frozen 6 of 6 with the base layers kept.
+- Hold cells by name in the final DEFs: 3,035 (final), 3,050 (ECO 1 and ECO 2). Bank local skew (final stage
+  report): 38.8 ps (final), 38.9 ps (ECO 1 and ECO 2). The base's are 4,628 and 18.2 ps, as in the second run.
+- runs/signoff.csv is this run's --record output for the levels that it finished; the base's rows stay those
+  of the first run, whose figures the second run's report replaces in the README.
+
+Release 1.2 is signed off with this run: the final, ECO 1 and ECO 2 at 62e4eba, and the base on the same
+layout by the second run.
