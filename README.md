@@ -19,8 +19,8 @@ bank logic and queue slices in the channels beside them, and the control and cro
 region. Pictures of the routed revisions are in doc/images. All come from the layouts of the release run of
 1.0.1 (`make images-REV images-route-REV` on that run's build).
 
-**Status:** Release 1.2 is signed off at commit 62e4eba; the commits after it change documents, records and a
-makefile comment only. Its final drop's hand-off is the final with ECO 2.
+**Status:** Release 1.2 is signed off at commit 62e4eba; the commits after it change documents, records, the
+figures in tb/pending's rows and a makefile comment only. Its final drop's hand-off is the final with ECO 2.
 
 Release 1.2's third release run ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_REVISIONS="final
 final_eco1 final_eco2" SIGNOFF_JOBS=3` from a clean checkout of 62e4eba with an empty build folder
